@@ -1,0 +1,315 @@
+Carnlough-TCI specification
+===========================
+
+The trajectory cost integrator scores batches of candidate trajectories against an occupancy grid for a driver-assist
+planning SoC. A grid of 8 time layers of 64 x 64 cells is held in 16 SRAM banks, four in each of four copies of the bank
+partition ``tci_part``. The top level ``tci_top`` holds eight rasterizer lanes, the scheduler, the request and response
+crossbars, the accumulators and the result merge with its running minimum, two candidate buffers and the AXI4-Lite
+registers, in a north-south spine between two columns of partitions. The process is ASAP7 and the core clock is 1.0 GHz.
+
+Port and register tables are in the interface description (``doc/interface.rst``). Figures marked (est.) are estimates
+until the run that settles them is named.
+
+Grid
+----
+
+The grid has 8 layers (time steps), each of 64 rows by 64 columns. A cell is 16 bits: occupancy ``occ`` in bits 15:8 and
+clearance ``clr`` in bits 7:0. A waypoint coordinate ``x`` is the column and ``y`` is the row.
+
+The grid is stored as patches of 2 rows by 4 columns, one patch per 128-bit SRAM word. For a cell at layer ``l``, row
+``y`` and column ``x``:
+
+=====================  ===================================================
+Quantity               Value
+=====================  ===================================================
+patch row ``py``       ``y[5:1]``
+patch column ``px``    ``x[5:2]``
+cell in patch ``c``    ``{y[0], x[1:0]}``, the cell's bits are ``16c+15 : 16c``
+word address           ``{l[2:0], py[4:2], px[3:2]}`` (8 bits)
+bank                   ``{py[1:0], px[1:0]} ^ g(l)``
+=====================  ===================================================
+
+The bank hash is ``g(l) = {l[2:0], 1'b0}``. Each 4 x 4 block of patches covers all 16 banks, so horizontally,
+vertically and diagonally adjacent patches always fall in different banks. The same patch on any two different layers
+also falls in different banks, because ``g`` differs for every layer. Lanes that walk similar candidates on different
+layers therefore rarely meet on one bank. Each bank holds 8 x 8 x 4 = 256 words, so the 16 banks hold exactly one grid.
+
+Banks 0 to 3 are in ``u_part_nw``, 4 to 7 in ``u_part_sw``, 8 to 11 in ``u_part_ne`` and 12 to 15 in ``u_part_se``.
+Bank ``b`` is SRAM ``b[1:0]`` of partition ``b[3:2]``.
+
+Grid load
+~~~~~~~~~
+
+A grid is loaded as 4096 beats on the grid port, with ``grid_last`` on beat 4095. Beat ``n`` carries the patch at layer
+``n[11:9]``, patch row ``n[8:4]`` and patch column ``n[3:0]``, with cell ``c`` in bits ``16c+15 : 16c``.
+
+The first beat accepted of a frame clears the grid-valid flag. The flag is set, and the grid sequence bit toggles, only
+when beat 4095 arrives with ``grid_last``. A frame that is misframed leaves the grid invalid and sets the sticky grid
+framing error (ERROR bit 0):
+
+* ``grid_last`` on a beat before 4095 ends that frame. The next beat is beat 0 of a new frame.
+* Beat 4095 without ``grid_last`` starts a drop. Beats are discarded up to and including the next beat with
+  ``grid_last``, and the beat after that is beat 0.
+
+Beats of a misframed frame are still written into the banks, so the previous grid is lost either way.
+
+Candidates
+----------
+
+A candidate is eight waypoints, each ``{y[15:0], x[15:0]}`` in whole cells. It arrives as two beats on the candidate
+port: beat 0 carries waypoints 0 to 3 and beat 1 waypoints 4 to 7, waypoint ``k`` of a beat in bits ``32k+31 : 32k``. A
+batch is 64 candidates, 128 beats, with ``cand_last`` on beat 127. Candidate ``i`` of a batch is beats ``2i`` and
+``2i+1``. Framing errors on this port follow the grid port's rules with 127 in place of 4095: the partly written batch
+is discarded, and the sticky candidate framing error (ERROR bit 1) is set.
+
+Segment ``k`` (``k`` = 0 to 7) runs from waypoint ``k-1`` to waypoint ``k`` on layer ``k``. Waypoint -1 is the ego
+cell, taken from the weight set that the batch uses.
+
+A candidate with any waypoint coordinate outside 0 to 63 is off-grid. It is reported infeasible with cost 0xFFFFFFFF,
+with the off-grid flag set, and is not walked.
+
+Walking a segment
+~~~~~~~~~~~~~~~~~
+
+A segment from ``(x0, y0)`` to ``(x1, y1)`` visits ``n = max(|dx|, |dy|)`` cells, with ``dx = x1 - x0`` and
+``dy = y1 - y0``. The start cell is excluded and the end cell included. The major axis is x when ``|dx| >= |dy|``,
+otherwise y. At step ``i`` (1 to ``n``) the major coordinate has moved ``i`` cells towards the end and the minor
+coordinate has moved ``floor((2 * i * m + n) / (2 * n))`` cells towards the end, where ``m`` is the minor distance.
+This is Bresenham's stepping with the error term started at ``n`` and compared against ``2n``.
+
+A candidate therefore has 0 to 504 cells. A candidate with no cells is reported at once as feasible with cost 0.
+
+Cell cost
+~~~~~~~~~
+
+The weight set has, for each layer ``l``, an occupancy weight ``W_occ[l]``, a clearance weight ``W_clr[l]``, a safe
+distance ``D_safe[l]`` and an occupancy limit ``OCC_max[l]``, each 8 bits unsigned. A cell on layer ``l`` costs::
+
+    cost = W_occ[l] * occ + W_clr[l] * max(0, D_safe[l] - clr)^2
+
+which is at most 16,646,400 and fits 24 bits. The cell is blocking when ``occ > OCC_max[l]``.
+
+A candidate's cost is the sum of its cell costs in a 32-bit accumulator that saturates at 0xFFFFFFFF. A walked
+candidate is feasible when none of its cells is blocking. Its cost is reported whether it is feasible or not.
+
+Results
+~~~~~~~
+
+Every candidate gives exactly one result beat. Result beats of a batch leave in any order. After the 64th result beat
+has been accepted, the batch's best beat follows. It names the feasible candidate with the lowest cost, the lowest index
+on a tie, and has the feasible bit clear when no candidate was feasible. Field positions are in the interface
+description. Each beat carries the grid sequence bit and the weight-set sequence bit that the batch used, and the low
+bits of the batch count.
+
+Batch control
+-------------
+
+Grid loading and batch evaluation never overlap. The block is idle, loading a grid or running a batch:
+
+* From idle, a grid frame starts when a grid beat is accepted. The frame ends at its last beat, correctly framed or not.
+* A batch starts from idle when a candidate buffer is full and the grid is valid.
+* When both are waiting, they take turns. After a grid frame ends, one waiting batch runs before the next grid beat is
+  accepted. After a batch ends, a waiting grid load goes first.
+* A batch ends when its best beat has been accepted. The next batch or grid frame can start in the following cycle.
+
+``grid_ready`` is high when idle (unless a batch has the turn) and during a grid frame, and low while a batch runs.
+``cand_ready`` is high while a candidate buffer is free to fill. A batch is scored on the grid that was valid when it
+started, and its result beats carry that grid's sequence bit.
+
+A batch runs as follows:
+
+1. The committed weight set and ego cell are copied into the core shadow in one ``clk`` cycle.
+2. The eight layer words of the shadow are sent over ``cfg_`` to all four partitions, one per cycle.
+3. The lanes fetch and walk the 64 candidates of the buffer, in index order of fetch.
+4. Result beats leave as candidates finish, then the best beat. The candidate buffer is freed and the batch count
+   increments when the best beat is accepted.
+
+The cfg transfer is part of the batch time. The batch cycle count (BATCH_CYCLES) runs from the shadow copy to the
+acceptance of the best beat. The throughput target is met when, with results accepted at once, a batch of 64
+candidates of 64 cells each takes 1,000 cycles or fewer at 8 lanes, bank conflicts included.
+
+Weights and ego cell
+~~~~~~~~~~~~~~~~~~~~
+
+Software writes the layer words and the ego cell into staging registers on ``axi_clk``. A write of 1 to COMMIT bit 0
+copies the whole staging set into the committed set and toggles the weight-set sequence bit, in one ``axi_clk`` cycle.
+Staging writes after a commit do not touch the committed set. The committed set has reset values (W_occ = 1,
+W_clr = 1, D_safe = 0, OCC_max = 255 for every layer, ego at (0, 0), sequence bit 0), so a batch that runs before any
+commit uses defined weights. Each batch copies the committed set into the shadow at its start. A commit during a batch
+therefore takes effect at the next batch.
+
+Lanes and scheduler
+-------------------
+
+Each lane takes the next unstarted candidate of the batch. Lane ``k`` walks the segments in the order ``k``, ``k+1``,
+..., wrapping modulo 8, and skips empty segments. The sum does not depend on the order. The last cell of the candidate
+in this order carries the last-cell tag. The number of cells and the last non-empty segment are found when the
+candidate is read from the buffer.
+
+A lane presents at most one cell request per cycle: bank, word address and cell in patch. It holds the request at its
+head in a register, with the following request precomputed in a second register, so that a grant only shifts the
+pair. The scheduler compares the head banks of all lanes and, for each bank, grants the requesting lane that follows
+the bank's round-robin pointer, which then moves past the granted lane. Every lane gets one grant bit in the same cycle.
+A lane that loses presents the same request again in the next cycle.
+
+A lane may start a candidate only while one of its two result slots is free for it. A lane's candidates in flight and
+results waiting therefore number at most two, and a lane can start its next candidate while the previous result waits.
+While ``res_ready`` is low the slots fill and the lanes stop at candidate boundaries. Costs already in flight still
+land in the accumulators.
+
+Grant-to-cost pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency L is counted from the cycle in which the scheduler asserts a grant to the cycle in which the cost is held
+in the lane's input register. Every bank has the same stages, so L is the same for every bank and each lane receives its
+costs in grant order. A lane keeps only an L-deep delay line of ``{valid, last cell}`` tags and no reorder storage.
+
+=====  ======================================================  =========
+Cycle  Stage                                                   Level
+=====  ======================================================  =========
+0      grant                                                   top
+1      request crossbar register (8:1 per bank)                top
+2      partition input register (``req_``)                     partition
+3      SRAM read                                               partition
+4      cell select (8:1 of 16 bits)                            partition
+5      weight lookup and clearance shortfall, blocking flag    partition
+6      shortfall squared, ``W_occ * occ``                      partition
+7      ``W_clr`` times the square                              partition
+8      sum                                                     partition
+9      partition output register (``rsp_``)                    partition
+10     spine register beside the partition                     top
+11     response crossbar (16:1 per lane), lane input register  top
+=====  ======================================================  =========
+
+L = 11, within the limit of 12. A request on the partition's ``req_`` ports in cycle ``c`` gives its cost on the
+``rsp_`` ports in cycle ``c + 8``. No stage holds two multipliers in series. Each partition input and output is a
+register, so the partition's port budgets are the same in all four positions.
+
+Each bank has a latency monitor. It samples one grant to its bank when idle, counts the cycles until that cost reaches
+the granted lane's input register, and holds the count for AXI4-Lite.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ======================  =============================================
+Clock        Port         Period                  Domain
+===========  ===========  ======================  =============================================
+``clk``      ``clk``      1.0 ns (10 ns in shift) all but the AXI4-Lite slave
+``axi_clk``  ``axi_clk``  2.0 ns (10 ns in shift) AXI4-Lite slave and its registers, top only
+===========  ===========  ======================  =============================================
+
+``axi_clk`` is ``clk`` divided by two outside the block, so its rising edges coincide with every second rising edge of
+``clk`` at the ports. Paths between the two clocks are timed with one ``clk`` period and need no synchronizer. The
+``axi_clk`` tree is balanced to the ``clk`` tree at the crossing registers. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have typical views only.
+
+Resets
+~~~~~~
+
+``rst_n`` (``clk``) and ``axi_rst_n`` (``axi_clk``) are active low and synchronous to their own clock. Each is
+registered at the port and sent through a register tree in which every leaf is three registers from the port. The
+partitions' leaves are their own input registers. A reset therefore reaches every leaf of its domain in the same cycle
+and lasts there exactly as long as at the port. Only control state (valids, counters, state machines, pointers and the
+staging and committed registers) is reset. Data registers are not. Registers with a reset are never behind a clock
+gate whose enable excludes the reset.
+
+The minimum length of each reset is one cycle of its own clock: ``rst_n`` low at one rising edge of ``clk``, and
+``axi_rst_n`` low at one rising edge of ``axi_clk``. Every register that holds control state is cleared directly by its
+leaf in that one cycle, and no control register depends on another being cleared first, so no longer reset is needed
+for any pipeline or handshake. Port ready and valid outputs are registers cleared by their leaf, so no port accepts a
+transfer while the logic behind it is in reset. A transfer whose handshake completes in the three cycles between the
+port sampling the reset and the leaves acting is lost with the rest of the reset state.
+
+A core reset alone abandons the batch and the grid (the grid becomes invalid and its sequence bit returns to 0), empties
+both candidate buffers, clears the framing error bits, the batch count and the latency monitors, and drops any result
+beat not yet accepted. The AXI4-Lite registers keep their values. After ``rst_n`` a sender starts again at beat 0 on
+both input ports.
+
+An AXI reset alone returns the staging and committed registers and the weight-set sequence bit to their reset values
+and ends any AXI transaction in progress without a response. A batch in progress finishes with the shadow it copied at
+its start.
+
+Modes and test
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks run at 100 MHz. Register groups with a
+common enable are clocked through ``tci_clock_gate``, which wraps the kit's ICG cell with its test enable on
+``scan_en``. Scan ports stand in the RTL with their outputs tied low. The flow swaps flip-flops for scan flip-flops and
+stitches 8 chains in the partition and 8 at the top, where chain ``k`` passes through the top's own flip-flops and then
+through chain ``k`` of ``u_part_nw``, ``u_part_sw``, ``u_part_se`` and ``u_part_ne``. The ``axi_clk`` flip-flops head
+chain 0, followed by a lockup latch.
+
+Memories
+--------
+
+==================  =====  ==================  ===============================================
+Macro               Count  Size (um)           Use
+==================  =====  ==================  ===============================================
+fakeram_256x128     16     16.72 x 84.0        grid banks, four in each partition
+fakeram7_64x256     2      33.25 x 46.8        candidate buffers, one word per candidate
+==================  =====  ==================  ===============================================
+
+Both are single-port with read data valid in the cycle after the read and unknown otherwise, and pins on one vertical
+edge on M4. They are reached only through ``tci_grid_sram`` and ``tci_cand_sram``. The kit's model of fakeram_256x128
+ORs a write into the old word and it has none for fakeram7_64x256, so the project's own overwrite models stand for both
+in simulation. Their access time at the typical corner is 218 ps and their setup 50 ps. Every macro input needs about
+50 ps of hold, which the clock and area plans allow for.
+
+Size
+----
+
+The requirements estimate 21,000 cells for the partition and 17,000 for the top's own logic, 101,000 as placed. The
+number of lanes is 8. The corrected estimate follows trial synthesis and is given with its run in runs/.
+
+Floorplan
+---------
+
+The die holds the west column (``u_part_nw`` over ``u_part_sw``, orientation R0), the spine, and the east column
+(``u_part_ne`` over ``u_part_se``, mirrored about the vertical axis, MY). Plain channels between partitions are at most
+10 um wide. The grid load enters on the north edge. Candidates, results, AXI4-Lite, clocks, resets and scan use the south
+edge.
+
+Partition
+~~~~~~~~~
+
+Every partition pin is on its spine edge (east for R0), in one fixed order, so the mirrored copies present their pins on
+their own spine edge in the same vertical order. The four SRAMs stand upright along the south edge in two facing pairs.
+Each pair's pin edges face a shared channel that holds those two banks' cell selects and cost stages. The band north of
+the SRAMs and the strip along the spine edge hold the port registers, the weight table and the grid-write register.
+Signals route on M2 to M6.
+
+The fixed widths set a minimum outline. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together. Two pin-edge
+channels of about 12 um and a spine-edge strip of about 12 um give a minimum width of about 95 um, and the SRAM height
+with a band of about 11 um above it gives the same height. The outline from the 56% utilization target is set from
+trial synthesis (cell area of logic, scan, clock tree, hold and repair buffers and taps) and is not allowed below this
+minimum.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. M5 straps cross the
+SRAMs' M4 supply pins. The top has the same lower grid in the spine, and M7, M8 and M9 straps over the whole die. M7
+joins the partitions' M6 pins, and signals never use M8 or M9. The supply enters from bumps, one VDD and one VSS bump in
+each 50 um by 50 um tile, fed on the M9 straps under each bump. Static IR drop is held to 3% per rail in total, shared as
+0.5% for the partition grid and 2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and
+each candidate buffer 2 mW.
+
+Timing and port budgets
+-----------------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with extracted parasitics and 5% on-chip variation. RVT is
+the base flavour, and LVT and SLVT are used by repair, with SLVT at most 32% of each level's cells.
+
+==================================  =======  ===========  =====================
+Top interface                       Clock    Max (ns)     Applied to
+==================================  =======  ===========  =====================
+grid load                           clk      0.515        inputs and outputs
+candidates                          clk      0.420        inputs and outputs
+results                             clk      0.375        inputs and outputs
+AXI4-Lite                           axi_clk  0.940        inputs and outputs
+==================================  =======  ===========  =====================
+
+The requirements give one delay for each interface. It applies to both directions of the handshake. Minimum delays are
+0. All budgets count from the mean clock arrival at the registers. The partition's budgets are 0.55 ns for inputs and
+for outputs, minimum 0. The top's share of a partition crossing is the spine wire from its register beside the
+partition edge, and the partition's share is the path from pin to port register.

@@ -1,0 +1,27 @@
+# bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 4.0 }
