@@ -1,0 +1,86 @@
+{
+  "top": "tci_part",
+  "files": [
+    "rtl/tci_pkg.sv",
+    "rtl/tci_clock_gate.sv",
+    "rtl/tci_grid_sram.sv",
+    "rtl/tci_cost.sv",
+    "rtl/tci_bank.sv",
+    "rtl/tci_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tci_tb",
+    "files": [
+      "rtl/tci_scheduler.sv",
+      "rtl/tci_lane.sv",
+      "rtl/tci_req_xbar.sv",
+      "rtl/tci_rsp_xbar.sv",
+      "rtl/tci_cand_fetch.sv",
+      "rtl/tci_result.sv",
+      "rtl/tci_latency_monitor.sv",
+      "rtl/tci_engine.sv",
+      "rtl/tci_cand_sram.sv",
+      "rtl/tci_reset_stage.sv",
+      "rtl/tci_grid_loader.sv",
+      "rtl/tci_cand_buffer.sv",
+      "rtl/tci_batch_ctrl.sv",
+      "rtl/tci_axi_regs.sv",
+      "rtl/tci_top.sv",
+      "tb/tci_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=identical",
+      "+test=grids",
+      "+test=edge",
+      "+test=framing",
+      "+test=order",
+      "+test=stall",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tci_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tci_part/config.mk",
+    "sdc": [
+      "constraints/tci_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work began, by working concrete cases through it. Each row
+gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run
+that covers it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S5 from a second one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's model of fakeram_256x128 ORs a write into the old word. Memory that starts unknown stays unknown where
+       a zero is written, and a second grid keeps the first grid's ones.
+     - serious
+     - The project's own overwrite models of both SRAMs are named in the sign-off configurations.
+     - Bench run ``grids``: two complementary grids back to back, costs checked on both.
+   * - R2
+     - A candidate whose waypoints all equal the ego cell has no cells, so no last-cell tag returns and the best beat
+       never comes.
+     - serious
+     - A candidate has 0 to 504 cells. The cell count and last segment are found when it is read, and an empty
+       candidate is reported at once as feasible with cost 0.
+     - Bench run ``edge``: empty segments first, in the middle and last, and a wholly empty candidate.
+   * - R3
+     - Eight separate weight registers sent at a batch start let eight AXI writes that span the start, or an AXI reset
+       in the copy, give a batch a weight set that nobody wrote.
+     - serious
+     - Staging registers, a committed set loaded whole by COMMIT, and a core shadow copied from it in one cycle at each
+       batch start. Result beats carry the weight-set sequence bit.
+     - Bench runs ``order`` (commit during a batch, eight writes spanning a start) and ``reset_axi`` (AXI reset in each
+       cycle around the copy).
+   * - R4
+     - A grid load that stops at beat 2,000 and restarts, or a core reset after candidate beat 51, puts sender and block
+       out of step with no sign at the ports.
+     - serious
+     - ``grid_last`` and ``cand_last`` frame the transfers. A misframed transfer sets a sticky error bit, and a sender
+       restarts at beat 0 after ``rst_n``.
+     - Bench runs ``framing`` and ``reset_core``.
+   * - R5
+     - A grid load and a full candidate buffer waiting at a batch end had no rule, so either the grid starves or a batch
+       is scored on a new grid.
+     - serious
+     - The waiting grid load goes first. A batch is scored on the grid valid at its start, and its beats carry that
+       grid's sequence bit.
+     - Bench run ``order``.
+   * - R6
+     - With ``scan_en`` held at 1 in shift, OpenSTA passes no edge through the clock gates, so gated registers' shift
+       paths are untimed and get no hold repair.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free in shift. Sign-off's mode files hold it by case analysis.
+     - Flat shift-mode timing at FF and the scan shift simulation, both after scan stitching.
+   * - R7
+     - An ego cell of (70, 10) and a waypoint of (60, 10) make segment 0 walk columns that alias onto 5 to 0.
+     - minor
+     - The ego register has 6-bit fields.
+     - Bench run ``edge``: ego written with wide values and read back.
+   * - R8
+     - In func, ``scan_out`` is driven by a functional flip-flop and ``scan_in`` has no delay, so the constraint check is
+       not clean.
+     - minor
+     - Scan ports carry ``clk``-relative delays in both modes.
+     - ``signoff run --early`` and the full run, constrained check in both modes.
+   * - R9
+     - At the plan's 9,000 cells, 56% utilization gives an outline shorter than the SRAMs with their halos.
+     - serious
+     - The outline is derived from trial synthesis with hold buffers and growth counted, and held to the minimum set by
+       the fixed widths.
+     - Trial placement of the partition at the derived outline, with the floorplan check.
+   * - R10
+     - The lane count moves the total by at most 1,800 cells against a gap of 12,000 per partition, and the estimates
+       left out the SRAM hold buffers.
+     - serious
+     - Estimates carry hold buffers. The lane count is set after trial synthesis and the gap reported as a corrected
+       estimate. Nothing is added to reach a size.
+     - Trial synthesis cell counts per level in the runs table.
+   * - R11
+     - Two stacked candidate buffers take 98 um of spine length and leave too little spine beside them for their pins
+       and hold buffers.
+     - serious
+     - The spine is about 61 um wide, with the buffers centred between two register strips and the lanes and scheduler
+       directly north of them.
+     - Top placement and the global route congestion map around the buffers.
+   * - R12
+     - At about 2.6 W/mm2 over the partitions, scaling a measured drop gives 2.1 to 2.2% for the top against a 2% share.
+     - serious
+     - The 3% limit is split 0.5% partition and 2.5% top. Bumps are fed across their pad width, and the M8 and M9 straps
+       are sized from an early IR run.
+     - IR analysis at both levels, and an early IR run of the top on the partition abstracts.
+   * - R13
+     - The square and the ``W_clr`` product in one cycle take about 1.5 ns at SS.
+     - minor
+     - The cost stage takes four cycles, giving L = 11.
+     - Placed timing of the partition at SS.
+   * - R14
+     - A fanned batch takes 760 to 870 cycles in the model, 940 when a lane waits for its result slot, and about 2,200
+       for 64 identical candidates.
+     - serious
+     - Lane ``k`` walks segments from ``k``, each lane has two result slots, and the workload for the figure is stated.
+     - Bench runs ``workload`` (batch cycles) and ``identical``, both reported.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A grid with ``grid_last`` on beat 1999 overwrites part of a valid grid, which stays marked valid, so a batch runs
+       on a mixture of two grids. The rule for dropping beats could also discard a correct resend.
+     - serious
+     - The first accepted beat of a frame clears grid-valid, which is set only by a correctly framed grid. An early
+       last flag ends its own frame, so the next beat is beat 0. The candidate port follows the same rules.
+     - Bench run ``framing``.
+   * - S2
+     - Staging writes after a commit but before the next batch start reach the shadow, so a batch uses half of each of
+       two sets. A batch before the first commit used an unreset shadow.
+     - serious
+     - A committed set on ``axi_clk``, with reset values, is loaded whole from staging by COMMIT and copied to the
+       shadow at every batch start.
+     - Bench run ``order``: commit, then staging writes, then a batch start.
+   * - S3
+     - A batch that starts while the previous batch's results wait can send a result (an empty candidate at cost 0)
+       ahead of them, and the previous best beat then names it.
+     - serious
+     - A batch ends only when its best beat has been accepted, and the next starts after that. Every beat carries the
+       low bits of the batch count.
+     - Bench run ``stall``.
+   * - S4
+     - With ``grid_valid`` held high and grids back to back, a loader that accepts the next grid at once starves a full
+       candidate buffer for ever.
+     - serious
+     - After each grid frame ends, one waiting batch runs before the next grid beat is accepted.
+     - Bench run ``order``: back-to-back grids with a full candidate buffer.
+   * - S5
+     - Straight candidates of 64 cells need a displacement of 64 and fall off the grid, so the throughput workload would
+       walk only part of its cells and report too few cycles.
+     - serious
+     - The workload is built from on-grid paths that bend enough to hold 64 cells each, and the run fails unless every
+       measured batch has exactly 4,096 grants.
+     - Bench run ``workload`` (BATCH_GRANTS checked on every measured batch).

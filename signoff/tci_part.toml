@@ -1,0 +1,37 @@
+include = "signoff/tci_part.limits.toml"
+design = "designs/tci_part.json"
+patience = 3
+
+[files]
+synth = "build/tci_part/synth/tci_part.v"
+odb = "build/tci_part/final/tci_part.odb"
+gds = "build/tci_part/final/tci_part.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tci_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tci_part.sdc"]
+
+# partition budgets, the same in all four positions and both orientations
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[power]
+workload = "test=workload"
