@@ -1,0 +1,31 @@
+module tci_grant_counter
+  import tci_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              run_start,
+  input  logic [BANKS-1:0]  req_valid,
+  output logic [15:0]       grants
+);
+
+  // req_valid carries one bit per grant, a cycle after the grant
+  logic [4:0] issued;
+
+  always_comb begin
+    issued = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      issued = issued + {4'd0, req_valid[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grants <= '0;
+    end else if (run_start) begin
+      grants <= '0;
+    end else begin
+      grants <= grants + {11'd0, issued};
+    end
+  end
+
+endmodule
