@@ -29,10 +29,12 @@ word address           ``{l[2:0], py[4:2], px[3:2]}`` (8 bits)
 bank                   ``{py[1:0], px[1:0]} ^ g(l)``
 =====================  ===================================================
 
-The bank hash is ``g(l) = {l[2:0], 1'b0}``. Each 4 x 4 block of patches covers all 16 banks, so horizontally,
+The bank hash is ``g(l) = {1'b0, l[2:0]}``. Each 4 x 4 block of patches covers all 16 banks, so horizontally,
 vertically and diagonally adjacent patches always fall in different banks. The same patch on any two different layers
-also falls in different banks, because ``g`` differs for every layer. Lanes that walk similar candidates on different
-layers therefore rarely meet on one bank. Each bank holds 8 x 8 x 4 = 256 words, so the 16 banks hold exactly one grid.
+also falls in different banks, because ``g`` differs for every layer. The reference model chose this hash over
+``{l[2:0], 1'b0}``, which puts neighbouring layers one bank-bit 1 apart, the same bank difference as two patches a
+segment length apart, so lanes walking copies of one candidate kept meeting on one bank (doc/model.rst gives the
+figures). Each bank holds 8 x 8 x 4 = 256 words, so the 16 banks hold exactly one grid.
 
 Banks 0 to 3 are in ``u_part_nw``, 4 to 7 in ``u_part_sw``, 8 to 11 in ``u_part_ne`` and 12 to 15 in ``u_part_se``.
 Bank ``b`` is SRAM ``b[1:0]`` of partition ``b[3:2]``.
@@ -124,6 +126,8 @@ A batch runs as follows:
 4. Result beats leave as candidates finish, then the best beat. The candidate buffer is freed and the batch count
    increments when the best beat is accepted.
 
+BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted.
+
 The cfg transfer is part of the batch time. The batch cycle count (BATCH_CYCLES) runs from the shadow copy to the
 acceptance of the best beat. The throughput target is met when, with results accepted at once, a batch of 64
 candidates of 64 cells each takes 1,000 cycles or fewer at 8 lanes, bank conflicts included.
@@ -141,7 +145,8 @@ therefore takes effect at the next batch.
 Lanes and scheduler
 -------------------
 
-Each lane takes the next unstarted candidate of the batch. Lane ``k`` walks the segments in the order ``k``, ``k+1``,
+Each lane takes the next unstarted candidate of the batch. Among free lanes the lowest-numbered lane takes it, and a
+lane that is still walking may take its next candidate into a free result slot, so its walk continues without a gap. Lane ``k`` walks the segments in the order ``k``, ``k+1``,
 ..., wrapping modulo 8, and skips empty segments. The sum does not depend on the order. The last cell of the candidate
 in this order carries the last-cell tag. The number of cells and the last non-empty segment are found when the
 candidate is read from the buffer.
@@ -149,7 +154,7 @@ candidate is read from the buffer.
 A lane presents at most one cell request per cycle: bank, word address and cell in patch. It holds the request at its
 head in a register, with the following request precomputed in a second register, so that a grant only shifts the
 pair. The scheduler compares the head banks of all lanes and, for each bank, grants the requesting lane that follows
-the bank's round-robin pointer, which then moves past the granted lane. Every lane gets one grant bit in the same cycle.
+the bank's round-robin pointer, which then moves past the granted lane. The pointers are reset by ``rst_n`` and are not reset between batches. Every lane gets one grant bit in the same cycle.
 A lane that loses presents the same request again in the next cycle.
 
 A lane may start a candidate only while one of its two result slots is free for it. A lane's candidates in flight and

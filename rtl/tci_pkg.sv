@@ -17,7 +17,7 @@ package tci_pkg;
 
   // bank hash g(l)
   function automatic logic [3:0] bank_hash(input logic [2:0] layer);
-    return {layer, 1'b0};
+    return {1'b0, layer};
   endfunction
 
   function automatic logic [3:0] bank_of(input logic [2:0] layer, input logic [4:0] patch_row,
