@@ -162,6 +162,15 @@ results waiting therefore number at most two, and a lane can start its next cand
 While ``res_ready`` is low the slots fill and the lanes stop at candidate boundaries. Costs already in flight still
 land in the accumulators.
 
+Result slots follow these rules, which the protocol models (doc/protocol_model.rst) check:
+
+* A lane reserves a slot when it fetches a candidate, before its cells are known. An empty or off-grid candidate fills
+  its slot at once.
+* A slot is freed when its beat moves into the result output register, not when the beat is accepted.
+* Each lane closes its slots in fetch order, so the last-cell tag always closes the oldest slot still being walked.
+* The candidate buffer has one read port, so at most one lane fetches per cycle.
+* The running minimum is updated when a result beat is accepted.
+
 Grant-to-cost pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 

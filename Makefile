@@ -1,0 +1,29 @@
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci ci-function ci-flow ci-early signoff model
+
+all: part-place top-place
+
+include flow/flow.mk
+include flow/top.mk
+include model/murphi/model.mk
+
+# checks run on every landing
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/tci_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
+	signoff run signoff/tci_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
+
+ci-flow: part-gpl part-check
+
+ci-early: part-gpl top-synth
+	signoff run signoff/tci_part.toml --early $(PART_DIR)/3_2_stitch.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
+	signoff run signoff/tci_top.toml --early $(TOP_DIR)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
+
+# full sign-off of both levels, partition first
+signoff: all
+	signoff run signoff/tci_part.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tci_top.toml -j $(SIGNOFF_CORES)
