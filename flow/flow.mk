@@ -1,0 +1,89 @@
+BUILD ?= build
+THREADS ?= 8
+
+PART_DIR := $(BUILD)/tci_part
+PART_ORFS := $(abspath $(PART_DIR)/orfs)
+PART_RESULTS := $(PART_ORFS)/results/asap7/tci_part/base
+PART_SDC := constraints/tci_part.sdc
+
+# synthesis keeps to rvt, lvt and slvt are left to repair
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_L *_ASAP7_75t_SL
+
+# Stages rebuild on content, not dates, because the checkout is laid anew each session. Each stage's stamp holds a
+# sha256 of its inputs and the previous stage's stamp, and is rewritten only when that changes.
+define part_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PART_DIR)/1_synth.sha256: FORCE
+	$(call part_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_part/config.mk $(PART_SDC),$(PART_DONT_USE))
+
+$(PART_DIR)/1_synth.odb: $(PART_DIR)/1_synth.sha256
+	rm -rf $(PART_ORFS)
+	mkdir -p $(PART_DIR)/synth $(PART_DIR)/logs
+	/usr/bin/time -f 'synthesis %e s' -a -o $(PART_DIR)/runtime.txt \
+	  env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/tci_part/config.mk) WORK_HOME=$(PART_ORFS) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(PART_DONT_USE)' synth > $(PART_DIR)/logs/1_synth.log 2>&1
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_DIR)/synth/tci_part.v
+	cp $(PART_ORFS)/reports/asap7/tci_part/base/synth_stat.txt $(PART_DIR)/synth/stat.txt
+	grep -m1 -B0 'cells$$' $(PART_DIR)/synth/stat.txt
+	cp $(PART_RESULTS)/1_synth.odb $@
+
+# stage name, script, previous stage
+PART_STAGES := \
+  2_1_floorplan:floorplan:1_synth \
+  2_2_macros:macro_place:2_1_floorplan \
+  2_3_taps:tapcell:2_2_macros \
+  2_4_pdn:pdn:2_3_taps \
+  2_5_pins:pin_place:2_4_pdn \
+  2_6_scan:scan_swap:2_5_pins \
+  3_1_gpl:global_place:2_6_scan \
+  3_2_stitch:scan_stitch:3_1_gpl \
+  3_3_repair:place_repair:3_2_stitch \
+  3_4_place:detail_place:3_3_repair
+
+PART_COMMON := flow/scripts/open.tcl flow/tci_part/pin_order.tcl $(PART_SDC)
+
+define part_stage
+$(PART_DIR)/$(1).sha256: $(PART_DIR)/$(3).sha256 FORCE
+	$$(call part_stamp,$(PART_DIR)/$(3).sha256 flow/scripts/$(2).tcl $(PART_COMMON))
+
+$(PART_DIR)/$(1).odb: $(PART_DIR)/$(1).sha256 $(PART_DIR)/$(3).odb
+	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
+	STAGE_IN=$(PART_DIR)/$(3).odb STAGE_OUT=$(PART_DIR)/$(1).odb STAGE_REPORT=$(PART_DIR)/reports/$(1).rpt \
+	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  /usr/bin/time -f '$(1) %e s' -a -o $(PART_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/$(2).tcl > $(PART_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(foreach stage,$(PART_STAGES),$(eval $(call part_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# timing at placement, SS with ideal clocks
+$(PART_DIR)/3_5_timing.sha256: $(PART_DIR)/3_4_place.sha256 FORCE
+	$(call part_stamp,$(PART_DIR)/3_4_place.sha256 flow/scripts/timing_report.tcl $(PART_COMMON))
+
+$(PART_DIR)/reports/3_timing.rpt: $(PART_DIR)/3_5_timing.sha256 $(PART_DIR)/3_4_place.odb
+	@mkdir -p $(@D)
+	STAGE_IN=$(PART_DIR)/3_4_place.odb STAGE_REPORT=$@ PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  openroad -no_init -exit flow/scripts/timing_report.tcl > $(PART_DIR)/logs/3_5_timing.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/3_5_timing.log; exit 1; }
+	grep -A1 -m1 'worst slack' $(PART_DIR)/logs/3_5_timing.log
+
+.PHONY: part-synth part-floorplan part-gpl part-place part-check FORCE
+FORCE:
+
+part-synth: $(PART_DIR)/1_synth.odb
+part-floorplan: $(PART_DIR)/2_6_scan.odb
+part-gpl: $(PART_DIR)/3_2_stitch.odb
+part-place: $(PART_DIR)/reports/3_timing.rpt
+
+# floorplan and scan targets on the placed database
+PART_CHECK_DB ?= $(PART_DIR)/3_4_place.odb
+part-check: $(PART_CHECK_DB)
+	CHECK_DB=$(PART_CHECK_DB) openroad -no_init -exit flow/check_floorplan.tcl > $(PART_DIR)/logs/check_floorplan.log 2>&1 \
+	  || { cat $(PART_DIR)/logs/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(PART_DIR)/logs/check_floorplan.log
