@@ -14,6 +14,7 @@
     "rtl/tci_cand_fetch.sv",
     "rtl/tci_result.sv",
     "rtl/tci_latency_monitor.sv",
+    "rtl/tci_grant_counter.sv",
     "rtl/tci_engine.sv",
     "rtl/tci_cand_sram.sv",
     "rtl/tci_reset_stage.sv",
@@ -25,16 +26,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tci_tb",
-    "files": ["tb/tci_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tci_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -52,9 +77,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tci_model.py",
-  "macros": ["tci_part", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "tci_part",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tci_top/config.mk", "sdc": ["constraints/tci_top.sdc"]},
-  "goal": {"figure": "batch_cycles_at_8_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tci_top/config.mk",
+    "sdc": [
+      "constraints/tci_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "batch_cycles_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

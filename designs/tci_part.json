@@ -31,6 +31,7 @@
       "rtl/tci_cand_fetch.sv",
       "rtl/tci_result.sv",
       "rtl/tci_latency_monitor.sv",
+      "rtl/tci_grant_counter.sv",
       "rtl/tci_engine.sv",
       "rtl/tci_cand_sram.sv",
       "rtl/tci_reset_stage.sv",
