@@ -341,6 +341,7 @@ module tci_lane
     logic                info_clk;
     logic [SUM_BITS:0]   total;
     logic [SUM_BITS-1:0] cost;
+    logic                saturated;
     logic                blocked;
     logic [5:0]          index;
     logic                off_grid;
@@ -364,13 +365,16 @@ module tci_lane
       .gated_clk(info_clk)
     );
 
-    // saturating accumulator
+    // A carry out sets a sticky flag and the sum is clamped only at the slot output, which keeps the
+    // 32-bit clamp off the adder path. An off-grid candidate starts saturated.
     always_ff @(posedge sum_clk) begin
       if (start) begin
-        cost <= {SUM_BITS{offer_off_grid}};
+        cost <= '0;
+        saturated <= offer_off_grid;
         blocked <= 1'b0;
       end else begin
-        cost <= total[SUM_BITS] ? '1 : total[SUM_BITS-1:0];
+        cost <= total[SUM_BITS-1:0];
+        saturated <= saturated || total[SUM_BITS];
         blocked <= blocked || cell_block;
       end
     end
@@ -381,7 +385,7 @@ module tci_lane
       cells <= offer_cells;
     end
 
-    assign slot_cost[s] = cost;
+    assign slot_cost[s] = saturated ? '1 : cost;
     assign slot_blocked[s] = blocked;
     assign slot_index[s] = index;
     assign slot_off_grid[s] = off_grid;

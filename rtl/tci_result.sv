@@ -26,26 +26,6 @@ module tci_result
   // beat fields below the sequence bits: cells, off_grid, blocked, feasible, index, cost
   localparam int BEAT_BITS = 9 + 3 + 6 + SUM_BITS;
 
-  logic                 staged_valid;
-  logic [SUM_BITS-1:0]  staged_cost;
-  logic [5:0]           staged_index;
-  logic                 staged_blocked;
-  logic                 staged_off_grid;
-  logic [8:0]           staged_cells;
-  logic                 staged_feasible;
-  logic                 staged_move;
-  logic                 staged_open;
-  logic                 skid_valid;
-  logic [BEAT_BITS-1:0] skid_beat;
-  logic [BEAT_BITS-1:0] staged_beat;
-  logic [BEAT_BITS-1:0] best_beat;
-  logic [BEAT_BITS-1:0] output_beat;
-  logic                 output_best;
-  logic                 accept;
-  logic                 output_open;
-  logic                 send_best;
-  logic [5:0]           beat_count;
-
   // lane select, lowest lane first
   logic [LANES-1:0]     pick;
   logic [SUM_BITS-1:0]  pick_cost;
@@ -53,6 +33,7 @@ module tci_result
   logic                 pick_blocked;
   logic                 pick_off_grid;
   logic [8:0]           pick_cells;
+  logic [BEAT_BITS-1:0] pick_beat;
 
   always_comb begin
     logic seen;
@@ -78,40 +59,92 @@ module tci_result
     end
   end
 
-  assign staged_move = staged_valid && !skid_valid;
-  assign staged_open = !staged_valid || staged_move;
-  assign slot_taken = pick & {LANES{staged_open}};
+  assign pick_beat = {pick_cells, pick_off_grid, pick_blocked, !pick_blocked && !pick_off_grid, pick_index, pick_cost};
 
-  // staging register
-  logic staged_clk;
+  // output register and skid
+  logic                 skid_valid;
+  logic [BEAT_BITS-1:0] skid_beat;
+  logic [BEAT_BITS-1:0] output_beat;
+  logic                 output_best;
+  logic                 arrive;
+  logic                 accept;
+  logic                 output_open;
+  logic                 best_due;
+  logic [5:0]           beat_count;
+  logic [BEAT_BITS-1:0] best_beat;
 
-  tci_clock_gate u_staged_gate (
-    .clk      (clk),
-    .enable   (staged_open && slot_valid != '0),
-    .scan_en  (scan_en),
-    .gated_clk(staged_clk)
-  );
-
-  always_ff @(posedge staged_clk) begin
-    staged_cost <= pick_cost;
-    staged_index <= pick_index;
-    staged_blocked <= pick_blocked;
-    staged_off_grid <= pick_off_grid;
-    staged_cells <= pick_cells;
-  end
+  assign arrive = slot_valid != '0 && !skid_valid;
+  assign slot_taken = pick & {LANES{!skid_valid}};
+  assign accept = res_valid && res_ready;
+  assign output_open = !res_valid || accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staged_valid <= 1'b0;
-    end else if (staged_open) begin
-      staged_valid <= slot_valid != '0;
+      res_valid <= 1'b0;
+      output_best <= 1'b0;
+      skid_valid <= 1'b0;
+      best_due <= 1'b0;
+      beat_count <= '0;
+      run_done <= 1'b0;
+    end else begin
+      if (output_open) begin
+        res_valid <= skid_valid || arrive || best_due;
+        output_best <= best_due;
+        skid_valid <= 1'b0;
+        best_due <= 1'b0;
+      end else if (arrive) begin
+        skid_valid <= 1'b1;
+      end
+      if (run_start) begin
+        beat_count <= '0;
+      end else if (accept && !output_best) begin
+        beat_count <= beat_count + 6'd1;
+        if (beat_count == 6'd63) begin
+          best_due <= 1'b1;
+        end
+      end
+      run_done <= accept && output_best;
     end
   end
 
-  assign staged_feasible = !staged_blocked && !staged_off_grid;
-  assign staged_beat = {staged_cells, staged_off_grid, staged_blocked, staged_feasible, staged_index, staged_cost};
+  logic output_clk;
+  logic skid_clk;
 
-  // running best, lowest cost then lowest index
+  tci_clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (output_open && (skid_valid || arrive || best_due)),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  tci_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (!output_open && arrive),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
+      output_beat <= skid_beat;
+    end else if (arrive) begin
+      output_beat <= pick_beat;
+    end else begin
+      output_beat <= best_beat;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= pick_beat;
+  end
+
+  assign res_data = {batch_count, output_beat[BEAT_BITS-1 -: 9], weight_seq, grid_seq, output_best,
+                     output_beat[BEAT_BITS-10:0]};
+
+  // running best of accepted beats, lowest cost then lowest index
+  logic [SUM_BITS-1:0] output_cost;
+  logic [5:0]          output_index;
+  logic                output_feasible;
   logic                best_valid;
   logic [SUM_BITS-1:0] best_cost;
   logic [5:0]          best_index;
@@ -119,20 +152,23 @@ module tci_result
   logic                better;
   logic                best_clk;
 
-  assign better = staged_feasible && (!best_valid || staged_cost < best_cost ||
-                                      (staged_cost == best_cost && staged_index < best_index));
+  assign output_cost = output_beat[SUM_BITS-1:0];
+  assign output_index = output_beat[SUM_BITS +: 6];
+  assign output_feasible = output_beat[SUM_BITS+6];
+  assign better = output_feasible && (!best_valid || output_cost < best_cost ||
+                                      (output_cost == best_cost && output_index < best_index));
 
   tci_clock_gate u_best_gate (
     .clk      (clk),
-    .enable   (staged_move && better),
+    .enable   (accept && !output_best && better),
     .scan_en  (scan_en),
     .gated_clk(best_clk)
   );
 
   always_ff @(posedge best_clk) begin
-    best_cost <= staged_cost;
-    best_index <= staged_index;
-    best_cells <= staged_cells;
+    best_cost <= output_cost;
+    best_index <= output_index;
+    best_cells <= output_beat[BEAT_BITS-1 -: 9];
   end
 
   always_ff @(posedge clk) begin
@@ -140,7 +176,7 @@ module tci_result
       best_valid <= 1'b0;
     end else if (run_start) begin
       best_valid <= 1'b0;
-    end else if (staged_move && better) begin
+    end else if (accept && !output_best && better) begin
       best_valid <= 1'b1;
     end
   end
@@ -152,68 +188,5 @@ module tci_result
       best_beat = {9'd0, 1'b0, 1'b0, 1'b0, 6'd0, {SUM_BITS{1'b1}}};
     end
   end
-
-  // output register and skid
-  assign accept = res_valid && res_ready;
-  assign output_open = !res_valid || accept;
-  assign send_best = accept && !output_best && beat_count == 6'd63;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-      output_best <= 1'b0;
-      skid_valid <= 1'b0;
-      beat_count <= '0;
-      run_done <= 1'b0;
-    end else begin
-      if (output_open) begin
-        res_valid <= skid_valid || staged_move || send_best;
-        output_best <= send_best;
-        skid_valid <= 1'b0;
-      end else if (staged_move) begin
-        skid_valid <= 1'b1;
-      end
-      if (run_start) begin
-        beat_count <= '0;
-      end else if (accept && !output_best) begin
-        beat_count <= beat_count + 6'd1;
-      end
-      run_done <= accept && output_best;
-    end
-  end
-
-  logic output_clk;
-  logic skid_clk;
-
-  tci_clock_gate u_output_gate (
-    .clk      (clk),
-    .enable   (output_open && (skid_valid || staged_move || send_best)),
-    .scan_en  (scan_en),
-    .gated_clk(output_clk)
-  );
-
-  tci_clock_gate u_skid_gate (
-    .clk      (clk),
-    .enable   (!output_open && staged_move),
-    .scan_en  (scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      output_beat <= skid_beat;
-    end else if (staged_move) begin
-      output_beat <= staged_beat;
-    end else begin
-      output_beat <= best_beat;
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= staged_beat;
-  end
-
-  assign res_data = {batch_count, output_beat[BEAT_BITS-1 -: 9], weight_seq, grid_seq, output_best,
-                     output_beat[BEAT_BITS-10:0]};
 
 endmodule
