@@ -1,0 +1,19 @@
+module tci_cand_sram (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  fakeram7_64x256 u_macro (
+    .rd_out(rd_out),
+    .addr_in(addr_in),
+    .we_in(we_in),
+    .wd_in(wd_in),
+    .clk(clk),
+    .ce_in(ce_in)
+  );
+
+endmodule
