@@ -1,0 +1,720 @@
+`timescale 1ns / 1ps
+
+module tci_tb;
+
+  `include "tci_tb_model.svh"
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ERROR = 12'h008;
+  localparam logic [11:0] REG_COMMIT = 12'h00C;
+  localparam logic [11:0] REG_EGO = 12'h010;
+  localparam logic [11:0] REG_LAYER = 12'h020;
+  localparam logic [11:0] REG_BATCH_COUNT = 12'h040;
+  localparam logic [11:0] REG_BATCH_CYCLES = 12'h044;
+  localparam logic [11:0] REG_BATCH_GRANTS = 12'h048;
+  localparam logic [11:0] REG_LATENCY = 12'h080;
+
+  localparam logic [31:0] ID_VALUE = 32'h54434901;
+  localparam int LATENCY_CYCLES = 11;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         axi_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         axi_rst_n = 1'b0;
+  logic         grid_valid = 1'b0;
+  logic         grid_ready;
+  logic         grid_last = 1'b0;
+  logic [127:0] grid_data = '0;
+  logic         cand_valid = 1'b0;
+  logic         cand_ready;
+  logic         cand_last = 1'b0;
+  logic [127:0] cand_data = '0;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  logic [63:0]  res_data;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  tci_top dut (.*);
+
+  // bench state
+  real      period_ns = 1.0;
+  string    test_name = "workload";
+  int       seed = 1;
+  int       errors = 0;
+  longint   cycle = 0;
+  longint   watchdog_cycles = 400000;
+  bit       monitor_on = 1'b0;
+  bit       ignore_results = 1'b0;
+  bit       axi_quiet = 1'b0;
+  bit       sender_abort = 1'b0;
+  bit       axi_abort = 1'b0;
+  int       axi_resets = 0;
+  Batch     pending [$];
+  Batch     finished [$];
+  int       batches_done = 0;
+  int       batch_count_model = 0;
+  bit       batch_active = 1'b0;
+  bit       grid_frame_active = 1'b0;
+  int       grid_accepted = 0;
+  int       grid_sent = 0;
+  int       cand_accepted = 0;
+  int       results_accepted = 0;
+  longint   last_grid_cycle = 0;
+  bit       result_hold = 1'b0;
+  logic [63:0] result_hold_data = '0;
+  bit       write_response_hold = 1'b0;
+  bit       read_response_hold = 1'b0;
+  logic [31:0] read_hold_data = '0;
+
+  // model of the register side
+  weights_t staged;
+  weights_t committed;
+  bit       committed_seq = 1'b0;
+  int       grid_pattern = PATTERN_BASE;
+  bit       grid_seq = 1'b0;
+
+  // result port backpressure
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int       ready_percent = 50;
+
+  // clocks: axi_clk rises on every second rising edge of clk
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_bench(string message);
+    fail(message);
+    finish_bench();
+  endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog at cycle %0d in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // inputs change on the falling edge of clk, away from every sampling edge
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // the falling edge of clk just before a rising edge of axi_clk
+  task automatic axi_tick();
+    do @(negedge clk); while (axi_clk);
+  endtask
+
+  // result port, checks against the model
+  function automatic void take_result(logic [63:0] beat);
+    Batch batch;
+    int index;
+    logic [63:0] expected;
+    if (pending.size() == 0) begin
+      fail($sformatf("result beat with no batch expected: %s", beat_text(beat)));
+      return;
+    end
+    batch = pending[0];
+    if (batch.chosen < 0) begin
+      batch.chosen = 0;
+      for (int a = 0; a < batch.options; a++) begin
+        if (batch.weight_seq[a] == beat[43]) batch.chosen = a;
+      end
+    end
+    if (!beat[41]) begin
+      index = beat[37:32];
+      if (batch.seen[index]) fail($sformatf("%s: candidate %0d reported twice", batch.name, index));
+      batch.seen[index] = 1'b1;
+      batch.count++;
+      batch.result_cycle[index] = cycle;
+      expected = batch.expected(index, batch_count_model);
+      if (beat !== expected) begin
+        fail($sformatf("%s: result %0d\n  got      %s\n  expected %s", batch.name, index, beat_text(beat),
+                       beat_text(expected)));
+      end
+    end else begin
+      if (batch.count != 64) fail($sformatf("%s: best beat after %0d result beats", batch.name, batch.count));
+      expected = batch.expected_best(batch_count_model);
+      if (beat !== expected) begin
+        fail($sformatf("%s: best beat\n  got      %s\n  expected %s", batch.name, beat_text(beat),
+                       beat_text(expected)));
+      end
+      batch.best_cycle = cycle;
+      void'(pending.pop_front());
+      finished.push_back(batch);
+      batches_done++;
+      batch_count_model++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      if (res_valid && res_ready) begin
+        results_accepted++;
+        if (grid_frame_active) fail("result beat accepted during a grid frame");
+        batch_active = !res_data[41];
+        if (!ignore_results) take_result(res_data);
+      end
+      if (result_hold && !ignore_results && (!res_valid || res_data !== result_hold_data)) begin
+        fail("res_valid or res_data changed before the beat was accepted");
+      end
+      result_hold = res_valid && !res_ready;
+      result_hold_data = res_data;
+      if (grid_valid && grid_ready) begin
+        if (batch_active) fail("grid beat accepted while a batch runs");
+        grid_frame_active = !grid_last;
+        grid_accepted++;
+        last_grid_cycle = cycle;
+      end
+      if (cand_valid && cand_ready) cand_accepted++;
+    end
+  end
+
+  // AXI protocol checks
+  always @(posedge axi_clk) begin
+    if (monitor_on && !axi_quiet) begin
+      if (s_axi_bvalid && s_axi_bresp != 2'b00) fail("bresp is not OKAY");
+      if (s_axi_rvalid && s_axi_rresp != 2'b00) fail("rresp is not OKAY");
+      if (s_axi_awready != s_axi_wready) fail("awready and wready differ");
+      if (s_axi_awvalid && s_axi_awready && s_axi_bvalid) fail("write accepted while a response is pending");
+      if (write_response_hold && !s_axi_bvalid) fail("bvalid dropped before bready");
+      if (read_response_hold && (!s_axi_rvalid || s_axi_rdata !== read_hold_data)) begin
+        fail("rvalid or rdata changed before rready");
+      end
+    end
+    write_response_hold = s_axi_bvalid && !s_axi_bready;
+    read_response_hold = s_axi_rvalid && !s_axi_rready;
+    read_hold_data = s_axi_rdata;
+  end
+
+  // result backpressure
+  initial begin
+    int hold_left;
+    bit level;
+    hold_left = 0;
+    level = 1'b1;
+    forever begin
+      tick();
+      case (ready_mode)
+        READY_HIGH:   res_ready = 1'b1;
+        READY_LOW:    res_ready = 1'b0;
+        READY_RANDOM: res_ready = $urandom_range(99) < ready_percent;
+        default: begin
+          if (hold_left == 0) begin
+            level = $urandom_range(1);
+            hold_left = $urandom_range(300, 1);
+          end
+          hold_left--;
+          res_ready = level;
+        end
+      endcase
+    end
+  end
+
+  // AXI4-Lite master: one process per channel takes requests in order, so the tests stay small
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          delay;
+  } axi_request_t;
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int           writes_issued = 0;
+  int           writes_done = 0;
+  int           reads_issued = 0;
+  int           reads_done = 0;
+  logic [31:0]  read_results [int];
+
+  initial begin
+    axi_request_t request;
+    bit address_done;
+    bit data_done;
+    forever begin
+      axi_tick();
+      if (axi_abort) begin
+        write_requests.delete();
+        writes_done = writes_issued;
+      end else if (write_requests.size() != 0) begin
+        request = write_requests.pop_front();
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = request.address;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = request.data;
+        s_axi_wstrb = request.strobe;
+        s_axi_bready = (request.delay == 0);
+        while (!axi_abort && (s_axi_awvalid || s_axi_wvalid)) begin
+          address_done = s_axi_awvalid && s_axi_awready;
+          data_done = s_axi_wvalid && s_axi_wready;
+          axi_tick();
+          if (address_done) s_axi_awvalid = 1'b0;
+          if (data_done) s_axi_wvalid = 1'b0;
+        end
+        while (!axi_abort && !s_axi_bvalid) axi_tick();
+        for (int n = 0; n < request.delay && !axi_abort; n++) axi_tick();
+        if (!axi_abort) begin
+          s_axi_bready = 1'b1;
+          axi_tick();
+          s_axi_bready = 1'b0;
+        end
+        writes_done++;
+      end
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    forever begin
+      axi_tick();
+      if (axi_abort) begin
+        read_requests.delete();
+        reads_done = reads_issued;
+      end else if (read_requests.size() != 0) begin
+        request = read_requests.pop_front();
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = request.address;
+        s_axi_rready = (request.delay == 0);
+        while (!axi_abort && !s_axi_arready) axi_tick();
+        if (!axi_abort) axi_tick();
+        s_axi_arvalid = 1'b0;
+        while (!axi_abort && !s_axi_rvalid) axi_tick();
+        for (int n = 0; n < request.delay && !axi_abort; n++) axi_tick();
+        if (!axi_abort) begin
+          s_axi_rready = 1'b1;
+          read_results[reads_done + 1] = s_axi_rdata;
+          axi_tick();
+          s_axi_rready = 1'b0;
+        end
+        reads_done++;
+      end
+    end
+  end
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           int bready_delay = 0);
+    int ticket;
+    write_requests.push_back('{address, data, strobe, bready_delay});
+    writes_issued++;
+    ticket = writes_issued;
+    while (writes_done < ticket) tick();
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, input int rready_delay = 0);
+    int ticket;
+    read_requests.push_back('{address, 32'd0, 4'd0, rready_delay});
+    reads_issued++;
+    ticket = reads_issued;
+    while (reads_done < ticket) tick();
+    data = read_results.exists(ticket) ? read_results[ticket] : 32'd0;
+    read_results.delete(ticket);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string name,
+                                 logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s (0x%03h) reads %h, expected %h (mask %h)", name, address, data, value, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] status_value(bit valid, bit grid_sequence, bit weight_sequence, bit running,
+                                               bit frame, int full);
+    /* verilator no_inline_task */
+    return {25'd0, 2'(full), frame, running, weight_sequence, grid_sequence, valid};
+  endfunction
+
+  // weights and commit; a reset in the middle ends the sequence
+  task automatic stage(weights_t weights);
+    int resets;
+    resets = axi_resets;
+    for (int l = 0; l < 9; l++) begin
+      axi_write((l < 8) ? REG_LAYER + 12'(4 * l) : REG_EGO,
+                (l < 8) ? weights.layer[l] : {18'd0, weights.ego_y, 2'd0, weights.ego_x});
+      if (axi_resets != resets) return;
+    end
+    staged = weights;
+  endtask
+
+  task automatic commit();
+    axi_write(REG_COMMIT, 32'd1);
+    committed = staged;
+    committed_seq = !committed_seq;
+  endtask
+
+  task automatic stage_and_commit(weights_t weights);
+    stage(weights);
+    commit();
+  endtask
+
+  // grid port; after a core reset the sender restarts at beat 0
+  typedef struct {
+    int pattern;
+    int beats;
+    int last_at;
+  } grid_request_t;
+
+  grid_request_t grid_requests [$];
+  int            grid_issued = 0;
+  int            grid_done = 0;
+
+  initial begin
+    grid_request_t request;
+    forever begin
+      tick();
+      if (sender_abort) begin
+        grid_requests.delete();
+        grid_done = grid_issued;
+      end
+      while (grid_requests.size() != 0) begin
+        request = grid_requests.pop_front();
+        for (int n = 0; n < request.beats && !sender_abort; n++) begin
+          grid_valid = 1'b1;
+          grid_data = grid_patch(request.pattern, n % 4096);
+          grid_last = (n == request.last_at);
+          while (!grid_ready && !sender_abort) tick();
+          tick();
+          if (!sender_abort) grid_sent++;
+        end
+        grid_valid = 1'b0;
+        grid_last = 1'b0;
+        grid_done++;
+      end
+    end
+  end
+
+  task automatic grid_send(int pattern, int beats = 4096, int last_at = 4095, bit wait_done = 1'b1);
+    int ticket;
+    grid_requests.push_back('{pattern, beats, last_at});
+    grid_issued++;
+    ticket = grid_issued;
+    while (wait_done && grid_done < ticket) tick();
+  endtask
+
+  task automatic load_grid(int pattern);
+    grid_send(pattern);
+    grid_pattern = pattern;
+    grid_seq = !grid_seq;
+  endtask
+
+  // candidate port; a complete batch is expected once its last beat is sent
+  typedef struct {
+    int beats;
+    int last_at;
+    bit expect_results;
+    int gap_percent;
+  } cand_request_t;
+
+  cand_request_t cand_requests [$];
+  Batch          cand_batches [$];
+  int            cand_issued = 0;
+  int            cand_done = 0;
+
+  initial begin
+    cand_request_t request;
+    Batch batch;
+    forever begin
+      tick();
+      if (sender_abort) begin
+        cand_requests.delete();
+        cand_batches.delete();
+        cand_done = cand_issued;
+      end
+      while (cand_requests.size() != 0) begin
+        request = cand_requests.pop_front();
+        batch = cand_batches.pop_front();
+        for (int n = 0; n < request.beats && !sender_abort; n++) begin
+          while (request.gap_percent > 0 && $urandom_range(99) < request.gap_percent) begin
+            cand_valid = 1'b0;
+            tick();
+          end
+          cand_valid = 1'b1;
+          cand_data = batch.beat(n);
+          cand_last = (n == request.last_at);
+          while (!cand_ready && !sender_abort) tick();
+          tick();
+        end
+        cand_valid = 1'b0;
+        cand_last = 1'b0;
+        if (request.expect_results && !sender_abort) pending.push_back(batch);
+        cand_done++;
+      end
+    end
+  end
+
+  task automatic cand_send(Batch batch, int beats = 128, int last_at = 127, bit expect_results = 1'b1,
+                           int gap_percent = 0);
+    int ticket;
+    cand_requests.push_back('{beats, last_at, expect_results, gap_percent});
+    cand_batches.push_back(batch);
+    cand_issued++;
+    ticket = cand_issued;
+    while (cand_done < ticket) tick();
+  endtask
+
+  // expectations with the grid and committed weights of the moment
+  function automatic Batch prepared(Batch batch);
+    batch.on_grid(grid_pattern, grid_seq);
+    batch.allow(committed, committed_seq);
+    batch.compute();
+    return batch;
+  endfunction
+
+  function automatic Batch random_batch(string name, int reach);
+    Batch batch;
+    batch = new(name);
+    batch.fill_random(committed.ego_x, committed.ego_y, reach);
+    return prepared(batch);
+  endfunction
+
+  function automatic Batch random_batch_on(string name, int reach, int pattern, bit grid_sequence,
+                                           weights_t weights, bit weight_sequence);
+    Batch batch;
+    batch = new(name);
+    batch.fill_random(weights.ego_x, weights.ego_y, reach);
+    batch.on_grid(pattern, grid_sequence);
+    batch.allow(weights, weight_sequence);
+    batch.compute();
+    return batch;
+  endfunction
+
+  task automatic wait_batches(int count, int limit = 40000);
+    longint start;
+    start = cycle;
+    while (batches_done < count) begin
+      tick();
+      if (cycle - start > limit) abort_bench($sformatf("timed out waiting for batch %0d", count));
+    end
+  endtask
+
+  task automatic wait_results(Batch batch, int count, int limit = 40000);
+    longint start;
+    start = cycle;
+    while (batch.count < count && batch.best_cycle == 0) begin
+      tick();
+      if (cycle - start > limit) abort_bench($sformatf("%s: timed out waiting for results", batch.name));
+    end
+  endtask
+
+  task automatic run_batch(Batch batch);
+    int target;
+    target = batches_done + pending.size() + 1;
+    cand_send(batch);
+    wait_batches(target);
+  endtask
+
+  // resets at their minimum length
+  task automatic core_reset();
+    tick();
+    sender_abort = 1'b1;
+    ignore_results = 1'b1;
+    rst_n = 1'b0;
+    grid_valid = 1'b0;
+    grid_last = 1'b0;
+    cand_valid = 1'b0;
+    cand_last = 1'b0;
+    tick();
+    rst_n = 1'b1;
+    grid_valid = 1'b0;
+    cand_valid = 1'b0;
+    ticks(3);
+    if (grid_ready || cand_ready || res_valid) begin
+      fail($sformatf("ports not cleared after the core reset: grid_ready %b cand_ready %b res_valid %b",
+                     grid_ready, cand_ready, res_valid));
+    end
+    pending.delete();
+    batch_count_model = 0;
+    batch_active = 1'b0;
+    grid_frame_active = 1'b0;
+    result_hold = 1'b0;
+    grid_seq = 1'b0;
+    sender_abort = 1'b0;
+    ignore_results = 1'b0;
+  endtask
+
+  task automatic drop_axi_inputs();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_reset();
+    axi_tick();
+    axi_resets++;
+    axi_abort = 1'b1;
+    axi_quiet = 1'b1;
+    axi_rst_n = 1'b0;
+    drop_axi_inputs();
+    axi_tick();
+    axi_rst_n = 1'b1;
+    drop_axi_inputs();
+    repeat (3) axi_tick();
+    if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
+      fail("AXI outputs not cleared after the AXI reset");
+    end
+    staged = reset_weights();
+    committed = reset_weights();
+    committed_seq = 1'b0;
+    write_response_hold = 1'b0;
+    read_response_hold = 1'b0;
+    axi_abort = 1'b0;
+    axi_quiet = 1'b0;
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    ticks(8);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    ticks(8);
+    monitor_on = 1'b1;
+    staged = reset_weights();
+    committed = reset_weights();
+    committed_seq = 1'b0;
+    grid_seq = 1'b0;
+  endtask
+
+  // candidate generators
+  function automatic logic [31:0] ring_step(int position);
+    /* verilator no_inline_task */
+    int p;
+    p = ((position % 64) + 64) % 64;
+    if (p < 16) return {16'(-8 + p), 16'(8)};
+    if (p < 32) return {16'(8), 16'(8 - (p - 16))};
+    if (p < 48) return {16'(8 - (p - 32)), 16'(-8)};
+    return {16'(-8), 16'(-8 + (p - 48))};
+  endfunction
+
+  // a fan of 64-cell candidates from one ego cell, in heading and curvature
+  function automatic void fan_candidates(output logic [255:0] candidates [64], input int ego_x, input int ego_y);
+    /* verilator no_inline_task */
+    int curvature [8] = '{7, -7, 8, -8, 9, -9, 10, -10};
+    for (int i = 0; i < 64; i++) begin
+      int x;
+      int y;
+      x = ego_x;
+      y = ego_y;
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] step;
+        step = ring_step((i % 8) * 8 + curvature[i / 8] * k);
+        x += $signed(step[15:0]);
+        y += $signed(step[31:16]);
+        candidates[i][32*k +: 32] = waypoint(x, y);
+      end
+    end
+  endfunction
+
+  // case files, or the same kind of data made here when they are absent
+  function automatic void load_cases(string name, output logic [255:0] candidates [64], output int ego_x,
+                                     output int ego_y);
+    /* verilator no_inline_task */
+    logic [255:0] from_file [0:63];
+    logic [15:0] ego_file [0:0];
+    foreach (from_file[i]) from_file[i] = '1;
+    ego_file[0] = '1;
+    $readmemh({"tests/cases/", name, ".hex"}, from_file);
+    $readmemh("tests/cases/workload_ego.hex", ego_file);
+    if (from_file[0] === '1 || ego_file[0] === '1) begin
+      $display("note: tests/cases/%s.hex or workload_ego.hex is missing, the bench makes its own fan", name);
+      ego_x = 32;
+      ego_y = 32;
+      fan_candidates(candidates, ego_x, ego_y);
+      if (name == "identical") foreach (candidates[i]) candidates[i] = candidates[0];
+    end else begin
+      ego_x = ego_file[0][7:0];
+      ego_y = ego_file[0][15:8];
+      foreach (candidates[i]) candidates[i] = from_file[i];
+    end
+  endfunction
+
+  function automatic void check_workload(Batch batch, string name);
+    for (int i = 0; i < 64; i++) begin
+      if (batch.outcome[0][i].off_grid || batch.cells(i) != 64) begin
+        fail($sformatf("%s case %0d is not an on-grid 64-cell candidate (%0d cells)", name, i, batch.cells(i)));
+      end
+    end
+    if (batch.weights[0].ego_x > 63 || batch.weights[0].ego_y > 63) fail($sformatf("%s ego is off the grid", name));
+  endfunction
+
+  `include "tci_tb_tests.svh"
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    initial_reset();
+    case (test_name)
+      "workload":   test_workload();
+      "identical":  test_identical();
+      "grids":      test_grids();
+      "edge":       test_edge();
+      "framing":    test_framing();
+      "order":      test_order();
+      "stall":      test_stall();
+      "axi":        test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "reset_both": test_reset_both();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    ticks(20);
+    if (pending.size() != 0) fail($sformatf("%0d batches still expected at the end", pending.size()));
+    finish_bench();
+  end
+
+endmodule
