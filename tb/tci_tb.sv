@@ -272,9 +272,9 @@ module tci_tb;
 
   axi_request_t write_requests [$];
   axi_request_t read_requests [$];
-  int           writes_issued = 0;
+  int           writes_requested = 0;
   int           writes_done = 0;
-  int           reads_issued = 0;
+  int           reads_requested = 0;
   int           reads_done = 0;
   logic [31:0]  read_results [int];
 
@@ -286,7 +286,7 @@ module tci_tb;
       axi_tick();
       if (axi_abort) begin
         write_requests.delete();
-        writes_done = writes_issued;
+        writes_done = writes_requested;
       end else if (write_requests.size() != 0) begin
         request = write_requests.pop_front();
         s_axi_awvalid = 1'b1;
@@ -320,7 +320,7 @@ module tci_tb;
       axi_tick();
       if (axi_abort) begin
         read_requests.delete();
-        reads_done = reads_issued;
+        reads_done = reads_requested;
       end else if (read_requests.size() != 0) begin
         request = read_requests.pop_front();
         s_axi_arvalid = 1'b1;
@@ -346,16 +346,16 @@ module tci_tb;
                            int bready_delay = 0);
     int ticket;
     write_requests.push_back('{address, data, strobe, bready_delay});
-    writes_issued++;
-    ticket = writes_issued;
+    writes_requested++;
+    ticket = writes_requested;
     while (writes_done < ticket) tick();
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, input int rready_delay = 0);
     int ticket;
     read_requests.push_back('{address, 32'd0, 4'd0, rready_delay});
-    reads_issued++;
-    ticket = reads_issued;
+    reads_requested++;
+    ticket = reads_requested;
     while (reads_done < ticket) tick();
     data = read_results.exists(ticket) ? read_results[ticket] : 32'd0;
     read_results.delete(ticket);
@@ -407,7 +407,7 @@ module tci_tb;
   } grid_request_t;
 
   grid_request_t grid_requests [$];
-  int            grid_issued = 0;
+  int            grid_requested = 0;
   int            grid_done = 0;
 
   initial begin
@@ -416,7 +416,7 @@ module tci_tb;
       tick();
       if (sender_abort) begin
         grid_requests.delete();
-        grid_done = grid_issued;
+        grid_done = grid_requested;
       end
       while (grid_requests.size() != 0) begin
         request = grid_requests.pop_front();
@@ -438,8 +438,8 @@ module tci_tb;
   task automatic grid_send(int pattern, int beats = 4096, int last_at = 4095, bit wait_done = 1'b1);
     int ticket;
     grid_requests.push_back('{pattern, beats, last_at});
-    grid_issued++;
-    ticket = grid_issued;
+    grid_requested++;
+    ticket = grid_requested;
     while (wait_done && grid_done < ticket) tick();
   endtask
 
@@ -459,7 +459,7 @@ module tci_tb;
 
   cand_request_t cand_requests [$];
   Batch          cand_batches [$];
-  int            cand_issued = 0;
+  int            cand_requested = 0;
   int            cand_done = 0;
 
   initial begin
@@ -470,7 +470,7 @@ module tci_tb;
       if (sender_abort) begin
         cand_requests.delete();
         cand_batches.delete();
-        cand_done = cand_issued;
+        cand_done = cand_requested;
       end
       while (cand_requests.size() != 0) begin
         request = cand_requests.pop_front();
@@ -499,8 +499,8 @@ module tci_tb;
     int ticket;
     cand_requests.push_back('{beats, last_at, expect_results, gap_percent});
     cand_batches.push_back(batch);
-    cand_issued++;
-    ticket = cand_issued;
+    cand_requested++;
+    ticket = cand_requested;
     while (cand_done < ticket) tick();
   endtask
 
@@ -556,7 +556,8 @@ module tci_tb;
   endtask
 
   // resets at their minimum length
-  task automatic core_reset();
+  // a sender may restart at beat 0 in the first cycle after the reset has acted
+  task automatic core_reset(int restart_pattern = -1, Batch restart_batch = null);
     tick();
     sender_abort = 1'b1;
     ignore_results = 1'b1;
@@ -582,6 +583,25 @@ module tci_tb;
     grid_seq = 1'b0;
     sender_abort = 1'b0;
     ignore_results = 1'b0;
+    if (restart_pattern >= 0) begin
+      grid_valid = 1'b1;
+      grid_data = grid_patch(restart_pattern, 0);
+      grid_last = 1'b0;
+      grid_requests.push_back('{restart_pattern, 4096, 4095});
+      grid_requested++;
+    end
+    if (restart_batch != null) begin
+      cand_valid = 1'b1;
+      cand_data = restart_batch.beat(0);
+      cand_last = 1'b0;
+      cand_requests.push_back('{128, 127, 1'b1, 0});
+      cand_batches.push_back(restart_batch);
+      cand_requested++;
+    end
+  endtask
+
+  task automatic wait_senders();
+    while (grid_done < grid_requested || cand_done < cand_requested) tick();
   endtask
 
   task automatic drop_axi_inputs();
@@ -606,13 +626,25 @@ module tci_tb;
     if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
       fail("AXI outputs not cleared after the AXI reset");
     end
+    write_response_hold = 1'b0;
+    read_response_hold = 1'b0;
+    axi_quiet = 1'b0;
+
+    // a read in the first cycle after the reset has acted
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_LAYER + 12'h8;
+    s_axi_rready = 1'b1;
+    while (!s_axi_arready) axi_tick();
+    axi_tick();
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid) axi_tick();
+    if (s_axi_rdata !== RESET_LAYER) fail($sformatf("first read after an AXI reset gives %h", s_axi_rdata));
+    axi_tick();
+    s_axi_rready = 1'b0;
     staged = reset_weights();
     committed = reset_weights();
     committed_seq = 1'b0;
-    write_response_hold = 1'b0;
-    read_response_hold = 1'b0;
     axi_abort = 1'b0;
-    axi_quiet = 1'b0;
   endtask
 
   task automatic initial_reset();

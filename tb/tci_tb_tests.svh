@@ -435,6 +435,7 @@ task automatic test_stall();
   ticks(1500);
   if (results_accepted != 0) fail("result accepted while res_ready is low");
   if (!res_valid) fail("no result waiting after 1500 cycles");
+  expect_register(REG_STATUS, status_value(1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1), "STATUS while results wait");
   ready_mode = READY_HIGH;
   wait_batches(start + 1);
 
@@ -626,11 +627,12 @@ task automatic test_reset_core();
 
   // in mid-grid-load, with a full buffer that must be emptied
   waiting = random_batch("emptied", 15);
+  base = grid_sent;
   fork
     grid_send(PATTERN_INVERSE);
     cand_send(waiting, 128, 127, 1'b0);
   join_none
-  while (grid_sent < 1000) tick();
+  while (grid_sent < base + 1000) tick();
   expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1), "STATUS with a full buffer in a grid load");
   core_reset();
   expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after a reset in a grid load");
@@ -645,14 +647,13 @@ task automatic test_reset_core();
   join_none
   while (cand_accepted < base + 128 + 40) tick();
   final_batch = random_batch_on("after the resets", 15, PATTERN_BASE, 1'b1, committed, committed_seq);
-  core_reset();
+  target = batches_done + 1;
 
   // both ports used in the first cycle after the reset; a batch left in a buffer would come out first
-  target = batches_done + 1;
-  fork
-    load_grid(PATTERN_BASE);
-    cand_send(final_batch);
-  join
+  core_reset(PATTERN_BASE, final_batch);
+  wait_senders();
+  grid_pattern = PATTERN_BASE;
+  grid_seq = 1'b1;
   wait_batches(target);
   expect_register(REG_BATCH_COUNT, 32'h1, "BATCH_COUNT after the resets");
 endtask
@@ -663,7 +664,9 @@ task automatic test_reset_axi();
   int old_seen;
   int new_seen;
   int target;
+  string outcomes;
   watchdog_cycles = 80000;
+  outcomes = "";
   weights = make_weights(4, 5, 60, 240, 12, 50);
   load_grid(PATTERN_BASE);
 
@@ -689,7 +692,7 @@ task automatic test_reset_axi();
   // an AXI reset in each cycle around the shadow copy
   old_seen = 0;
   new_seen = 0;
-  for (int offset = -6; offset <= 30; offset++) begin
+  for (int offset = -30; offset <= 12; offset++) begin
     int base;
     stage_and_commit(weights);
     batch = new($sformatf("AXI reset at %0d", offset));
@@ -706,13 +709,14 @@ task automatic test_reset_axi();
         while (cand_accepted < base + 128 + ((offset < 0) ? offset : 0)) tick();
         if (offset > 0) ticks(offset);
         axi_reset();
-        expect_register(REG_LAYER + 12'h8, RESET_LAYER, "LAYER[2] in the first access after an AXI reset");
       end
     join
     wait_batches(target);
     if (batch.chosen == 0) old_seen++;
     else new_seen++;
+    outcomes = {outcomes, (batch.chosen == 0) ? "c" : "r"};
   end
+  $display("outcome from offset -30 to 12 (c committed set, r reset set): %s", outcomes);
   $display("AXI reset around a batch start: %0d batches kept the committed set, %0d took the reset set", old_seen,
            new_seen);
   if (old_seen == 0 || new_seen == 0) fail("the AXI reset sweep did not cross the shadow copy");
