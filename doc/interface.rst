@@ -119,7 +119,7 @@ Offset        Name          Type   Reset         Fields
 0x000         ID            RO     0x54434901    block identifier
 0x004         STATUS        RO     0             0 grid valid, 1 grid sequence bit, 2 committed weight-set sequence
                                                  bit, 3 batch running, 4 grid frame in progress, 6:5 full candidate
-                                                 buffers (0 to 2)
+                                                 buffers (0 to 2), the running batch's included
 0x008         ERROR         RW1C   0             0 grid framing error, 1 candidate framing error
 0x00C         COMMIT        WO                   0 write 1 to copy staging to the committed set; reads return 0
 0x010         EGO           RW     0             5:0 ego x, 13:8 ego y (staging)

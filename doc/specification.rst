@@ -126,7 +126,10 @@ A batch runs as follows:
 4. Result beats leave as candidates finish, then the best beat. The candidate buffer is freed and the batch count
    increments when the best beat is accepted.
 
-BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted.
+BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted. It changes
+only when a batch ends. BATCH_GRANTS counts the grants of the running batch from its start and holds the count after
+the batch ends. When both candidate buffers are full, the one filled first runs first. The batch field of the result
+beats is the number of batches finished since the core reset, before this one, modulo 2048.
 
 The cfg transfer is part of the batch time. The batch cycle count (BATCH_CYCLES) runs from the shadow copy to the
 acceptance of the best beat. The throughput target is met when, with results accepted at once, a batch of 64
@@ -232,7 +235,9 @@ The minimum length of each reset is one cycle of its own clock: ``rst_n`` low at
 leaf in that one cycle, and no control register depends on another being cleared first, so no longer reset is needed
 for any pipeline or handshake. Port ready and valid outputs are registers cleared by their leaf, so no port accepts a
 transfer while the logic behind it is in reset. A transfer whose handshake completes in the three cycles between the
-port sampling the reset and the leaves acting is lost with the rest of the reset state.
+port sampling the reset and the leaves acting is lost with the rest of the reset state. After the reset ends at the
+port, the readies stay low for three more cycles while the leaves are still in reset, so a sender that raises valid in
+the first cycle after the reset loses nothing.
 
 A core reset alone abandons the batch and the grid (the grid becomes invalid and its sequence bit returns to 0), empties
 both candidate buffers, clears the framing error bits, the batch count and the latency monitors, and drops any result
