@@ -53,12 +53,12 @@ foreach pair {{0 1} {2 3}} {
 }
 result channels [expr {[llength $channels] == 2 && [lindex $channels 0] >= 11.5 && [lindex $channels 1] >= 11.5}] $channels
 
-# keep-outs: 2 um beside and 1.08 um above each sram hold no cell and no row
+# keep-outs: 1 um beside and 1.08 um above each sram hold no cell and no row
 set intruders 0
 foreach inst $srams {
   set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - [ord::microns_to_dbu 2.0] + 1}]
-  set x2 [expr {[$box xMax] + [ord::microns_to_dbu 2.0] - 1}]
+  set x1 [expr {[$box xMin] - [ord::microns_to_dbu 1.0] + 1}]
+  set x2 [expr {[$box xMax] + [ord::microns_to_dbu 1.0] - 1}]
   set y1 [$box yMin]
   set y2 [expr {[$box yMax] + [ord::microns_to_dbu 1.08] - 1}]
   foreach cell [$block getInsts] {

@@ -73,7 +73,7 @@ $(PART_DIR)/reports/3_timing.rpt: $(PART_DIR)/3_5_timing.sha256 $(PART_DIR)/3_4_
 	  || { tail -n 20 $(PART_DIR)/logs/3_5_timing.log; exit 1; }
 	grep -A1 -m1 'worst slack' $(PART_DIR)/logs/3_5_timing.log
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-check FORCE
+.PHONY: part-synth part-floorplan part-gpl part-place part-check part-picture FORCE
 FORCE:
 
 part-synth: $(PART_DIR)/1_synth.odb
@@ -87,3 +87,10 @@ part-check: $(PART_CHECK_DB)
 	CHECK_DB=$(PART_CHECK_DB) openroad -no_init -exit flow/check_floorplan.tcl > $(PART_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { cat $(PART_DIR)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(PART_DIR)/logs/check_floorplan.log
+
+# pictures of the placed partition
+part-picture: $(PART_DIR)/3_4_place.odb
+	@mkdir -p $(PART_DIR)/picture
+	STAGE_IN=$< PICTURE_DIR=$(PART_DIR)/picture openroad -no_init -exit flow/scripts/picture_data.tcl \
+	  > $(PART_DIR)/logs/picture.log 2>&1
+	python3 flow/scripts/layout_picture.py $(PART_DIR)/picture
