@@ -18,7 +18,7 @@ define part_stamp
 endef
 
 $(PART_DIR)/1_synth.sha256: FORCE
-	$(call part_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_part/config.mk $(PART_SDC),$(PART_DONT_USE))
+	$(call part_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_part/config.mk,$(PART_DONT_USE))
 
 $(PART_DIR)/1_synth.odb: $(PART_DIR)/1_synth.sha256
 	rm -rf $(PART_ORFS)
