@@ -1,0 +1,39 @@
+set_thread_count $::env(THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+
+# One corner a session. With several loaded, every view gets the slow clock-to-output, which hides hold at the top.
+set corner $::env(VIEW_CORNER)
+set kit_corner [dict get {ss SS tt TT ff FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.$suffix
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_db $::env(STAGE_IN)
+
+# The partition's constraints without its driver, derates and uncertainty. A driving cell on clk is counted into
+# every arc of the view, and the top applies its own derates and uncertainty to the view's arcs.
+set left_out {set_driving_cell set_timing_derate set_clock_uncertainty}
+foreach command $left_out {
+  rename ::$command ::abstract_$command
+  proc ::$command {args} {}
+}
+read_sdc $::env(PART_SDC)
+foreach command $left_out {
+  rename ::$command {}
+  rename ::abstract_$command ::$command
+}
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEWS)
+write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIEWS)/tci_part_$corner.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/tci_part.lef
+}

@@ -1,0 +1,146 @@
+source [file dirname [info script]]/top_open.tcl
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set site 0.054
+set row 0.27
+
+# partitions and candidate buffers, by master
+set partitions [dict create]
+set buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "tci_part"} {
+    if {![regexp {_(nw|sw|ne|se)$} [$inst getName] -> corner]} {
+      error "partition [$inst getName] has no compass suffix"
+    }
+    dict set partitions $corner $inst
+  } elseif {$master eq "fakeram7_64x256"} {
+    lappend buffers $inst
+  }
+}
+if {[dict size $partitions] != 4 || [llength $buffers] != 2} {
+  error "expected four partitions and two candidate buffers, found [dict size $partitions] and [llength $buffers]"
+}
+set part_master [$db findMaster tci_part]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set buffer_master [$db findMaster fakeram7_64x256]
+set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
+set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
+
+# The spine is at least the candidate buffer with a 12 um register strip on each side, a 1.08 um keep-out at the
+# partition's pin edge and a 1.08 um halo at the buffer.
+set keep_out 1.08
+set strip 12.0
+set narrowest [expr {$buffer_width + 2 * ($keep_out + $strip + $keep_out)}]
+
+# It widens to hold the top's cells at 60% of its free area. Allowances on the synthesized cells: the scan flop swap,
+# five BUFx2 of hold repair at every buffer input, and 15% of repair growth on the logic.
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [master_area [$master getName]]}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+  }
+}
+set scan [expr {$flops * ([master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R])}]
+set buffer_inputs 0
+foreach mterm [$buffer_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    incr buffer_inputs
+  }
+}
+set hold [expr {2 * $buffer_inputs * 5 * [master_area BUFx2_ASAP7_75t_R]}]
+set growth [expr {0.15 * $cell_area}]
+set placed_area [expr {$cell_area + $scan + $hold + $growth}]
+set utilization 0.60
+
+set channel 2.16
+set core_height_estimate [expr {2 * $part_height + $channel}]
+set buffer_footprint [expr {2 * ($buffer_width + 2 * $keep_out) * ($buffer_height + 2 * $keep_out)}]
+set needed [expr {($placed_area / $utilization + $buffer_footprint) / $core_height_estimate + 2 * $keep_out}]
+set spine [expr {ceil(max($narrowest, $needed) / $site) * $site}]
+puts [format "cells %.0f um2, scan %.0f, hold %.0f, growth %.0f: %.0f um2 placed, spine %.3f um (at least %.3f)" \
+  $cell_area $scan $hold $growth $placed_area $spine $narrowest]
+
+# Partitions sit on the M4 and M6 track grid (0.192 um in y) and on the site grid, so their pins meet the top's
+# tracks. The plain channel between a column's two partitions holds no cells.
+set margin 1.08
+set track 0.192
+set west $margin
+set east [expr {$margin + $part_width + $spine}]
+set south [expr {ceil($margin / $track) * $track}]
+set north [expr {ceil(($south + $part_height + $channel) / $track) * $track}]
+set core_width [expr {2 * $part_width + $spine}]
+set core_height [expr {ceil(($north + $part_height - $margin) / $row) * $row}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, spine %.3f um, partition %.3f x %.3f um" \
+  $die_width $die_height $spine $part_width $part_height]
+
+# synthesis buffers go, repair places its own
+remove_buffers
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# West column R0, east column mirrored, so every partition's pin edge faces the spine.
+set places [dict create \
+  nw [list $west $north R0] sw [list $west $south R0] \
+  ne [list $east $north MY] se [list $east $south MY]]
+dict for {corner inst} $partitions {
+  lassign [dict get $places $corner] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Candidate buffers stacked at the south end of the spine, centred. The lower one faces its pins west and the upper
+# one east, each to its own register strip.
+set spine_x0 [expr {$margin + $part_width}]
+set spine_x1 [expr {$spine_x0 + $spine}]
+set buffer_x [expr {round(($spine_x0 + ($spine - $buffer_width) / 2) / $site) * $site}]
+set buffer_y [expr {$south + $keep_out}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] \
+  orientation {R0 MY} {
+  place_macro -macro_name [$inst getName] -location [list $buffer_x $buffer_y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set buffer_y [expr {ceil(($buffer_y + $buffer_height + 2 * $keep_out) / $row) * $row}]
+}
+
+foreach inst [concat [dict values $partitions] $buffers] {
+  set box [$inst getBBox]
+  puts [format "%-40s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Rows stay only in the spine, so the channels between partitions stay plain.
+cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
+set low [ord::microns_to_dbu $spine_x0]
+set high [ord::microns_to_dbu $spine_x1]
+foreach core_row [$block getRows] {
+  set box [$core_row getBBox]
+  if {[$box xMax] <= $low || [$box xMin] >= $high} {
+    odb::dbRow_destroy $core_row
+  }
+}
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $keep_out \
+  -halo_width_y $keep_out
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,51 @@
+set_thread_count $::env(THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+
+# slow corner, three flavours, the candidate buffers and the partition view
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $::env(PART_VIEWS)/tci_part_ss.lib
+
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $::env(PART_VIEWS)/tci_part.lef
+  read_verilog $::env(STAGE_IN)
+  link_design tci_top
+} else {
+  read_db $::env(STAGE_IN)
+}
+
+# OpenSTA only warns when a constraint names nothing, and such a constraint must stop the flow
+utl::teeStringBegin
+read_sdc $::env(TOP_SDC)
+set sdc_messages [utl::teeStringEnd]
+foreach line [split $sdc_messages \n] {
+  if {[regexp {WARNING STA-\d+\].*(not found|matches nothing|no .* matched)} $line]} {
+    error "constraint matches nothing: $line"
+  }
+}
+
+# M8 and M9 carry only supply, but the drop analysis stops without their resistance
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# every endpoint must be constrained
+proc require_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set found [string trim [utl::teeStringEnd]]
+  if {$found ne ""} {
+    error "timing setup is not clean"
+  }
+}

@@ -1,0 +1,50 @@
+source [file dirname [info script]]/top_open.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine: the partition's rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# whole die: M7 over the partitions' M6 pins, M8 and M9 up to the bumps
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays break the deck's cut spacing on V6 (45 nm wanted) and V8, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions: their M6 supply pins join the M7 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tci_part
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# candidate buffers: M5 straps cross their M4 supply pins
+define_pdn_grid -name buffer -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid buffer -layers {M4 M5}
+
+pdngen
+
+# every supply pin on its net; the grid's continuity is checked once the cells are placed
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+write_db $::env(STAGE_OUT)

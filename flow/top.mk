@@ -1,0 +1,106 @@
+TOP_DIR := $(BUILD)/tci_top
+TOP_ORFS := $(abspath $(TOP_DIR)/orfs)
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/tci_top/base
+TOP_SDC := constraints/tci_top.sdc
+PART_VIEWS ?= $(BUILD)/tci_part/views
+
+# synthesis keeps to rvt, as in the partition
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_L *_ASAP7_75t_SL
+
+# content stamps, as for the partition
+define top_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The partition is a black box in synthesis, so the top synthesizes without its views. yosys-slang gives the black
+# box a parameter from a generate loop inside the partition, which the netlist reader rejects, so it is removed.
+$(TOP_DIR)/1_synth.sha256: FORCE
+	$(call top_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_top/config.mk $(TOP_SDC),$(TOP_DONT_USE))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sha256
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
+	/usr/bin/time -f 'synthesis %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/tci_top/config.mk) WORK_HOME=$(TOP_ORFS) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	perl -0pe 's/\btci_part #\(\s*(\.\w+\([^()]*\),?\s*)*\)/tci_part/g' $(TOP_RESULTS)/1_2_yosys.v \
+	  > $(TOP_DIR)/synth/tci_top.v
+	cp $(TOP_ORFS)/reports/asap7/tci_top/base/synth_stat.txt $(TOP_DIR)/synth/stat.txt
+	awk '/=== design hierarchy ===/ {found = 1} found && /cells$$/ {print; exit}' $(TOP_DIR)/synth/stat.txt
+	cp $(TOP_DIR)/synth/tci_top.v $@
+
+# Partition views from its placed database, one session a corner.
+PART_VIEW_FILES := $(PART_VIEWS)/tci_part.lef $(PART_VIEWS)/tci_part_ss.lib $(PART_VIEWS)/tci_part_tt.lib \
+  $(PART_VIEWS)/tci_part_ff.lib
+
+$(TOP_DIR)/views.sha256: $(PART_DIR)/3_4_place.sha256 FORCE
+	$(call top_stamp,$(PART_DIR)/3_4_place.sha256 flow/scripts/partition_abstract.tcl $(PART_SDC))
+
+$(BUILD)/tci_part/views/tci_part.lef: $(TOP_DIR)/views.sha256 $(PART_DIR)/3_4_place.odb
+	@mkdir -p $(TOP_DIR)/logs
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner STAGE_IN=$(PART_DIR)/3_4_place.odb VIEWS=$(@D) PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	    openroad -no_init -exit flow/scripts/partition_abstract.tcl > $(TOP_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/tci_part/views/tci_part_%.lib: $(BUILD)/tci_part/views/tci_part.lef ;
+
+# global placement
+TOP_DENSITY := 0.65
+
+# stage name, script, previous stage
+TOP_STAGES := \
+  2_1_floorplan:top_floorplan:1_synth \
+  2_2_pdn:top_pdn:2_1_floorplan \
+  2_3_pins:top_pin_place:2_2_pdn \
+  2_4_scan:scan_swap:2_3_pins \
+  2_5_chains:top_scan_partitions:2_4_scan \
+  3_1_gpl:top_global_place:2_5_chains \
+  3_2_repair:top_place_repair:3_1_gpl \
+  3_3_place:top_detail_place:3_2_repair
+
+TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+
+# the first stage reads the netlist, the others the previous database
+top_input = $(if $(filter 1_synth,$(1)),$(TOP_DIR)/1_synth.v,$(TOP_DIR)/$(1).odb)
+
+# scan_swap.tcl is the partition's own, loads through open.tcl and reads the constraints under PART_SDC
+define top_stage
+$(TOP_DIR)/$(1).sha256: $(TOP_DIR)/$(3).sha256 $(PART_VIEW_FILES) FORCE
+	$$(call top_stamp,$(TOP_DIR)/$(3).sha256 flow/scripts/$(2).tcl $(TOP_COMMON))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha256 $(call top_input,$(3))
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	STAGE_IN=$(call top_input,$(3)) STAGE_OUT=$(TOP_DIR)/$(1).odb STAGE_REPORT=$(TOP_DIR)/reports/$(1).rpt \
+	  TOP_SDC=$(TOP_SDC) PART_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) TOP_DENSITY=$(TOP_DENSITY) THREADS=$(THREADS) \
+	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# timing at placement, SS with ideal clocks, and pictures of the placed top
+$(TOP_DIR)/3_4_report.sha256: $(TOP_DIR)/3_3_place.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/3_3_place.sha256 flow/scripts/top_report.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_4_report.sha256 $(TOP_DIR)/3_3_place.odb
+	@mkdir -p $(@D)
+	STAGE_IN=$(TOP_DIR)/3_3_place.odb STAGE_REPORT=$@ IMAGES=$(TOP_DIR) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) \
+	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/top_report.tcl > $(TOP_DIR)/logs/3_4_report.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/3_4_report.log; exit 1; }
+	grep -A1 -m1 'worst slack' $(TOP_DIR)/logs/3_4_report.log
+
+.PHONY: top-synth top-views top-floorplan top-gpl top-place
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-views: $(PART_VIEW_FILES)
+top-floorplan: $(TOP_DIR)/2_5_chains.odb
+top-gpl: $(TOP_DIR)/3_1_gpl.odb
+top-place: $(TOP_DIR)/reports/3_timing.rpt
