@@ -9,8 +9,8 @@ PART_SDC := constraints/tci_part.sdc
 # synthesis keeps to rvt, lvt and slvt are left to repair
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_L *_ASAP7_75t_SL
 
-# Stages rebuild on content, not dates, because the checkout is laid anew each session. Each stage's stamp holds a
-# sha256 of its inputs and the previous stage's stamp, and is rewritten only when that changes.
+# Stages rebuild on content, not dates, because a fresh checkout gives every source a new date. Each stage's stamp
+# holds a sha256 of its inputs and the previous stage's stamp, and is rewritten only when that changes.
 define part_stamp
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
@@ -29,7 +29,7 @@ $(PART_DIR)/1_synth.odb: $(PART_DIR)/1_synth.sha256
 	  DONT_USE_CELLS='$(PART_DONT_USE)' synth > $(PART_DIR)/logs/1_synth.log 2>&1
 	cp $(PART_RESULTS)/1_2_yosys.v $(PART_DIR)/synth/tci_part.v
 	cp $(PART_ORFS)/reports/asap7/tci_part/base/synth_stat.txt $(PART_DIR)/synth/stat.txt
-	grep -m1 -B0 'cells$$' $(PART_DIR)/synth/stat.txt
+	awk '/=== design hierarchy ===/ {found = 1} found && /cells$$/ {print; exit}' $(PART_DIR)/synth/stat.txt
 	cp $(PART_RESULTS)/1_synth.odb $@
 
 # stage name, script, previous stage
