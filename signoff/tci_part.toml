@@ -11,13 +11,18 @@ gds = "build/tci_part/final/tci_part.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the rest of the top, simulated around the partition by the top-level bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
-sdc = ["constraints/tci_part.sdc"]
+sdc = ["constraints/tci_part_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tci_part.sdc"]
+sdc = ["constraints/tci_part_shift.sdc"]
 
 # partition budgets, the same in all four positions and both orientations
 [[timing.port]]

@@ -23,11 +23,11 @@ lib = { slow = "build/tci_part/views/tci_part_ss.lib", typical = "build/tci_part
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tci_top.sdc"]
+sdc = ["constraints/tci_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tci_top.sdc"]
+sdc = ["constraints/tci_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
