@@ -88,7 +88,8 @@ The figures below were printed by::
     python3 model/tci_model.py --lanes 6 8 10 --workload tests/cases/workload.hex \
         --workload tests/cases/identical.hex --compare-hashes --all-identical
 
-They are model estimates with the specification's hash ``g(l) = {l[2:0], 1'b0}``, not RTL measurements. The target
+They are model estimates with the specification's hash ``g(l) = {1'b0, l[2:0]}`` (``--hash low``, the default), not
+RTL measurements. The target
 of 1,000 cycles at 8 lanes scales inversely with the lane count. The command exits with an error when a workload file
 does not hold 64 candidates and 4,096 cells on the grid. The rows marked ``--prefetch`` come from the same command with
 that option.
@@ -96,14 +97,18 @@ that option.
 =========================================  =======  =======  ========
 Batch cycles                               6 lanes  8 lanes  10 lanes
 =========================================  =======  =======  ========
-``workload.hex``                           931      782      692
-``workload.hex`` with ``--prefetch``       911      758      684
-``identical.hex``                          1,040    804      859
-``identical.hex`` with ``--prefetch``      966      1,043    914
+``workload.hex``                           941      762      668
+``workload.hex`` with ``--prefetch``       898      733      672
+``identical.hex``                          885      881      818
+``identical.hex`` with ``--prefetch``      1,109    975      799
 Target for the workload                    1,333    1,000    800
 =========================================  =======  =======  ========
 
-Every run issues exactly 4,096 grants. The bank conflicts that the sustained batch meets at 8 lanes cost 214 cycles,
+The lanes of the RTL prefetch. The bench measured 733 cycles for the sustained batch and 1,052 for ``identical.hex``
+at 8 lanes on the RTL, against 733 and 975 here.
+
+The paragraphs below were measured with the first hash, ``{l[2:0], 1'b0}`` (``--hash pair``). Every run issues
+exactly 4,096 grants. The bank conflicts that the sustained batch meets at 8 lanes cost 214 cycles,
 against 568 cycles when every lane is given a bank of its own. A batch of 64 copies of one candidate depends strongly
 on the candidate. Over the 64 candidates of the sustained batch, at 8 lanes, it takes 741 to 1,152 cycles (mean 903,
 worst for candidate 53), and with ``--prefetch`` 699 to 1,336 (mean 988). Without the fetch gaps the lanes
@@ -124,7 +129,7 @@ give the sustained batch, ``identical.hex``, and the mean and worst of the 64 id
 ========  =========================================  ============  ====================  ======================
 Name      ``g``                                      Properties    Without prefetch      With prefetch
 ========  =========================================  ============  ====================  ======================
-spec      ``{l[2:0], 1'b0}``                         all           782, 804, 903, 1,152  758, 1,043, 988, 1,336
+pair      ``{l[2:0], 1'b0}``                         all           782, 804, 903, 1,152  758, 1,043, 988, 1,336
 low       ``{1'b0, l[2:0]}``                         all           762, 881, 847, 1,012  733, 975, 889, 1,130
 odd       ``5l mod 16``                              all           760, 887, 856, 988    725, 954, 938, 1,231
 cross     ``{l[2:0], 1'b0} ^ {px[3:2], py[3:2]}``    no adjacency  744, 986, 874, 1,178  753, 1,052, 956, 1,201
@@ -134,7 +139,7 @@ none      ``4'b0``                                   no layers     750, 941, 875
 
 On the sustained batch the hashes that hold every property lie within 3% of each other without prefetch and within
 5% with it. Over the 64 identical batches ``{1'b0, l[2:0]}`` has the lowest mean in both modes and the lowest worst
-case with prefetch. With the specification's hash, layers ``2j`` and ``2j+1`` differ only in bit 1 of the bank, which
+case with prefetch, so the specification takes it. With ``{l[2:0], 1'b0}``, layers ``2j`` and ``2j+1`` differ only in bit 1 of the bank, which
 is also the bank difference between two patches 8 cells apart in x. Neighbouring lanes walking copies of one
 candidate are about 7 cells apart on neighbouring layers, so they meet on one bank more often than with the other
 layer encodings.

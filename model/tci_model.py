@@ -22,7 +22,7 @@ RESULT_SLOTS = 2
 
 
 # bank hashes, each the value XORed into {py[1:0], px[1:0]}
-def hash_spec(layer, patch_row, patch_col):
+def hash_pair(layer, patch_row, patch_col):
     return layer << 1
 
 
@@ -47,7 +47,7 @@ def hash_none(layer, patch_row, patch_col):
 
 
 HASHES = {
-    "spec": ("{l[2:0], 1'b0}", hash_spec),
+    "pair": ("{l[2:0], 1'b0}", hash_pair),
     "low": ("{1'b0, l[2:0]}", hash_low),
     "odd": ("(5 l) mod 16", hash_odd),
     "cross": ("{l[2:0], 1'b0} ^ {px[3:2], py[3:2]}", hash_cross),
@@ -56,7 +56,7 @@ HASHES = {
 }
 
 
-def cell_address(layer, y, x, bank_hash=hash_spec):
+def cell_address(layer, y, x, bank_hash=hash_low):
     patch_row = y >> 1
     patch_col = x >> 2
     cell = ((y & 1) << 2) | (x & 3)
@@ -242,7 +242,7 @@ def schedule(heads, pointers, lanes):
     return winners
 
 
-def run_batch(candidates, ego, lanes=8, bank_hash=hash_spec, latency=LATENCY, fetch_latency=FETCH_LATENCY,
+def run_batch(candidates, ego, lanes=8, bank_hash=hash_low, latency=LATENCY, fetch_latency=FETCH_LATENCY,
               prefetch=False, res_ready=lambda cycle: True, limit=100000):
     run_start = 1 + CFG_WORDS + CFG_SETTLE
     lane_state = [Lane() for _ in range(lanes)]
@@ -390,9 +390,9 @@ def self_test():
     assert walk_segment(7, 7, 7, 7) == []
     assert walk_segment(0, 0, 4, 2) == [(1, 1), (2, 1), (3, 2), (4, 2)]
 
-    assert cell_address(3, 13, 22) == (15, 101, 6)
+    assert cell_address(3, 13, 22) == (0b1001 ^ 0b0011, 101, 6)
     assert cell_address(0, 0, 0) == (0, 0, 0)
-    assert cell_address(7, 63, 63) == (0b1111 ^ 0b1110, 255, 7)
+    assert cell_address(7, 63, 63) == (0b1111 ^ 0b0111, 255, 7)
 
     weights = Weights.from_words([0x20140302] * LAYERS)
     assert cell_cost(weights, 0, (10 << 8) | 5) == (20 + 3 * 15 * 15, False)
@@ -425,7 +425,7 @@ def self_test():
     assert best_result(results[:1]) == Result(0, COST_SATURATED, False, False, False, 0)
     assert best_result(results).beat(best=True) >> 41 & 1 == 1
 
-    assert all(check_hash(hash_spec))
+    assert all(check_hash(hash_low))
     assert not check_hash(hash_none)[1]
 
     beats = grid_beats(lambda layer, y, x: layer << 12 | y << 6 | x)
@@ -458,7 +458,7 @@ def main():
     parser.add_argument("--workload", action="append", default=[], help="candidate file, 64 lines")
     parser.add_argument("--ego", default="tests/cases/workload_ego.hex")
     parser.add_argument("--lanes", type=int, nargs="+", default=[8])
-    parser.add_argument("--hash", choices=sorted(HASHES), default="spec")
+    parser.add_argument("--hash", choices=sorted(HASHES), default="low")
     parser.add_argument("--compare-hashes", action="store_true")
     parser.add_argument("--all-identical", action="store_true",
                         help="also run 64 copies of each candidate of the first workload")
