@@ -29,6 +29,45 @@ sdc = ["constraints/tci_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tci_top_shift.sdc"]
 
+# the specification's budgets hold in shift too, where the tester drives the same ports
+[[timing.port]]
+name = "grid_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+# resets and scan, which the specification leaves to the block
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
