@@ -14,14 +14,14 @@ include model/murphi/model.mk
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/tci_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
-	signoff run signoff/tci_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/tci_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
+	signoff run signoff/tci_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
 
-ci-flow: part-gpl part-check
+ci-flow: part-place part-check top-place
 
-ci-early: part-gpl top-synth
-	signoff run signoff/tci_part.toml --early $(PART_DIR)/3_2_stitch.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
-	signoff run signoff/tci_top.toml --early $(TOP_DIR)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
+ci-early: ci-flow
+	signoff run signoff/tci_part.toml --early $(PART_DIR)/3_4_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
+	signoff run signoff/tci_top.toml --early $(TOP_DIR)/3_3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
 # full sign-off of both levels, partition first
 signoff: all
