@@ -17,7 +17,7 @@ endef
 # The partition is a black box in synthesis, so the top synthesizes without its views. yosys-slang gives the black
 # box a parameter from a generate loop inside the partition, which the netlist reader rejects, so it is removed.
 $(TOP_DIR)/1_synth.sha256: FORCE
-	$(call top_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_top/config.mk $(TOP_SDC),$(TOP_DONT_USE))
+	$(call top_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_top/config.mk,$(TOP_DONT_USE))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sha256
 	rm -rf $(TOP_ORFS)
