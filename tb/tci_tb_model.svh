@@ -18,6 +18,7 @@ typedef struct packed {
   logic        blocked;
   logic        off_grid;
   logic [8:0]  cells;
+  logic [15:0] banks;
 } outcome_t;
 
 function automatic logic [31:0] mix32(logic [31:0] value);
@@ -146,6 +147,7 @@ function automatic outcome_t model_candidate(logic [255:0] candidate, weights_t 
         y = y0 + step_y * i;
       end
       contents = grid_cell(pattern, k, y, x);
+      result.banks[bank_of(k, y, x)] = 1'b1;
       sum += longint'(cell_cost(contents, weights.layer[k]));
       if (sum > 64'hFFFFFFFF) sum = 64'hFFFFFFFF;
       if (contents[15:8] > weights.layer[k][31:24]) blocked = 1'b1;
@@ -190,6 +192,19 @@ function automatic weights_t reset_weights();
   for (int l = 0; l < 8; l++) weights.layer[l] = RESET_LAYER;
   weights.ego_x = 6'd0;
   weights.ego_y = 6'd0;
+  return weights;
+endfunction
+
+// random fields on every layer, with most occupancy limits kept high so that some candidates stay feasible
+function automatic weights_t random_weights(int ego_x, int ego_y);
+  /* verilator no_inline_task */
+  weights_t weights;
+  for (int l = 0; l < 8; l++) begin
+    weights.layer[l] = $urandom;
+    if ($urandom_range(3) != 0) weights.layer[l][31:24] = 8'(180 + $urandom_range(75));
+  end
+  weights.ego_x = 6'(ego_x);
+  weights.ego_y = 6'(ego_y);
   return weights;
 endfunction
 
@@ -312,5 +327,12 @@ class Batch;
 
   function int cells(int index);
     return outcome[0][index].cells;
+  endfunction
+
+  function logic [15:0] banks();
+    logic [15:0] visited;
+    visited = '0;
+    for (int i = 0; i < 64; i++) visited |= outcome[0][i].banks;
+    return visited;
   endfunction
 endclass

@@ -42,6 +42,34 @@ function automatic logic [255:0] hot_candidate(int ego_x, int ego_y);
   return candidate;
 endfunction
 
+// segment k alone, from the ego cell to (x, y)
+function automatic logic [255:0] one_segment(int segment, int ego_x, int ego_y, int x, int y);
+  /* verilator no_inline_task */
+  logic [255:0] candidate;
+  for (int k = 0; k < 8; k++) candidate[32*k +: 32] = (k < segment) ? waypoint(ego_x, ego_y) : waypoint(x, y);
+  return candidate;
+endfunction
+
+// an on-grid candidate with one coordinate bit from 6 to 15 set, 160 cases
+function automatic logic [255:0] one_bit_off(int number, int ego_x, int ego_y);
+  /* verilator no_inline_task */
+  logic [255:0] candidate;
+  candidate = random_candidate(ego_x, ego_y, 20);
+  candidate[16 * (number / 10) + 6 + number % 10] = 1'b1;
+  return candidate;
+endfunction
+
+// a bank that the batch used holds one full-latency sample, any other reads 0
+task automatic check_latency(logic [15:0] used, string note);
+  logic [31:0] data;
+  for (int b = 0; b < 16; b++) begin
+    axi_read(REG_LATENCY + 12'(4 * b), data);
+    if (data !== (used[b] ? 32'h100 | 32'(LATENCY_CYCLES) : 32'h0)) begin
+      fail($sformatf("LATENCY[%0d] = %h %s, bank %s", b, data, note, used[b] ? "used" : "not used"));
+    end
+  end
+endtask
+
 task automatic read_status_full(int full, bit valid, bit grid_sequence, string note);
   expect_register(REG_STATUS, status_value(valid, grid_sequence, committed_seq, 1'b0, 1'b0, full), note);
 endtask
@@ -166,6 +194,11 @@ task automatic test_identical();
   longint interval;
   longint longest;
   logic [31:0] grants;
+  Batch solo;
+  Batch pair;
+  longint sent;
+  longint solo_time;
+  longint pair_time;
   watchdog_cycles = 60000;
   load_cases("identical", same, ego_x, ego_y);
   for (int i = 1; i < 64; i++) if (same[i] != same[0]) fail($sformatf("identical case %0d differs", i));
@@ -196,6 +229,26 @@ task automatic test_identical();
     end
   end
   $display("FIGURE identical_batch_cycles %0d", longest);
+
+  // Two lanes on one 63-cell row share every bank. Each pointer moves past the lane it granted, so the lanes
+  // alternate and neither runs ahead, and the pair ends about 63 cycles after one lane alone.
+  stage_and_commit(make_weights(2, 3, 24, 250, 0, 8));
+  solo = new("one lane on row 8");
+  for (int i = 0; i < 64; i++) solo.candidate[i] = same_point(0, 8);
+  solo.candidate[0] = same_point(63, 8);
+  pair = new("two lanes on row 8");
+  pair.copy(solo);
+  pair.candidate[1] = same_point(63, 8);
+  cand_send(prepared(solo));
+  sent = cycle;
+  wait_batches(first + 4);
+  solo_time = solo.result_cycle[0] - sent;
+  cand_send(prepared(pair));
+  sent = cycle;
+  wait_batches(first + 5);
+  pair_time = ((pair.result_cycle[0] > pair.result_cycle[1]) ? pair.result_cycle[0] : pair.result_cycle[1]) - sent;
+  $display("row 8: one lane %0d cycles, two lanes %0d cycles", solo_time, pair_time);
+  if (pair_time - solo_time < 32) fail("two lanes on one path did not share the banks in turn");
 endtask
 
 task automatic test_grids();
@@ -204,6 +257,7 @@ task automatic test_grids();
   Batch second;
   Batch third;
   Batch fourth;
+  Batch previous;
   watchdog_cycles = 60000;
   weights = make_weights(1, 2, 200, 240, 20, 20);
   stage_and_commit(weights);
@@ -224,6 +278,21 @@ task automatic test_grids();
   fourth = new("first grid again");
   fourth.copy(third);
   run_batch(prepared(fourth));
+
+  // a new random set for every batch, committed while the previous batch runs
+  weights = random_weights(32, 32);
+  stage_and_commit(weights);
+  previous = random_batch("random weights 0", 30);
+  cand_send(previous);
+  for (int n = 1; n < 6; n++) begin
+    wait_results(previous, 1);
+    weights = random_weights($urandom_range(63), $urandom_range(63));
+    stage_and_commit(weights);
+    if (previous.best_cycle != 0) fail($sformatf("random weights %0d ended before the next commit", n - 1));
+    previous = random_batch($sformatf("random weights %0d", n), 30);
+    cand_send(previous);
+  end
+  wait_batches(batches_done + pending.size());
 endtask
 
 task automatic test_edge();
@@ -280,6 +349,23 @@ task automatic test_edge();
   batch.candidate[7] = from_points('{1, 40, 2, 40, 3, 64, 4, 40, 5, 40, 6, 40, 7, 40, 8, 40});
   batch.candidate[30] = same_point(65535, 40);
   run_batch(prepared(batch));
+
+  // every coordinate bit from 6 to 15 alone puts a candidate off the grid
+  stage_and_commit(make_weights(3, 2, 30, 250, 20, 20));
+  for (int n = 0; n < 3; n++) begin
+    batch = new($sformatf("off-grid bit %0d", n));
+    for (int i = 0; i < 64; i++) begin
+      batch.candidate[i] = (64 * n + i < 160) ? one_bit_off(64 * n + i, 20, 20) : random_candidate(20, 20, 20);
+    end
+    run_batch(prepared(batch));
+  end
+
+  // one segment alone, on each layer in turn, so that every lane takes such candidates
+  for (int k = 0; k < 8; k++) begin
+    batch = new($sformatf("segment %0d alone", k));
+    for (int i = 0; i < 64; i++) batch.candidate[i] = one_segment(k, 20, 20, $urandom_range(63), $urandom_range(63));
+    run_batch(prepared(batch));
+  end
 endtask
 
 task automatic test_framing();
@@ -305,6 +391,14 @@ task automatic test_framing();
   ticks(4);
   expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after an early grid_last");
   expect_register(REG_ERROR, 32'h1, "ERROR after an early grid_last");
+
+  // grid_last on beat 0 from idle: a frame of one beat
+  axi_write(REG_ERROR, 32'h1);
+  expect_register(REG_ERROR, 32'h0, "ERROR cleared before a one-beat frame");
+  grid_send(PATTERN_INVERSE, 1, 0);
+  ticks(4);
+  expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after a one-beat frame");
+  expect_register(REG_ERROR, 32'h1, "ERROR after a one-beat frame");
 
   // two full buffers wait for a valid grid, a third batch is held off
   first_batch = random_batch_on("waiting one", 20, PATTERN_BASE, 1'b1, committed, committed_seq);
@@ -625,6 +719,12 @@ task automatic test_reset_core();
   for (int l = 0; l < 8; l++) expect_register(REG_LAYER + 12'(4 * l), weights.layer[l], "LAYER kept");
   expect_register(REG_EGO, {18'd0, weights.ego_y, 2'd0, weights.ego_x}, "EGO kept");
 
+  // costs in flight at the reset must not reach the latency monitors
+  load_grid(PATTERN_BASE);
+  batch = random_batch("after a reset in mid-batch", 40);
+  run_batch(batch);
+  check_latency(batch.banks(), "after a reset in mid-batch");
+
   // in mid-grid-load, with a full buffer that must be emptied
   waiting = random_batch("emptied", 15);
   base = grid_sent;
@@ -633,7 +733,8 @@ task automatic test_reset_core();
     cand_send(waiting, 128, 127, 1'b0);
   join_none
   while (grid_sent < base + 1000) tick();
-  expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1), "STATUS with a full buffer in a grid load");
+  expect_register(REG_STATUS, status_value(1'b0, grid_seq, 1'b1, 1'b0, 1'b1, 1),
+                  "STATUS with a full buffer in a grid load");
   core_reset();
   expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after a reset in a grid load");
 
@@ -656,6 +757,7 @@ task automatic test_reset_core();
   grid_seq = 1'b1;
   wait_batches(target);
   expect_register(REG_BATCH_COUNT, 32'h1, "BATCH_COUNT after the resets");
+  check_latency(final_batch.banks(), "after the resets");
 endtask
 
 task automatic test_reset_axi();
@@ -731,6 +833,7 @@ task automatic test_reset_both();
   bit address_taken;
   bit data_taken;
   bit read_taken;
+  Batch batch;
   watchdog_cycles = 60000;
   load_grid(PATTERN_OTHER);
 
@@ -830,5 +933,7 @@ task automatic test_reset_both();
   expect_register(REG_BATCH_COUNT, 32'h0, "BATCH_COUNT after both resets");
   for (int b = 0; b < 16; b++) expect_register(REG_LATENCY + 12'(4 * b), 32'h0, "LATENCY after both resets");
   load_grid(PATTERN_BASE);
-  run_batch(random_batch("after both resets", 30));
+  batch = random_batch("after both resets", 30);
+  run_batch(batch);
+  check_latency(batch.banks(), "after both resets");
 endtask
