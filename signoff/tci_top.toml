@@ -74,5 +74,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and the lockup latch are inserted by the flow after synthesis"
 
+[[coverage.exclude]]
+module = "tci_batch_ctrl"
+text = ["default: begin"]
+reason = "the state register holds only the three named states, so no input reaches the unused code"
+
+[[coverage.exclude]]
+module = "tci_latency_monitor"
+text = ["count == 5'd31"]
+reason = "the count saturates at 31 only for a latency over 31 cycles, and every bank's latency is fixed at 11"
+
 [power]
 workload = "test=workload"
