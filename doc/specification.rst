@@ -277,8 +277,25 @@ in simulation. Their access time at the typical corner is 218 ps and their setup
 Size
 ----
 
-The requirements estimate 21,000 cells for the partition and 17,000 for the top's own logic, 101,000 as placed. The
-number of lanes is 8. The corrected estimate follows trial synthesis and is given with its run in runs/.
+The requirements estimate 21,000 cells for the partition and 17,000 for the top's own logic, 101,000 as placed. Trial
+synthesis (runs P1 and T1 in runs/) gives a smaller partition and a larger top:
+
+=====================  ==============  ==================================  ================
+Level                  Synthesis       Placement (taps included)           Four partitions
+=====================  ==============  ==================================  ================
+``tci_part``           11,127          13,415 (1,975 taps)                 53,660
+``tci_top`` own logic  about 35,800    39,250 (2,451 taps)
+Total                                  92,910
+=====================  ==============  ==================================  ================
+
+The hold buffers at the 16 grid SRAMs and 2 candidate buffers (about 690 and 1,300 each in the plan's estimate) and the
+clock trees are not in these counts. The lanes and the response crossbar are about 1,700 and 6,200 cells in synthesis,
+against the plan's 900 and 3,700, so each lane moves the total by about 2,000 cells.
+
+Without hold buffers, 10 lanes (about 97,000) would come nearest 101,000. With the plan's hold-buffer estimate of about
+13,000 the corrected total is about 106,000 at 8 lanes, and 6 lanes (about 102,000) would come nearest. The choice
+therefore rests on the hold-buffer count, which the first pass with a clock tree measures. Until then the lane count
+stays at the planned 8, and the corrected estimate is 93,000 placed before hold repair and about 106,000 after it.
 
 Floorplan
 ---------
