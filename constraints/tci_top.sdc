@@ -78,6 +78,6 @@ port_budget {scan_en scan_in* scan_out*} $core 500
 # scan_en settles within one 10 ns shift cycle. The flow leaves it free but gives its paths ten core cycles, so that
 # repair builds no 1 GHz tree for a static enable. The sign-off modes hold it by case analysis.
 if {$flow} {
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_multicycle_path 10 -setup -start -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -start -from [get_ports scan_en]
 }

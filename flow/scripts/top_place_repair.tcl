@@ -1,12 +1,12 @@
 source [file dirname [info script]]/top_open.tcl
 
 # The placer's own buffering strings high-fanout nets (scan_en, the AXI address) into chains. They are removed, and
-# a fanout limit for repair alone builds trees instead.
+# a fanout limit for repair alone builds trees instead. Slew keeps 5% back for legalization.
 remove_buffers
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 set_max_fanout 24 [current_design]
-repair_design
+repair_design -slew_margin 5
 # a margin for what legalization takes back
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 estimate_parasitics -placement
