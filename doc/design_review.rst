@@ -153,3 +153,22 @@ Second review
      - The workload is built from on-grid paths that bend enough to hold 64 cells each, and the run fails unless every
        measured batch has exactly 4,096 grants.
      - Bench run ``workload`` (BATCH_GRANTS checked on every measured batch).
+
+Changes since the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Change
+     - Severity
+     - Status
+     - Covered by
+   * - C1
+     - Trial synthesis made the spine 76.9 um wide instead of about 61 um, because the lanes and response crossbar
+       are about twice the estimate. The die grows to 279.18 x 189.81 um.
+     - serious
+     - Open. The widened floorplan has not yet had a review of its own.
+     - Run T1: global route with no overflow, the congestion map and placed timing.

@@ -305,6 +305,16 @@ The die holds the west column (``u_part_nw`` over ``u_part_sw``, orientation R0)
 10 um wide. The grid load enters on the north edge. Candidates, results, AXI4-Lite, clocks, resets and scan use the south
 edge.
 
+Spine
+~~~~~
+
+The spine holds the lanes, scheduler, crossbars, result merge, batch control and AXI4-Lite registers, with the two
+candidate buffers stacked at its south end. Its least width is one buffer with a register strip and keep-out on each
+side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (run T1) needs more: 4,875 um2 of cells, with 518 um2
+for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a spine of
+76.9 um. With partitions of 100.06 x 92.61 um the die is 279.18 x 189.81 um, and the partitions of one column are
+2.16 um apart, a plain channel with no rows. Global routing of that floorplan on M2 to M7 had no overflow.
+
 Partition
 ~~~~~~~~~
 
@@ -314,11 +324,12 @@ Each pair's pin edges face a shared channel that holds those two banks' cell sel
 the SRAMs and the strip along the spine edge hold the port registers, the weight table and the grid-write register.
 Signals route on M2 to M6.
 
-The fixed widths set a minimum outline. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together. Two pin-edge
+The fixed widths set the outline. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together. Two pin-edge
 channels of about 12 um and a spine-edge strip of about 12 um give a minimum width of about 95 um, and the SRAM height
-with a band of about 11 um above it gives the same height. The outline from the 56% utilization target is set from
-trial synthesis (cell area of logic, scan, clock tree, hold and repair buffers and taps) and is not allowed below this
-minimum.
+with a band of about 11 um above it gives the same height. Trial synthesis (run P1) gives
+1,817 um2 of cells with scan, hold buffers at the SRAM inputs, taps, clock tree and 5% repair, which at 56% needs a
+square of 94.1 um. The fixed widths give a wider core, 4 x 16.72 um of SRAM, two 12 um channels and a 7 um strip, so
+the core is 97.902 x 90.45 um and the die 100.06 x 92.61 um. This outline becomes the ceiling at RTL freeze.
 
 Power
 -----

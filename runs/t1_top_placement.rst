@@ -1,0 +1,65 @@
+T1: top-level trial placement
+=============================
+
+The first full-size pass of ``tci_top`` ran from ORFS synthesis through the project's own stages to detailed placement
+and a global route for the congestion map (``make top-place``, 4 threads, commit b483e4c). The four partitions are hard
+macros from an abstract and Liberty views written from a placed partition database, one session a corner. The views
+came from a placement of the partition earlier than P1's final one, so the top's partition timing is an estimate.
+
+Spine width
+-----------
+
+The plan gave the spine about 61 um: 33.25 um of candidate buffer, two 12 um register strips and 1.08 um keep-outs
+(61.57 um). The synthesized spine logic needs more. Its cells take 4,875 um2, with 518 um2 for scan, 192 um2 for hold
+buffers at the candidate buffers and 731 um2 (15%) for growth, and at 60% in the spine that sets the width to
+76.896 um. The die is 279.18 x 189.81 um, with the partitions 2.16 um apart in each column. The response crossbar
+(6,313 cells) and the lanes (about 1,900 cells each) are the main reasons, at about twice the plan's estimates.
+
+Timing
+------
+
+After global placement the worst path was the grant loop, from a lane's head register through the scheduler and back,
+at -87 ps (TNS -10,731 ps). Placement had also chained ``scan_en`` through about 60 buffers at 1 GHz, which gave
+-2,356 ps before the fix. The flow now gives ``scan_en`` ten core cycles through a flow-only multicycle path, because
+it settles within one 10 ns shift cycle and the sign-off modes hold it by case analysis. The repair stage removes the
+placer's buffers and rebuilds the ``scan_en`` and AXI trees with a fanout limit of 24.
+
+====================================  ==============  ============
+Stage (SS, ideal clocks)              WNS (ps)        TNS (ps)
+====================================  ==============  ============
+global placement                      -87             -10,731
+repair                                +15.2           0
+detailed placement, first run         +8.9            0
+detailed placement, 5% slew margin    -5.7            -16
+====================================  ==============  ============
+
+The last run's worst path is the grant counter, a 16-bit population count and add in one cycle, at -5.7 ps. The
+candidate fetch's minor-axis decode has 16 levels and is next. Hold at SS is +19.7 ps before any clock tree.
+
+Congestion
+----------
+
+Global routing on M2 to M7 ended with no overflow, after 13 minutes of extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              478880        213429           44.57%             0 /  0 /  0
+    M5              385804        127074           32.94%             0 /  0 /  0
+    Total          2134826        669262           31.35%             0 /  0 /  0
+
+The hottest region is just north of the candidate buffers at mid-die, where the lanes, scheduler and response crossbar
+meet the buffers' pins (``runs/tci_top_congestion.png``).
+
+=======================  ================================
+Figure                   Value
+=======================  ================================
+synthesized cells        35,808 (7,111 flip-flops)
+placed cells             38,399 (2,451 taps, 2,917 buffers)
+clock gates              85
+SLVT                     562 cells (1.5%)
+spine utilization        53.3%
+slew violations          1 (6.4 ps, a reset branch)
+=======================  ================================
+
+Not done in this run: the top's own flip-flops are not yet in the scan chains. Chain ``k`` runs from ``scan_in[k]``
+through the four partitions to ``scan_out[k]``, and the scan inputs of the top's flip-flops are not yet connected. The
+clock trees, hold repair, IR analysis and the sizing of the M8 and M9 straps are also still to come.
