@@ -2,7 +2,7 @@ Carnlough-TCI interface
 =======================
 
 This is what is seen at the ports and registers of ``tci_top`` and of the bank partition ``tci_part``. Behaviour behind
-it is in the specification (``doc/specification.rst``).
+it is in the Carnlough-TCI specification.
 
 Top-level ports
 ---------------

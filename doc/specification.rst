@@ -7,7 +7,7 @@ partition ``tci_part``. The top level ``tci_top`` holds eight rasterizer lanes, 
 crossbars, the accumulators and the result merge with its running minimum, two candidate buffers and the AXI4-Lite
 registers, in a north-south spine between two columns of partitions. The process is ASAP7 and the core clock is 1.0 GHz.
 
-Port and register tables are in the interface description (``doc/interface.rst``). Figures marked (est.) are estimates
+Port and register tables are in the Carnlough-TCI interface description. Figures marked (est.) are estimates
 until the run that settles them is named.
 
 Grid
@@ -33,8 +33,8 @@ The bank hash is ``g(l) = {1'b0, l[2:0]}``. Each 4 x 4 block of patches covers a
 vertically and diagonally adjacent patches always fall in different banks. The same patch on any two different layers
 also falls in different banks, because ``g`` differs for every layer. The reference model chose this hash over
 ``{l[2:0], 1'b0}``, which puts neighbouring layers one bank-bit 1 apart, the same bank difference as two patches a
-segment length apart, so lanes walking copies of one candidate kept meeting on one bank (doc/model.rst gives the
-figures). Each bank holds 8 x 8 x 4 = 256 words, so the 16 banks hold exactly one grid.
+segment length apart, so lanes walking copies of one candidate kept meeting on one bank (the Reference model
+document, section Bank hash, gives the figures). Each bank holds 8 x 8 x 4 = 256 words, so the 16 banks hold exactly one grid.
 
 Banks 0 to 3 are in ``u_part_nw``, 4 to 7 in ``u_part_sw``, 8 to 11 in ``u_part_ne`` and 12 to 15 in ``u_part_se``.
 Bank ``b`` is SRAM ``b[1:0]`` of partition ``b[3:2]``.
@@ -165,7 +165,7 @@ results waiting therefore number at most two, and a lane can start its next cand
 While ``res_ready`` is low the slots fill and the lanes stop at candidate boundaries. Costs already in flight still
 land in the accumulators.
 
-Result slots follow these rules, which the protocol models (doc/protocol_model.rst) check:
+Result slots follow these rules, which the protocol models check (the Protocol model document):
 
 * A lane reserves a slot when it fetches a candidate, before its cells are known. An empty or off-grid candidate fills
   its slot at once.
