@@ -12,5 +12,5 @@ T1a    2026-12-22  tci_top     detailed placement      +8.9      0         -    
 T1     2026-12-22  tci_top     global route            -5.7      -16       +19.7      0         -      38,399 cells
 =====  ==========  ==========  ======================  ========  ========  ========  ========  =====  ===========================
 
-Records: ``p1_partition_placement.rst`` and ``t1_top_placement.rst``. The bench's figures (733 batch cycles, 1,052 for
+Records: "P1: partition trial placement" and "T1: top-level trial placement". The bench's figures (733 batch cycles, 1,052 for
 identical candidates, 11-cycle latency at every bank) come from the RTL and are in the README.
