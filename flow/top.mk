@@ -104,3 +104,12 @@ top-views: $(PART_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/2_5_chains.odb
 top-gpl: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/reports/3_timing.rpt
+
+# floorplan targets on the placed top
+TOP_CHECK_DB ?= $(TOP_DIR)/3_3_place.odb
+.PHONY: top-check
+top-check: $(TOP_CHECK_DB)
+	@mkdir -p $(TOP_DIR)/logs
+	CHECK_DB=$(TOP_CHECK_DB) openroad -no_init -exit flow/check_top_floorplan.tcl > $(TOP_DIR)/logs/check_top_floorplan.log 2>&1 \
+	  || { cat $(TOP_DIR)/logs/check_top_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(TOP_DIR)/logs/check_top_floorplan.log

@@ -1,0 +1,209 @@
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+# A check whose objects are missing reports FAIL with the reason instead of stopping the script.
+proc check {name body} {
+  global failures
+  if {[catch {uplevel #0 $body} outcome]} {
+    set outcome [list 0 "cannot run: $outcome"]
+  }
+  lassign $outcome ok figure
+  puts [format "%-4s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# partitions and candidate buffers, by master
+set partitions [dict create]
+set buffers {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "tci_part"} {
+    dict set partitions [$inst getName] $inst
+  } elseif {[$master getName] eq "fakeram7_64x256"} {
+    lappend buffers $inst
+  }
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+
+check partitions {
+  set expected {u_part_nw R0 u_part_sw R0 u_part_ne MY u_part_se MY}
+  set found {}
+  foreach {name orientation} $expected {
+    if {[dict exists $partitions $name]} {
+      lappend found $name [[dict get $partitions $name] getOrient]
+    }
+  }
+  list [expr {[dict size $partitions] == 4 && $found eq $expected}] "[dict size $partitions] of tci_part: $found"
+}
+
+# columns: nw over sw on the west, ne over se on the east, the spine between them
+check columns {
+  foreach corner {nw sw ne se} {
+    set $corner [[dict get $partitions u_part_$corner] getBBox]
+  }
+  set spine_x0 [expr {max([$nw xMax], [$sw xMax])}]
+  set spine_x1 [expr {min([$ne xMin], [$se xMin])}]
+  set ok [expr {[$nw yMin] >= [$sw yMax] && [$ne yMin] >= [$se yMax] && $spine_x0 < $spine_x1}]
+  list $ok [format "west column %.3f to %.3f um, east column %.3f to %.3f um" \
+    [um [expr {min([$nw xMin], [$sw xMin])}]] [um $spine_x0] [um $spine_x1] [um [expr {max([$ne xMax], [$se xMax])}]]]
+}
+
+check channels {
+  set west_channel [um [expr {[$nw yMin] - [$sw yMax]}]]
+  set east_channel [um [expr {[$ne yMin] - [$se yMax]}]]
+  list [expr {$west_channel <= 10.0 && $east_channel <= 10.0}] \
+    [format "west %.3f um, east %.3f um, at most 10 um" $west_channel $east_channel]
+}
+
+# Rows are kept only in the spine, so a gap wider than the 1.08 um keep-out between a column and the nearest row
+# would be a plain channel beside the spine.
+check spine {
+  set keep_out [ord::microns_to_dbu 1.08]
+  set row_x0 [[$block getDieArea] xMax]
+  set row_x1 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin])}]
+    set row_x1 [expr {max($row_x1, [$box xMax])}]
+  }
+  set west_gap [expr {$row_x0 - $spine_x0}]
+  set east_gap [expr {$spine_x1 - $row_x1}]
+  list [expr {$west_gap >= 0 && $west_gap <= $keep_out && $east_gap >= 0 && $east_gap <= $keep_out}] \
+    [format "%.3f um wide, rows %.3f um from the west column and %.3f um from the east" \
+      [um [expr {$spine_x1 - $spine_x0}]] [um $west_gap] [um $east_gap]]
+}
+
+# The lower buffer sits a keep-out above the core edge and the upper one a keep-out above the lower one's halo, each
+# rounded up to the track or row grid.
+check buffers {
+  set inside 1
+  set edges {}
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    if {[$box xMin] < $spine_x0 || [$box xMax] > $spine_x1} {
+      set inside 0
+    }
+    lappend edges [list [$box yMin] [$box yMax]]
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set offset [um [expr {[lindex $edges 0 0] - [[$block getCoreArea] yMin]}]]
+  set stack [um [expr {[lindex $edges 1 0] - [lindex $edges 0 1]}]]
+  list [expr {[llength $buffers] == 2 && $inside && $offset <= 2.16 && $stack >= 0 && $stack <= 2.43}] \
+    [format "%d of fakeram7_64x256 %s the spine, %.3f um above the core edge and %.3f um apart" \
+      [llength $buffers] [expr {$inside ? "inside" : "outside"}] $offset $stack]
+}
+
+# placement: every instance placed, no cell over a macro, and the placer's own legality check
+check placement {
+  set unplaced 0
+  set overlaps 0
+  set boxes [lmap inst $macros {$inst getBBox}]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros macro_box $boxes {
+      if {$inst ne $macro && [$box xMax] > [$macro_box xMin] && [$box xMin] < [$macro_box xMax]
+          && [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
+        incr overlaps
+      }
+    }
+  }
+  set legal [expr {![catch {check_placement}]}]
+  list [expr {!$unplaced && !$overlaps && $legal}] \
+    "$unplaced unplaced, $overlaps overlaps with macros, detailed placement check [expr {$legal ? "clean" : "failed"}]"
+}
+
+# pins: grid load on the north edge, everything else on the south edge
+check pins {
+  set die [$block getDieArea]
+  set north 0
+  set south 0
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set grid [string match grid_* [$bterm getName]]
+    set boxes [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]]
+    if {![llength $boxes]} {
+      lappend stray [$bterm getName]
+    }
+    foreach box $boxes {
+      if {$grid && [$box yMax] == [$die yMax]} {
+        incr north
+      } elseif {!$grid && [$box yMin] == [$die yMin]} {
+        incr south
+      } else {
+        lappend stray [$bterm getName]
+      }
+    }
+  }
+  set figure "$north on the north edge, $south on the south edge, [llength $stray] elsewhere"
+  if {[llength $stray]} {
+    append figure " ([join [lrange $stray 0 3] {, }])"
+  }
+  list [expr {![llength $stray] && $north && $south}] $figure
+}
+
+# Signal layers are read twice, from the database and from every set_routing_layers in the top's scripts, because
+# a router that is given no layers takes the database's.
+check layers {
+  set low [$block getMinRoutingLayer]
+  set high [$block getMaxRoutingLayer]
+  set ok [expr {$low >= 2 && $high >= $low && $high <= 7}]
+  set top [expr {$high > 0 ? [[$tech findRoutingLayer $high] getName] : "unset"}]
+  set figure "database [[$tech findRoutingLayer $low] getName] to $top"
+  set settings 0
+  foreach script [glob [file dirname [info script]]/scripts/top_*.tcl] {
+    set source [open $script]
+    foreach line [split [read $source] \n] {
+      foreach {match kind first last} [regexp -all -inline {\-(signal|clock)\s+M(\d+)-M(\d+)} $line] {
+        incr settings
+        if {$first < 2 || $last > 7} {
+          set ok 0
+        }
+        append figure ", $kind M$first to M$last in [file tail $script]"
+      }
+    }
+    close $source
+  }
+  list [expr {$ok && $settings}] "$figure, at most M7"
+}
+
+# Utilization counts standard cells with taps and repair buffers, not fill or decap, over the spine less the
+# candidate buffers. The floorplan sizes the spine for 60% with allowances for scan, hold and repair growth.
+check utilization {
+  set cell_area 0.0
+  set buffer_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq "fakeram7_64x256"} {
+      set buffer_area [expr {$buffer_area + $area}]
+    } elseif {![$master isBlock] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set spine_area [expr {[um [expr {$spine_x1 - $spine_x0}]] * [um [[$block getCoreArea] dy]]}]
+  set utilization [expr {100.0 * $cell_area / ($spine_area - $buffer_area)}]
+  list [expr {$utilization <= 60.0}] [format "%.1f%% (%.0f um2 of cells, at most 60%%)" $utilization $cell_area]
+}
+
+if {$failures} {
+  puts "top floorplan check: $failures failed"
+  exit 1
+}
+puts "top floorplan check: all passed"
