@@ -18,7 +18,7 @@ ci-function:
 	signoff run signoff/tci_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
 	signoff run signoff/tci_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
 
-ci-flow: part-place part-check $(TOP_DIR)/3_3_place.odb
+ci-flow: part-place part-check top-check
 
 ci-early: ci-flow
 	signoff run signoff/tci_part.toml --early $(PART_DIR)/3_4_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early

@@ -143,4 +143,7 @@ tapcell -distance 25 \
   -halo_width_x $keep_out \
   -halo_width_y $keep_out
 
+# routing layers, kept in the database for placement's congestion estimate
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 write_db $::env(STAGE_OUT)
