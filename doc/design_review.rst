@@ -168,7 +168,28 @@ Changes since the review
      - Covered by
    * - C1
      - Trial synthesis made the spine 76.9 um wide instead of about 61 um, because the lanes and response crossbar
-       are about twice the estimate. The die grows to 279.18 x 189.81 um.
-     - serious
-     - Open. The widened floorplan has not yet had a review of its own.
+       are about twice the estimate. The die grows to 279.18 x 189.81 um. Worked through the crossbar, grant-loop and
+       response paths at SS, the wider spine adds about 5 ps to a horizontal leg, and the tracks across the spine's
+       middle are 39 to 50% used instead of 52 to 67%.
+     - minor
+     - The widening holds. Its side effects are rows C2 to C4.
      - Run T1: global route with no overflow, the congestion map and placed timing.
+   * - C2
+     - The larger die is 5.6 by 3.8 bump tiles. With bumps in whole tiles from one corner, the far corner drops about
+       5 times as much as an interior tile, which the M8 and M9 straps sized for the old die would not cover.
+     - serious
+     - Open. A 6 x 4 bump array centred on the die, or straps sized for the worst offset, set in the top's power grid.
+     - Static IR analysis of the top with the bump coordinates of the floorplan.
+   * - C3
+     - The specification did not say where the grid load is registered. Driven straight from the port, the south
+       partitions' grid-write pins would see about 660 ps against their 0.55 ns budget.
+     - minor
+     - The grid load is registered once at the north end of the spine, as the RTL has it, and the specification now
+       says so.
+     - Flat timing of the grid-write pins of the south partitions.
+   * - C4
+     - The partition's outline text still gave 12 um strips and a 95 um width, and the utilization measure was not
+       stated.
+     - minor
+     - Text corrected to the 7 um strip and 6.5 um band, and the measure stated.
+     - The partition floorplan check, which uses the same measure.

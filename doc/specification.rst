@@ -313,7 +313,10 @@ candidate buffers stacked at its south end. Its least width is one buffer with a
 side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (run T1) needs more: 4,875 um2 of cells, with 518 um2
 for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a spine of
 76.9 um. With partitions of 100.06 x 92.61 um the die is 279.18 x 189.81 um, and the partitions of one column are
-2.16 um apart, a plain channel with no rows. Global routing of that floorplan on M2 to M7 had no overflow.
+2.16 um apart, a plain channel with no rows. The rows beside the candidate buffers hold cells and are part of the
+spine, not plain channels. Global routing of that floorplan on M2 to M7 had no overflow. The grid load is registered
+once at the north end of the spine, and that register drives the grid-write ports of all four partitions, so the
+0.55 ns partition budget holds at the farthest partition.
 
 Partition
 ~~~~~~~~~
@@ -325,8 +328,10 @@ the SRAMs and the strip along the spine edge hold the port registers, the weight
 Signals route on M2 to M6.
 
 The fixed widths set the outline. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together. Two pin-edge
-channels of about 12 um and a spine-edge strip of about 12 um give a minimum width of about 95 um, and the SRAM height
-with a band of about 11 um above it gives the same height. Trial synthesis (run P1) gives
+channels of 12 um and a spine-edge strip of 7 um give a core 97.9 um wide, and the SRAMs with their keep-outs and a
+band of about 6.5 um above them give a core 90.45 um tall. The strip and band hold about 300 port and grid-write
+registers. Utilization is the area of standard cells (logic, scan, clock tree, repair buffers and taps, but not fill or
+decap) over the core area less the SRAM footprints. Trial synthesis (run P1) gives
 1,817 um2 of cells with scan, hold buffers at the SRAM inputs, taps, clock tree and 5% repair, which at 56% needs a
 square of 94.1 um. The fixed widths give a wider core, 4 x 16.72 um of SRAM, two 12 um channels and a 7 um strip, so
 the core is 97.902 x 90.45 um and the die 100.06 x 92.61 um. This outline becomes the ceiling at RTL freeze.
