@@ -1,0 +1,4 @@
+.PHONY: reset-x
+
+reset-x:
+	tests/reset_x/run.sh $(BUILD)/reset_x
