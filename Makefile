@@ -9,10 +9,11 @@ all: part-place top-place
 include flow/flow.mk
 include flow/top.mk
 include model/murphi/model.mk
+include tests/reset_x/reset_x.mk
 
 # checks run on every landing
-ci: ci-function ci-flow ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function reset-x ci-flow ci-early
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/tci_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
