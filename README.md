@@ -59,8 +59,9 @@ The test command, which CI runs on every landing:
 
     make -j 2 ci
 
-It runs the sign-off tool's lock, design, bench and mutant checks at both levels, both levels' flows through detailed
-placement with the floorplan check, and the early constraint sign-off on each placed database. Other targets:
+It runs the sign-off tool's lock, design, bench and mutant checks at both levels, a four-state Icarus simulation in
+which every control output must be known after the resets, both levels' flows through detailed placement with their
+floorplan checks, and the early constraint sign-off on each placed database. Other targets:
 `make part-place`, `make top-place`, `make model` (Murphi models, outside CI) and `make signoff` (every check at both
 levels, which fails until routing and GDS exist). `build/` may be a link to a folder elsewhere.
 
