@@ -10,6 +10,7 @@ Run    Date        Level       Stage reached           WNS (ps)  TNS (ps)  Hold 
 P1     2026-12-22  tci_part    detailed placement      +9.1      0         +19.8      not run   -      13,415 cells, 1,571 um2
 T1a    2026-12-22  tci_top     detailed placement      +8.9      0         -          not run   -      39,250 cells
 T1     2026-12-22  tci_top     global route            -5.7      -16       +19.7      0         -      38,399 cells
+T2     2026-12-22  tci_top     global route            -1.5      -1.5      -          0         -      38,399 cells
 =====  ==========  ==========  ======================  ========  ========  ========  ========  =====  ===========================
 
 Records: "P1: partition trial placement" and "T1: top-level trial placement". The bench's figures (733 batch cycles, 1,052 for

@@ -63,3 +63,29 @@ slew violations          1 (6.4 ps, a reset branch)
 Not done in this run: the top's own flip-flops are not yet in the scan chains. Chain ``k`` runs from ``scan_in[k]``
 through the four partitions to ``scan_out[k]``, and the scan inputs of the top's flip-flops are not yet connected. The
 clock trees, hold repair, IR analysis and the sizing of the M8 and M9 straps are also still to come.
+
+T2: routing layers kept in the database
+---------------------------------------
+
+The top's floorplan check found that the placed database held signal routing up to the Pad layer. The flow set the
+layers only in its report stage, so routability-driven placement had counted M8 and M9 as signal tracks. The floorplan
+stage now sets M2 to M7 for signals (M4 to M7 for clocks) and the database keeps it. The rebuilt top (commit with this
+record, views from the P1 partition) gave:
+
+====================================  ==========  ==========
+Figure                                T1          T2
+====================================  ==========  ==========
+setup WNS / TNS at SS, ideal clocks   -5.7 / -16  -1.5 / -1.5
+global route overflow, M2 to M7       0           0
+M3 / M5 usage                         44.6 / 32.9%  44.8 / 32.6%
+SLVT cells                            562         586 (1.5%)
+====================================  ==========  ==========
+
+The worst path is still the grant counter, from a request valid register to the 16-bit grant count::
+
+    Startpoint: u_engine/u_req_xbar/req_valid[0]$_SDFF_PN0_
+    Endpoint: u_engine/u_grant_counter/grants[8]$_SDFF_PP0_
+                                  -1.5   slack (VIOLATED)
+
+Splitting the population count from the add with one more register would clear it at no cost to the batch figures,
+because BATCH_GRANTS is read only after the batch ends.
