@@ -124,10 +124,10 @@ Offset        Name          Type   Reset         Fields
 0x00C         COMMIT        WO                   0 write 1 to copy staging to the committed set; reads return 0
 0x010         EGO           RW     0             5:0 ego x, 13:8 ego y (staging)
 0x020 + 4l    LAYER[l]      RW     0xFF000101    7:0 W_occ, 15:8 W_clr, 23:16 D_safe, 31:24 OCC_max (staging), l = 0..7
-0x040         BATCH_COUNT   RO     0            15:0 batches finished since the core reset
-0x044         BATCH_CYCLES  RO     0            15:0 cycles of the last batch, from its shadow copy to its best beat
-0x048         BATCH_GRANTS  RO     0            15:0 grants issued in the last batch
-0x080 + 4b    LATENCY[b]    RO     0            4:0 measured grant-to-cost cycles of bank b, 8 measured; b = 0..15
+0x040         BATCH_COUNT   RO     0             15:0 batches finished since the core reset
+0x044         BATCH_CYCLES  RO     0             15:0 cycles of the last batch, from its shadow copy to its best beat
+0x048         BATCH_GRANTS  RO     0             15:0 grants issued in the last batch
+0x080 + 4b    LATENCY[b]    RO     0             4:0 measured grant-to-cost cycles of bank b, 8 measured; b = 0..15
 ============  ============  =====  ============  =====================================================================
 
 Unused bits read 0. EGO's unused bits are not stored. STATUS, ERROR, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and

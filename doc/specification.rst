@@ -208,12 +208,12 @@ the granted lane's input register, and holds the count for AXI4-Lite.
 Clocks, resets and modes
 ------------------------
 
-===========  ===========  ======================  =============================================
-Clock        Port         Period                  Domain
-===========  ===========  ======================  =============================================
-``clk``      ``clk``      1.0 ns (10 ns in shift) all but the AXI4-Lite slave
-``axi_clk``  ``axi_clk``  2.0 ns (10 ns in shift) AXI4-Lite slave and its registers, top only
-===========  ===========  ======================  =============================================
+===========  ===========  ========================  =============================================
+Clock        Port         Period                    Domain
+===========  ===========  ========================  =============================================
+``clk``      ``clk``      1.0 ns (10 ns in shift)   all but the AXI4-Lite slave
+``axi_clk``  ``axi_clk``  2.0 ns (10 ns in shift)   AXI4-Lite slave and its registers, top only
+===========  ===========  ========================  =============================================
 
 ``axi_clk`` is ``clk`` divided by two outside the block, so its rising edges coincide with every second rising edge of
 ``clk`` at the ports. Paths between the two clocks are timed with one ``clk`` period and need no synchronizer. The

@@ -72,14 +72,14 @@ layers only in its report stage, so routability-driven placement had counted M8 
 stage now sets M2 to M7 for signals (M4 to M7 for clocks) and the database keeps it. The rebuilt top (commit with this
 record, views from the P1 partition) gave:
 
-====================================  ==========  ==========
-Figure                                T1          T2
-====================================  ==========  ==========
-setup WNS / TNS at SS, ideal clocks   -5.7 / -16  -1.5 / -1.5
-global route overflow, M2 to M7       0           0
-M3 / M5 usage                         44.6 / 32.9%  44.8 / 32.6%
-SLVT cells                            562         586 (1.5%)
-====================================  ==========  ==========
+===================================  =============  ==============
+Figure                               T1             T2
+===================================  =============  ==============
+setup WNS / TNS at SS, ideal clocks  -5.7 / -16 ps  -1.5 / -1.5 ps
+global route overflow, M2 to M7      0              0
+M3 / M5 usage                        44.6 / 32.9%   44.8 / 32.6%
+SLVT cells                           562            586 (1.5%)
+===================================  =============  ==============
 
 The worst path is still the grant counter, from a request valid register to the 16-bit grant count::
 
