@@ -284,7 +284,7 @@ synthesis (runs P1 and T1 in runs/) gives a smaller partition and a larger top:
 Level                  Synthesis       Placement (taps included)           Four partitions
 =====================  ==============  ==================================  ================
 ``tci_part``           11,127          13,415 (1,975 taps)                 53,660
-``tci_top`` own logic  about 35,800    39,250 (2,451 taps)
+``tci_top`` own logic  35,573          38,080 (2,451 taps)
 Total                                  92,910
 =====================  ==============  ==================================  ================
 
@@ -292,10 +292,10 @@ The hold buffers at the 16 grid SRAMs and 2 candidate buffers (about 690 and 1,3
 clock trees are not in these counts. The lanes and the response crossbar are about 1,700 and 6,200 cells in synthesis,
 against the plan's 900 and 3,700, so each lane moves the total by about 2,000 cells.
 
-Without hold buffers, 10 lanes (about 97,000) would come nearest 101,000. With the plan's hold-buffer estimate of about
+Without hold buffers, 10 lanes (about 96,000) would come nearest 101,000. With the plan's hold-buffer estimate of about
 13,000 the corrected total is about 106,000 at 8 lanes, and 6 lanes (about 102,000) would come nearest. The choice
 therefore rests on the hold-buffer count, which the first pass with a clock tree measures. Until then the lane count
-stays at the planned 8, and the corrected estimate is 93,000 placed before hold repair and about 106,000 after it.
+stays at the planned 8, and the corrected estimate is 92,000 placed before hold repair and about 105,000 after it.
 
 Floorplan
 ---------
@@ -310,9 +310,9 @@ Spine
 
 The spine holds the lanes, scheduler, crossbars, result merge, batch control and AXI4-Lite registers, with the two
 candidate buffers stacked at its south end. Its least width is one buffer with a register strip and keep-out on each
-side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (run T1) needs more: 4,875 um2 of cells, with 518 um2
+side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (runs T1 to T3) needs more: 4,875 um2 of cells, with 518 um2
 for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a spine of
-76.9 um. With partitions of 100.06 x 92.61 um the die is 279.18 x 189.81 um, and the partitions of one column are
+76.7 um (run T3). With partitions of 100.06 x 92.61 um the die is 279.02 x 189.81 um, and the partitions of one column are
 2.16 um apart, a plain channel with no rows. The rows beside the candidate buffers hold cells and are part of the
 spine, not plain channels. Global routing of that floorplan on M2 to M7 had no overflow. The grid load is registered
 once at the north end of the spine, and that register drives the grid-write ports of all four partitions, so the

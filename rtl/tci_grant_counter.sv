@@ -10,11 +10,21 @@ module tci_grant_counter
 
   // req_valid carries one bit per grant, a cycle after the grant
   logic [4:0] issued;
+  logic [4:0] issued_q;
 
   always_comb begin
     issued = '0;
     for (int b = 0; b < BANKS; b++) begin
       issued = issued + {4'd0, req_valid[b]};
+    end
+  end
+
+  // the count is registered before the add, because the request registers lie along the whole spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_q <= '0;
+    end else begin
+      issued_q <= issued;
     end
   end
 
@@ -24,7 +34,7 @@ module tci_grant_counter
     end else if (run_start) begin
       grants <= '0;
     end else begin
-      grants <= grants + {11'd0, issued};
+      grants <= grants + {11'd0, issued_q};
     end
   end
 

@@ -89,3 +89,12 @@ The worst path is still the grant counter, from a request valid register to the 
 
 Splitting the population count from the add with one more register would clear it at no cost to the batch figures,
 because BATCH_GRANTS is read only after the batch ends.
+
+T3: grant count registered
+--------------------------
+
+The grant counter now registers the population count of the 16 request valids before adding it, because those
+registers lie along the whole spine. BATCH_GRANTS is read only after a batch ends, so the extra cycle is not visible,
+and the bench and mutant checks passed unchanged (733 batch cycles, BATCH_GRANTS 4096). The rebuilt top gave +6.0 ps
+setup and +19.4 ps hold at SS after detailed placement, TNS 0, with 38,080 cells (2,451 taps, 546 SLVT) on a spine of
+76.7 um. The worst path moved to a lane's Bresenham stepper (``step_minor``).

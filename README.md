@@ -20,19 +20,19 @@ designed floorplans, with no clock tree, routing or GDS yet.
 | 64 identical candidates (no limit) | | 1,052 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0 | bench run `test=workload`, RTL |
 | Partition setup slack at SS, placed, ideal clock | 0 ps | +9.1 ps, TNS 0 | run P1 (runs/) |
-| Top setup slack at SS, placed, ideal clocks | 0 ps | -1.5 ps, TNS -1.5 ps (grant counter) | run T2 (runs/) |
+| Top setup slack at SS, placed, ideal clocks | 0 ps | +6.0 ps, TNS 0, hold +19.4 ps | run T3 (runs/) |
 | Partition utilization | 56% | 48.5% at placement, before clock tree and hold buffers | run P1 |
 | Partition outline | near-square | 100.06 x 92.61 um die | run P1 |
-| Channels between partitions | 10 um | 2.16 um; spine 76.9 um, die 279.18 x 189.81 um | run T1 |
+| Channels between partitions | 10 um | 2.24 um; spine 76.7 um, die 279.02 x 189.81 um | run T3 |
 | Top global route overflow | 0 | 0 on M2 to M7 | run T2 |
-| SLVT share | 32% | 1.0% partition, 1.5% top, at placement | runs P1, T2 |
+| SLVT share | 32% | 1.0% partition, 1.4% top, at placement | runs P1, T3 |
 | Hold at SS and FF, routed | 0 ps | not yet measured | |
 | Static IR drop | 0.5% partition, 2.5% top | not yet measured | |
 | Layers | partition M2 to M6, top M2 to M7 | set in both flows, not yet routed | |
 | Flat timing of all four partitions with the top | | not yet run | |
 
 Cell counts (run P1 and T1): the partition synthesizes to 11,127 cells and places as 13,415 with 1,975 taps. The top's
-own logic synthesizes to 35,808 cells and places as 38,399 with 2,451 taps. All figures at placement rest on the typical-only SRAM views with a 10%
+own logic synthesizes to 35,573 cells and places as 38,080 with 2,451 taps. All figures at placement rest on the typical-only SRAM views with a 10%
 derate, so they are estimates.
 
 ## Layout of the repository
