@@ -11,7 +11,7 @@ P1   2026-12-22  tci_part  detailed placement  +9.1      0         +19.8      no
 T1a  2026-12-22  tci_top   detailed placement  +8.9      0         -          not run   -    39,250 cells
 T1   2026-12-22  tci_top   global route        -5.7      -16       +19.7      0         -    38,399 cells
 T2   2026-12-22  tci_top   global route        -1.5      -1.5      -          0         -    38,399 cells
-T3   2026-12-22  tci_top   detailed placement  +6.0      0         +19.4      -         -    38,080 cells
+T3   2026-12-22  tci_top   global route        +6.0      0         +19.4      0         -    38,080 cells
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
 Records: "P1: partition trial placement" and "T1: top-level trial placement". The bench's figures (733 batch cycles, 1,052 for

@@ -97,4 +97,5 @@ The grant counter now registers the population count of the 16 request valids be
 registers lie along the whole spine. BATCH_GRANTS is read only after a batch ends, so the extra cycle is not visible,
 and the bench and mutant checks passed unchanged (733 batch cycles, BATCH_GRANTS 4096). The rebuilt top gave +6.0 ps
 setup and +19.4 ps hold at SS after detailed placement, TNS 0, with 38,080 cells (2,451 taps, 546 SLVT) on a spine of
-76.7 um. The worst path moved to a lane's Bresenham stepper (``step_minor``).
+76.7 um. The worst path moved to a lane's Bresenham stepper (``step_minor``). Global routing on M2 to M7 again ended with
+no overflow, and the pictures in runs/ are of this run.

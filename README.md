@@ -24,7 +24,7 @@ designed floorplans, with no clock tree, routing or GDS yet.
 | Partition utilization | 56% | 48.5% at placement, before clock tree and hold buffers | run P1 |
 | Partition outline | near-square | 100.06 x 92.61 um die | run P1 |
 | Channels between partitions | 10 um | 2.24 um; spine 76.7 um, die 279.02 x 189.81 um | run T3 |
-| Top global route overflow | 0 | 0 on M2 to M7 | run T2 |
+| Top global route overflow | 0 | 0 on M2 to M7 | run T3 |
 | SLVT share | 32% | 1.0% partition, 1.4% top, at placement | runs P1, T3 |
 | Hold at SS and FF, routed | 0 ps | not yet measured | |
 | Static IR drop | 0.5% partition, 2.5% top | not yet measured | |
