@@ -43,7 +43,16 @@ PART_STAGES := \
   3_1_gpl:global_place:2_6_scan \
   3_2_stitch:scan_stitch:3_1_gpl \
   3_3_repair:place_repair:3_2_stitch \
-  3_4_place:detail_place:3_3_repair
+  3_4_place:detail_place:3_3_repair \
+  4_1_cts:clock_tree:3_4_place \
+  4_2_repair:clock_repair:4_1_cts \
+  5_1_grt:route_global:4_2_repair \
+  5_2_route:route_detail:5_1_grt \
+  5_3_fill:fill:5_2_route
+
+# stages after the clock tree repair and report at SS and FF together
+part_corners = OPEN_SCRIPT=open.tcl ROUTING_TOP=M6 \
+  $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
 PART_COMMON := flow/scripts/open.tcl flow/tci_part/pin_order.tcl $(PART_SDC)
 
@@ -54,7 +63,7 @@ $(PART_DIR)/$(1).sha256: $(PART_DIR)/$(3).sha256 FORCE
 $(PART_DIR)/$(1).odb: $(PART_DIR)/$(1).sha256 $(PART_DIR)/$(3).odb
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
 	STAGE_IN=$(PART_DIR)/$(3).odb STAGE_OUT=$(PART_DIR)/$(1).odb STAGE_REPORT=$(PART_DIR)/reports/$(1).rpt \
-	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) $(call part_corners,$(1)) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(PART_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/$(2).tcl > $(PART_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(PART_DIR)/logs/$(1).log; exit 1; }
@@ -73,13 +82,47 @@ $(PART_DIR)/reports/3_timing.rpt: $(PART_DIR)/3_5_timing.sha256 $(PART_DIR)/3_4_
 	  || { tail -n 20 $(PART_DIR)/logs/3_5_timing.log; exit 1; }
 	grep -A1 -m1 'worst slack' $(PART_DIR)/logs/3_5_timing.log
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-check part-picture FORCE
+# Final database, netlist, parasitics and constraints, with timing on extracted parasitics at SS and FF
+PART_FINAL := $(PART_DIR)/final
+
+$(PART_DIR)/6_final.sha256: $(PART_DIR)/5_3_fill.sha256 FORCE
+	$(call part_stamp,$(PART_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(PART_COMMON))
+
+$(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_3_fill.odb
+	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
+	STAGE_IN=$(PART_DIR)/5_3_fill.odb FINAL_DIR=$(PART_FINAL) STAGE_REPORT=$(PART_DIR)/reports/6_final.rpt \
+	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) $(call part_corners,6_final) \
+	  /usr/bin/time -f '6_final %e s' -a -o $(PART_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/final.tcl > $(PART_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/6_final.log; exit 1; }
+	grep -E '^corner' $(PART_DIR)/logs/6_final.log
+
+# GDS from the final DEF, with the cells' layouts merged. The srams have no layout in the kit.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(abspath $(CELL_LEFS) $(2)) --reference-dir $(abspath $(@D))
+	GDS_ALLOW_EMPTY='$(3)' klayout -zz -rd design_name=$(1) -rd in_def=$(@D)/$(1).def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+endef
+
+$(PART_FINAL)/tci_part.gds: $(PART_FINAL)/tci_part.odb
+	$(call stream_gds,tci_part,$(ASAP7)/lef/fakeram_256x128.lef,fakeram.*,)
+
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-route part-final part-check part-picture FORCE
 FORCE:
 
 part-synth: $(PART_DIR)/1_synth.odb
 part-floorplan: $(PART_DIR)/2_6_scan.odb
 part-gpl: $(PART_DIR)/3_2_stitch.odb
 part-place: $(PART_DIR)/reports/3_timing.rpt
+part-cts: $(PART_DIR)/4_2_repair.odb
+part-route: $(PART_DIR)/5_3_fill.odb
+part-final: $(PART_FINAL)/tci_part.gds
 
 # floorplan and scan targets on the placed database
 PART_CHECK_DB ?= $(PART_DIR)/3_4_place.odb

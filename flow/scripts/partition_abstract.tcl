@@ -15,6 +15,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_db $::env(STAGE_IN)
 
+# the routed partition has its tree, the placed one ideal clocks
+set routed [expr {$::env(SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # The partition's constraints without its driver, derates and uncertainty. A driving cell on clk is counted into
 # every arc of the view, and the top applies its own derates and uncertainty to the view's arcs.
 set left_out {set_driving_cell set_timing_derate set_clock_uncertainty}
@@ -29,11 +35,22 @@ foreach command $left_out {
 }
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS)
 write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIEWS)/tci_part_$corner.lib
+
+# The top feeds the partition's clock pin early by the mean arrival at these registers, so that both levels'
+# registers are clocked together.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/tci_part.lef
+  set latency [open $::env(VIEWS)/tci_part_latency.tcl w]
+  puts $latency [format "set partition_latency %.1f" [mean_clock_arrival clk]]
+  close $latency
 }

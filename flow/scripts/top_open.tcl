@@ -2,14 +2,27 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-# slow corner, three flavours, the candidate buffers and the partition view
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
-  }
+# Three flavours, the candidate buffers and the partition view, at SS until the clock tree is built. From then on
+# SS and FF are loaded together, so that hold is repaired at both.
+set corners ss
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $::env(PART_VIEWS)/tci_part_ss.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_flag [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set kit_corner [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      read_liberty {*}$corner_flag $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.$suffix
+    }
+  }
+  read_liberty {*}$corner_flag $platform/lib/NLDM/fakeram7_64x256.lib
+  read_liberty {*}$corner_flag $::env(PART_VIEWS)/tci_part_$corner.lib
+}
 
 if {[file extension $::env(STAGE_IN)] eq ".v"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,6 +37,11 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
   read_db $::env(STAGE_IN)
 }
 
+# Once the tree is built, clocks are propagated and port budgets count from the registers' mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+
 # OpenSTA only warns when a constraint names nothing, and such a constraint must stop the flow
 utl::teeStringBegin
 read_sdc $::env(TOP_SDC)
@@ -36,6 +54,10 @@ foreach line [split $sdc_messages \n] {
 
 # M8 and M9 carry only supply, but the drop analysis stops without their resistance
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

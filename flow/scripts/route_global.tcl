@@ -1,0 +1,31 @@
+source [file dirname [info script]]/$::env(OPEN_SCRIPT)
+
+# M2 takes the pin escapes and the rails, so it is held back more than the layers above it
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$::env(ROUTING_TOP) 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_REPORT).congestion -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics, then legalize and reroute what moved
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $::env(STAGE_REPORT).antenna
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $::env(STAGE_OUT)
