@@ -202,6 +202,120 @@ check utilization {
   list [expr {$utilization <= 60.0}] [format "%.1f%% (%.0f um2 of cells, at most 60%%)" $utilization $cell_area]
 }
 
+# Scan: chain k runs from scan_in[k] through top scan flops, and on chain 0 the lockup latch, then through chain k of
+# u_part_nw, u_part_sw, u_part_se and u_part_ne to scan_out[k]. Buffers on the way are passed through.
+proc scan_stages {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst QN]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst Q]
+    } elseif {$master eq "tci_part" && [regexp {^scan_in\[(\d)\]$} $pin -> chain]} {
+      lappend found [list partition $inst "scan_out\[$chain\]" $chain]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_stages [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc at_port {net port} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [at_port [$output getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+check chains {
+  set scan_flops 0
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr scan_flops
+    } elseif {[regexp {^DFF} $master]} {
+      incr plain
+    }
+  }
+  set visited [dict create]
+  set problems {}
+  set lengths {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set latches 0
+    set order {}
+    while {1} {
+      set next [scan_stages $net]
+      if {[llength $next] != 1} {
+        if {[llength $next] > 1 || ![at_port $net "scan_out\[$chain\]"]} {
+          lappend problems "chain $chain breaks after $flops flops"
+        }
+        break
+      }
+      lassign [lindex $next 0] kind inst output bit
+      if {$kind ne "partition"} {
+        if {[dict exists $visited [$inst getName]]} {
+          lappend problems "chain $chain passes [$inst getName] twice"
+          break
+        }
+        dict set visited [$inst getName] $kind
+      }
+      switch $kind {
+        flop {
+          incr flops
+          if {[llength $order]} {
+            lappend problems "chain $chain has top flops after a partition"
+          }
+        }
+        latch {incr latches}
+        partition {
+          lappend order [string range [$inst getName] end-1 end]
+          if {$bit != $chain} {
+            lappend problems "chain $chain enters [$inst getName] on another bit"
+          }
+        }
+      }
+      set net [[$inst findITerm $output] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "chain $chain ends open at [$inst getName]"
+        break
+      }
+    }
+    if {$order ne {nw sw se ne}} {
+      lappend problems "chain $chain passes the partitions in the order {$order}"
+    }
+    if {$latches != ($chain == 0 ? 1 : 0)} {
+      lappend problems "chain $chain has $latches lockup latches"
+    }
+    lappend lengths $flops
+  }
+  set top_flops [llength [lsearch -all [dict values $visited] flop]]
+  if {$top_flops != $scan_flops} {
+    lappend problems "[expr {$scan_flops - $top_flops}] top scan flops on no chain"
+  }
+  list [expr {!$plain && $scan_flops && ![llength $problems]}] \
+    "$scan_flops top scan flops, $plain plain, top lengths $lengths[expr {[llength $problems] ? ", [join [lrange $problems 0 3] {, }]" : ""}]"
+}
+
 if {$failures} {
   puts "top floorplan check: $failures failed"
   exit 1

@@ -35,20 +35,35 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sha256
 
 # Partition views from its placed database, one session a corner.
 PART_VIEW_FILES := $(PART_VIEWS)/tci_part.lef $(PART_VIEWS)/tci_part_ss.lib $(PART_VIEWS)/tci_part_tt.lib \
-  $(PART_VIEWS)/tci_part_ff.lib
+  $(PART_VIEWS)/tci_part_ff.lib $(PART_VIEWS)/tci_part_latency.tcl
 
-$(TOP_DIR)/views.sha256: $(PART_DIR)/3_4_place.sha256 FORCE
-	$(call top_stamp,$(PART_DIR)/3_4_place.sha256 flow/scripts/partition_abstract.tcl $(PART_SDC))
+# The views come from the routed partition. The placed one serves where only the top's placement is wanted, as in
+# CI, with its clocks ideal.
+PART_VIEW_STAGE ?= final
+ifeq ($(PART_VIEW_STAGE),placed)
+PART_VIEW_STAMP := $(PART_DIR)/3_4_place.sha256
+PART_VIEW_DB := $(PART_DIR)/3_4_place.odb
+PART_VIEW_SPEF :=
+else
+PART_VIEW_STAMP := $(PART_DIR)/6_final.sha256
+PART_VIEW_DB := $(PART_FINAL)/tci_part.odb
+PART_VIEW_SPEF := $(PART_FINAL)/tci_part.spef
+endif
 
-$(BUILD)/tci_part/views/tci_part.lef: $(TOP_DIR)/views.sha256 $(PART_DIR)/3_4_place.odb
+$(TOP_DIR)/views.sha256: $(PART_VIEW_STAMP) FORCE
+	$(call top_stamp,$(PART_VIEW_STAMP) flow/scripts/partition_abstract.tcl $(PART_SDC))
+
+$(BUILD)/tci_part/views/tci_part.lef: $(TOP_DIR)/views.sha256 $(PART_VIEW_DB)
 	@mkdir -p $(TOP_DIR)/logs
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner STAGE_IN=$(PART_DIR)/3_4_place.odb VIEWS=$(@D) PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  VIEW_CORNER=$$corner STAGE_IN=$(PART_VIEW_DB) SPEF=$(PART_VIEW_SPEF) VIEWS=$(@D) \
+	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
 	    openroad -no_init -exit flow/scripts/partition_abstract.tcl > $(TOP_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 
 $(BUILD)/tci_part/views/tci_part_%.lib: $(BUILD)/tci_part/views/tci_part.lef ;
+$(BUILD)/tci_part/views/tci_part_latency.tcl: $(BUILD)/tci_part/views/tci_part.lef ;
 
 # global placement
 TOP_DENSITY := 0.65
@@ -61,8 +76,18 @@ TOP_STAGES := \
   2_4_scan:scan_swap:2_3_pins \
   2_5_chains:top_scan_partitions:2_4_scan \
   3_1_gpl:top_global_place:2_5_chains \
-  3_2_repair:top_place_repair:3_1_gpl \
-  3_3_place:top_detail_place:3_2_repair
+  3_2_stitch:top_scan_stitch:3_1_gpl \
+  3_3_repair:top_place_repair:3_2_stitch \
+  3_4_place:top_detail_place:3_3_repair \
+  4_1_cts:top_clock_tree:3_4_place \
+  4_2_repair:clock_repair:4_1_cts \
+  5_1_grt:route_global:4_2_repair \
+  5_2_route:route_detail:5_1_grt \
+  5_3_fill:fill:5_2_route
+
+# stages after the clock tree repair and report at SS and FF together
+top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 \
+  $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
 TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
 
@@ -78,6 +103,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha256 $(call top_input,$(3))
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	STAGE_IN=$(call top_input,$(3)) STAGE_OUT=$(TOP_DIR)/$(1).odb STAGE_REPORT=$(TOP_DIR)/reports/$(1).rpt \
 	  TOP_SDC=$(TOP_SDC) PART_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) TOP_DENSITY=$(TOP_DENSITY) THREADS=$(THREADS) \
+	  $(call top_corners,$(1)) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/$(1).log; exit 1; }
@@ -86,30 +112,56 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
 # timing at placement, SS with ideal clocks, and pictures of the placed top
-$(TOP_DIR)/3_4_report.sha256: $(TOP_DIR)/3_3_place.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/3_3_place.sha256 flow/scripts/top_report.tcl $(TOP_COMMON))
+$(TOP_DIR)/3_5_report.sha256: $(TOP_DIR)/3_4_place.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/3_4_place.sha256 flow/scripts/top_report.tcl $(TOP_COMMON))
 
-$(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_4_report.sha256 $(TOP_DIR)/3_3_place.odb
+$(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_5_report.sha256 $(TOP_DIR)/3_4_place.odb
 	@mkdir -p $(@D)
-	STAGE_IN=$(TOP_DIR)/3_3_place.odb STAGE_REPORT=$@ IMAGES=$(TOP_DIR) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) \
+	STAGE_IN=$(TOP_DIR)/3_4_place.odb STAGE_REPORT=$@ IMAGES=$(TOP_DIR) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) \
 	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/scripts/top_report.tcl > $(TOP_DIR)/logs/3_4_report.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/3_4_report.log; exit 1; }
-	grep -A1 -m1 'worst slack' $(TOP_DIR)/logs/3_4_report.log
+	  openroad -no_init -exit flow/scripts/top_report.tcl > $(TOP_DIR)/logs/3_5_report.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/3_5_report.log; exit 1; }
+	grep -A1 -m1 'worst slack' $(TOP_DIR)/logs/3_5_report.log
 
-.PHONY: top-synth top-views top-floorplan top-gpl top-place
+# final database, netlist, parasitics and constraints, and the GDS with the partition's merged
+TOP_FINAL := $(TOP_DIR)/final
+
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_3_fill.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_3_fill.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	STAGE_IN=$(TOP_DIR)/5_3_fill.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
+	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/6_final.log; exit 1; }
+	grep -E '^corner' $(TOP_DIR)/logs/6_final.log
+
+$(TOP_FINAL)/tci_top.gds: $(TOP_FINAL)/tci_top.odb $(PART_FINAL)/tci_part.gds
+	$(call stream_gds,tci_top,$(ASAP7)/lef/fakeram7_64x256.lef $(PART_VIEWS)/tci_part.lef,fakeram.*,$(abspath $(PART_FINAL)/tci_part.gds))
+
+.PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts top-route top-final
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-views: $(PART_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/2_5_chains.odb
 top-gpl: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/reports/3_timing.rpt
+top-cts: $(TOP_DIR)/4_2_repair.odb
+top-route: $(TOP_DIR)/5_3_fill.odb
+top-final: $(TOP_FINAL)/tci_top.gds
 
 # floorplan targets on the placed top
-TOP_CHECK_DB ?= $(TOP_DIR)/3_3_place.odb
+TOP_CHECK_DB ?= $(TOP_DIR)/3_4_place.odb
 .PHONY: top-check
 top-check: $(TOP_CHECK_DB)
 	@mkdir -p $(TOP_DIR)/logs
 	CHECK_DB=$(TOP_CHECK_DB) openroad -no_init -exit flow/check_top_floorplan.tcl > $(TOP_DIR)/logs/check_top_floorplan.log 2>&1 \
 	  || { cat $(TOP_DIR)/logs/check_top_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(TOP_DIR)/logs/check_top_floorplan.log
+
+# supply feed points under the bumps, for the sign-off's drop analysis
+.PHONY: bumps
+bumps: $(TOP_DIR)/2_2_pdn.odb
+	STAGE_IN=$< BUMPS=signoff/tci_top_bumps.toml openroad -no_init -exit flow/scripts/bump_sources.tcl

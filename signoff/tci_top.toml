@@ -1,4 +1,4 @@
-include = "signoff/tci_top.limits.toml"
+include = ["signoff/tci_top.limits.toml", "signoff/tci_top_bumps.toml"]
 design = "design.json"
 patience = 6
 
@@ -73,6 +73,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and the lockup latch are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_axi"]
+reason = "lockup latch in scan chain 0 between the axi_clk flops and the clk flops"
 
 [[coverage.exclude]]
 module = "tci_batch_ctrl"
