@@ -163,6 +163,7 @@ scan_out      out    8      scan chain outputs
 ============  =====  =====  ========================================================================
 
 The top never sends a grid write and a request to one SRAM in the same cycle, because grid loading and batch
-evaluation never overlap. The top sends weight table writes only while no request is in flight. A word written at the ``cfg_`` ports in cycle
-``t`` is used by every request sampled at the ``req_`` ports in cycle ``t - 1`` or later. A grid write and a read of one
-SRAM in the same cycle would give the write priority and return the old word with the cost.
+evaluation never overlap. The top sends weight table writes only while no request is in flight. A word written at the
+``cfg_`` ports in cycle ``t`` is used by every request sampled at the ``req_`` ports in cycle ``t`` or later, and
+never by an earlier one. A grid write and a read of one SRAM in the same cycle would give the write priority and
+return the old word with the cost.

@@ -188,8 +188,8 @@ Cycle  Stage                                                   Level
 1      request crossbar register (8:1 per bank)                top
 2      partition input register (``req_``)                     partition
 3      SRAM read                                               partition
-4      cell select (8:1 of 16 bits)                            partition
-5      weight lookup and clearance shortfall, blocking flag    partition
+4      cell select (8:1 of 16 bits), layer's weight word       partition
+5      clearance shortfall, blocking flag                      partition
 6      shortfall squared, ``W_occ * occ``                      partition
 7      ``W_clr`` times the square                              partition
 8      sum                                                     partition

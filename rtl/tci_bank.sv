@@ -69,7 +69,7 @@ module tci_bank (
   logic [15:0] patch_cell;
   logic        select_clk;
   logic        select_valid;
-  logic [2:0]  select_layer;
+  logic [31:0] select_word;
   logic [7:0]  select_occ;
   logic [7:0]  select_clr;
 
@@ -91,7 +91,7 @@ module tci_bank (
   end
 
   always_ff @(posedge select_clk) begin
-    select_layer <= read_layer;
+    select_word <= weights[32 * read_layer +: 32];
     select_occ <= patch_cell[15:8];
     select_clr <= patch_cell[7:0];
   end
@@ -106,10 +106,9 @@ module tci_bank (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(select_valid),
-    .layer(select_layer),
+    .layer_word(select_word),
     .occ(select_occ),
     .clr(select_clr),
-    .weights(weights),
     .out_valid(cost_valid),
     .cost(cost),
     .blocking(cost_block)

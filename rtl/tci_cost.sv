@@ -3,24 +3,21 @@ module tci_cost (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [2:0]   layer,
+  input  logic [31:0]  layer_word,
   input  logic [7:0]   occ,
   input  logic [7:0]   clr,
-  input  logic [255:0] weights,
   output logic         out_valid,
   output logic [23:0]  cost,
   output logic         blocking
 );
 
-  // weight lookup and shortfall
-  logic [31:0] layer_word;
+  // weights and shortfall
   logic [7:0]  w_occ;
   logic [7:0]  w_clr;
   logic [7:0]  d_safe;
   logic [7:0]  occ_max;
   logic [7:0]  shortfall;
 
-  assign layer_word = weights[32 * layer +: 32];
   assign w_occ = layer_word[7:0];
   assign w_clr = layer_word[15:8];
   assign d_safe = layer_word[23:16];

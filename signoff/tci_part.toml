@@ -16,6 +16,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# the partition alone, with its cfg_, gw_ and req_ buses driven by random data while idle
+[[extra_bench]]
+top = "tci_part_tb"
+files = ["tb/tci_part_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tci_part_func.sdc"]

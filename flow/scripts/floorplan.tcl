@@ -1,13 +1,12 @@
 source [file dirname [info script]]/open.tcl
 
-# Outline, fixed at RTL freeze. Synthesis gives 1,379 um2 of standard cells. Allowances: scan flops 95 (1,296 flops,
-# DFFHQNx1 to SDFHx1), hold buffers at the sram inputs 201 (4 x 138 inputs x 5 BUFx2), taps 58, clock tree 15 and
-# repair growth of 5% on the logic, 69, for 1,817 um2. At 56% that needs 3,245 um2 beside the four sram footprints
-# (4 x 16.72 x 84.0 = 5,618), 8,863 um2 of core, a square of 94.1 um. The fixed widths set the core width instead:
-# four srams, two pin-edge channels of 12 um and a spine-edge strip of 7 um give 97.9 um, so the height is 90.45 um
-# (84 um of sram and a band above it) for the same area.
+# Outline, fixed at RTL freeze from the first routed pass. It placed 1,733 um2 of standard cells, with scan, clock
+# tree, hold and repair buffers and taps. The weight words moved into the cell-select stage add 128 flops, 42 um2,
+# for 1,775 um2. At 56% that needs 3,170 um2 beside the four sram footprints (4 x 16.72 x 84.0 = 5,618), 8,788 um2
+# of core, a square of 93.7 um. The fixed widths set the core width instead: four srams, two pin-edge channels of
+# 12 um and a spine-edge strip of 7 um give 97.902 um, so the height is 89.76 um, taken down to whole rows.
 set core_width 97.902
-set core_height 90.45
+set core_height 89.64
 
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
