@@ -4,18 +4,20 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all ci ci-function ci-flow ci-early signoff model
 
-all: part-place top-place
+# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+all: part-final top-views top-final
 
 include flow/flow.mk
 include flow/top.mk
 include flow/targets.mk
+include flow/flat.mk
 include model/murphi/model.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 
 # checks run on every landing
 ci: ci-function reset-x ci-flow ci-early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: every step passed"
 
 ci-function:
 	signoff run signoff/tci_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
@@ -29,7 +31,14 @@ ci-early: ci-flow
 	signoff run signoff/tci_part.toml --early $(PART_DIR)/3_4_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/tci_top.toml --early $(TOP_DIR)/3_4_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-# full sign-off of both levels, partition first
+# Full sign-off of both levels, then the project's own checks. Every step runs even when an earlier one fails, and
+# the target fails at the end if any did.
 signoff: all
-	signoff run signoff/tci_part.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/tci_top.toml -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run signoff/tci_part.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/tci_top.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) reset-x || status=1; \
+	exit $$status

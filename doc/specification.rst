@@ -327,14 +327,18 @@ Each pair's pin edges face a shared channel that holds those two banks' cell sel
 the SRAMs and the strip along the spine edge hold the port registers, the weight table and the grid-write register.
 Signals route on M2 to M6.
 
-The fixed widths set the outline. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together. Two pin-edge
-channels of 12 um and a spine-edge strip of 7 um give a core 97.9 um wide, and the SRAMs with their keep-outs and a
-band of about 6.5 um above them give a core 90.45 um tall. The strip and band hold about 300 port and grid-write
-registers. Utilization is the area of standard cells (logic, scan, clock tree, repair buffers and taps, but not fill or
-decap) over the core area less the SRAM footprints. Trial synthesis (run P1) gives
-1,817 um2 of cells with scan, hold buffers at the SRAM inputs, taps, clock tree and 5% repair, which at 56% needs a
-square of 94.1 um. The fixed widths give a wider core, 4 x 16.72 um of SRAM, two 12 um channels and a 7 um strip, so
-the core is 97.902 x 90.45 um and the die 100.06 x 92.61 um. This outline becomes the ceiling at RTL freeze.
+The fixed widths set the core's width. The SRAMs are 84.0 um tall and 4 x 16.72 = 66.9 um wide together, and two
+pin-edge channels of 12 um and a spine-edge strip of 7 um make the core 97.902 um wide. The strip and the band above
+the SRAMs hold about 300 port and grid-write registers. Utilization is the area of standard cells (logic, scan, clock
+tree, repair buffers and taps, but not fill or decap) over the core area less the SRAM footprints.
+
+The height follows from the first routed pass (run P2), which placed 1,733 um2 of standard cells with scan, clock
+tree, hold and repair buffers and taps. The weight words moved into the cell-select stage after that run add 128
+flip-flops (42 um2), for 1,775 um2. At 56% these need 3,170 um2 beside the 5,618 um2 of SRAM footprints, a core of
+8,788 um2, which is a square of 93.7 um. At the fixed width the core is 89.76 um tall, taken down to 332 rows of 0.27
+um, so the core is 97.902 x 89.64 um and the die, with a 1.08 um margin, 100.062 x 91.80 um (9,185.7 um2). The SRAMs
+with their 1.08 um keep-out leave a band of 3.5 um above them. This outline is fixed at RTL freeze, and its die area
+is the ceiling for the partition.
 
 Power
 -----

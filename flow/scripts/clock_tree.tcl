@@ -11,11 +11,14 @@ foreach inst [$block getInsts] {
   lappend srams $inst
 }
 
+# Small leaf clusters of strong buffers keep the clock pins' slew under 60 ps at TT. With BUFx4 leaves and the
+# default clusters, 16 weight-table flops reached 76 ps (run P2).
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -balance_levels \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
   -repair_clock_nets
 
 # The trunk is the net that the root buffer drives. Each sram gets a buffer of its own on it, beside its clock pin,

@@ -4,6 +4,13 @@ set out $::env(FINAL_DIR)
 set name [[ord::get_db_block] getName]
 file mkdir $out
 
+# Database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $out/$name.odb
+write_def $out/$name.def
+write_verilog $out/$name.v
+write_verilog -include_pwr_gnd $out/${name}_power.v
+write_sdc -no_timestamp $out/$name.sdc
+
 # one set of extraction rules serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -11,12 +18,6 @@ write_spef $out/$name.spef
 foreach corner $corners {
   read_spef -corner $corner $out/$name.spef
 }
-
-write_db $out/$name.odb
-write_def $out/$name.def
-write_verilog $out/$name.v
-write_verilog -include_pwr_gnd $out/${name}_power.v
-write_sdc -no_timestamp $out/$name.sdc
 
 # timing on extracted parasitics at SS and FF
 require_constrained

@@ -15,8 +15,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M5 straps cross the srams' M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0}
+# M5 straps cross the srams' M4 supply pins. The halo stops short of the north edge, because the rails of the band's
+# first rows lie within 2 um of it, and without vias there they fed 16.7 um of cells from the ends (8.3 mV, run P2).
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 0.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

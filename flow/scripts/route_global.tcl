@@ -11,7 +11,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics, then legalize and reroute what moved
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental

@@ -13,11 +13,14 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# LVT buffers in small leaf clusters. The top's RVT tree reached 670 ps of insertion at SS (run T4), and BUFx4 leaves
+# with the default clusters gave 76 ps of clock slew at TT in the partition (run P2), against 60.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
@@ -47,51 +50,118 @@ proc feed {block master net sink name} {
   $driver setPlacementStatus PLACED
 }
 
-# Each partition gets a driver of its own on the clk port net, and each candidate buffer one on the trunk, ahead
-# of the registers that feed it, which covers its 50 ps input hold. A partition's registers see its pin's arrival
-# plus its own tree. Whichever side is early is then brought level by delay buffers in series: ahead of the root
-# buffer when the top's registers are early, or at the partition's pin when they are late.
-set core_port [[$block findBTerm clk] getNet]
+# Each candidate buffer gets a driver of its own on the trunk, ahead of the registers that feed it, which covers its
+# 50 ps input hold.
 set core_trunk [trunk $block clk]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
 set partitions {}
 foreach macro $macros {
-  set source [expr {[[$macro getMaster] getName] eq "tci_part" ? $core_port : $core_trunk}]
-  feed $block $buffer_master $source [$macro findITerm clk] [$macro getName]_clock
-  if {$source eq $core_port} {
+  if {[[$macro getMaster] getName] eq "tci_part"} {
     lappend partitions $macro
+  } else {
+    feed $block $buffer_master $core_trunk [$macro findITerm clk] [$macro getName]_clock
   }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# latest partition pin, and the top registers' lag behind the partitions' registers
-proc partition_lag {partitions latency} {
+# A partition's registers see its pin's arrival plus its own tree, so its pin is wanted that much ahead of the top's
+# registers. It is fed from the ungated clk tree net that is nearest the pin among those that arrive at least 30 ps
+# before that time, or else from the clk port through a driver of its own beside the port. Delay buffers in series
+# make up the rest.
+set target [expr {[mean_clock_arrival clk] - $partition_latency}]
+puts [format "top registers %.1f ps, partition tree %.1f ps, partition pins wanted at %.1f ps" \
+  [mean_clock_arrival clk] $partition_latency $target]
+set taps {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_(leaf_)?[0-9_]*(_leaf_)?clk(_regs)?$} [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    set arrival [get_property [get_pins $driver/Y] arrival_max_rise]
+    lappend taps [list $net $arrival $x $y]
+  }
+}
+
+set core_port [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+foreach macro $partitions {
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set chosen ""
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {$arrival > $target - 30} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$chosen eq "" || $distance < [lindex $chosen 1]} {
+      set chosen [list $net $distance]
+    }
+  }
+  feed $block $buffer_master $core_port $pin [$macro getName]_clock
+  if {$chosen ne ""} {
+    set source [lindex $chosen 0]
+    [[$block findInst [$macro getName]_clock_buffer] findITerm A] disconnect
+    [[$block findInst [$macro getName]_clock_buffer] findITerm A] connect $source
+  } else {
+    set source $core_port
+    set leaf [[$block findInst [$macro getName]_clock_buffer] findITerm A]
+    feed $block $trunk_master $core_port $leaf [$macro getName]_clock_trunk
+    [$block findInst [$macro getName]_clock_trunk_buffer] setLocation [$port_box xMin] [$port_box yMax]
+  }
+  puts "[$macro getName] fed from [$source getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Where a partition's pin is still late, the top's registers follow it, by delay buffers ahead of the root buffer.
+proc latest_partition {partitions} {
   set latest 0.0
   foreach partition $partitions {
     set latest [expr {max($latest, [get_property [get_pins [$partition getName]/clk] arrival_max_rise])}]
   }
-  return [expr {[mean_clock_arrival clk] - $latest - $latency}]
+  return $latest
 }
 
-set stage 0
-while {[partition_lag $partitions $partition_latency] < -8 && $stage < 20} {
-  set root_input ""
-  foreach iterm [$core_port getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap partition $partitions {string cat [$partition getName] _clock_buffer}]} {
-      set root_input $iterm
+# Inserts a delay buffer at a clock port that takes over every load but the partitions' own drivers.
+proc delay_root {block port master name} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match u_part_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
     }
   }
-  feed $block $delay_master $core_port $root_input clk_delay$stage
-  incr stage
+  if {![llength $loads]} {
+    error "no load on $port to delay"
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set driver [odb::dbInst_create $block $master ${name}_buffer]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $out
+  $driver setLocation [$box xMin] [$box yMax]
+  $driver setPlacementStatus PLACED
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "top registers %.1f ps after %d delay buffers at the root, partition tree %.1f ps" \
-  [mean_clock_arrival clk] $stage $partition_latency]
 
+set stage 0
+while {[mean_clock_arrival clk] < [latest_partition $partitions] + $partition_latency - 8 && $stage < 24} {
+  delay_root $block clk $trunk_master clk_delay$stage
+  incr stage
+}
+puts [format "top registers %.1f ps after %d delay buffers at the root" [mean_clock_arrival clk] $stage]
+
+# then the early partitions follow the top's registers, by delay buffers at their pins
 set target [expr {[mean_clock_arrival clk] - $partition_latency}]
 foreach macro $partitions {
   set pin [$macro findITerm clk]
@@ -107,22 +177,57 @@ foreach macro $partitions {
   puts [format "%s clock pin %.1f ps, wanted %.1f ps, after %d delay buffers" [$macro getName] $arrival $target $stage]
 }
 
-# axi_clk is brought level with clk at the crossing registers by delay buffers ahead of its root
+# axi_clk is brought level with clk at the crossing registers by delay buffers ahead of its root buffer
 set stage 0
-while {[mean_clock_arrival axi_clk] < [mean_clock_arrival clk] - 8 && $stage < 12} {
-  set root_input ""
-  foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set root_input $iterm
-    }
-  }
-  feed $block $delay_master [[$block findBTerm axi_clk] getNet] $root_input axi_clk_delay$stage
+while {[mean_clock_arrival axi_clk] < [mean_clock_arrival clk] - 8 && $stage < 24} {
+  delay_root $block axi_clk $delay_master axi_clk_delay$stage
   incr stage
-  detailed_placement
-  estimate_parasitics -placement
 }
 puts [format "clk registers %.1f ps, axi_clk registers %.1f ps after %d delay buffers" \
   [mean_clock_arrival clk] [mean_clock_arrival axi_clk] $stage]
+
+# A clock gate is clocked ahead of its registers by the depth of its own branch, which a late enable from a port cannot
+# afford. Such a gate gets up to three delay buffers at its clock pin, as long as the registers behind it keep 40 ps
+# of setup slack on every path through their outputs.
+proc gated_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set delayed 0
+foreach round {0 1 2} {
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set name [$gate getName]
+    set enable_slack [get_property [get_pins $name/ENA] slack_max]
+    if {$enable_slack >= 0} continue
+    set output_slack 1e9
+    foreach register [gated_registers [[$gate findITerm GCLK] getNet]] {
+      set output [$register findITerm QN]
+      if {$output eq "NULL"} continue
+      set output_slack [expr {min($output_slack, [get_property [get_pins [$register getName]/QN] slack_max])}]
+    }
+    if {$output_slack < 40} continue
+    set pin [$gate findITerm CLK]
+    feed $block $delay_master [$pin getNet] $pin ${name}_skew$round
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock gates delayed: $delayed buffers"
 
 report_clock_skew
 write_db $::env(STAGE_OUT)

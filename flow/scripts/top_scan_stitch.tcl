@@ -92,12 +92,30 @@ proc walk {block net order} {
   return $net
 }
 
-# Chain k enters at scan_in[k], passes the top's flops and then enters chain k of u_part_nw, whose input is taken
-# off the port net here.
+# the port that drives a net, through buffers
+proc driving_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [driving_port [[$inst findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
+# Chain k enters at scan_in[k], passes the top's flops and then enters chain k of u_part_nw. The top's flops are
+# cut in where the port's net, or the buffer that placement put on it, meets the partition.
 set entry [$block findInst u_part_nw]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set net $port_net
+  set partition_input [$entry findITerm "scan_in\[$chain\]"]
+  set net [$partition_input getNet]
+  if {[driving_port $net] ne "scan_in\[$chain\]"} {
+    error "chain $chain does not yet enter u_part_nw from scan_in\[$chain\]"
+  }
+  $partition_input disconnect
   set count [llength [lindex $orders $chain]]
 
   # The axi_clk flops launch into core flops that the tree may clock later. A latch that is open while axi_clk is
@@ -116,11 +134,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set net [walk $block $net [lindex $orders $chain]]
-  set partition_input [$entry findITerm "scan_in\[$chain\]"]
-  if {[$partition_input getNet] ne $port_net} {
-    error "chain $chain does not yet enter u_part_nw from scan_in\[$chain\]"
-  }
-  $partition_input disconnect
   $partition_input connect $net
   puts "chain $chain: $count top cells ahead of the partitions"
 }
