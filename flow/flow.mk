@@ -48,11 +48,10 @@ PART_STAGES := \
   4_2_repair:clock_repair:4_1_cts \
   5_1_grt:route_global:4_2_repair \
   5_2_route:route_detail:5_1_grt \
-  5_3_fill:fill:5_2_route \
-  5_4_eco:eco:5_3_fill
+  5_3_fill:fill:5_2_route
 
 # stages after the clock tree repair and report at SS and FF together
-part_corners = OPEN_SCRIPT=open.tcl ROUTING_TOP=M6 \
+part_corners = OPEN_SCRIPT=open.tcl ROUTING_TOP=M6 M2_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.25 \
   $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
 PART_COMMON := flow/scripts/open.tcl flow/tci_part/pin_order.tcl $(PART_SDC)
@@ -86,12 +85,12 @@ $(PART_DIR)/reports/3_timing.rpt: $(PART_DIR)/3_5_timing.sha256 $(PART_DIR)/3_4_
 # Final database, netlist, parasitics and constraints, with timing on extracted parasitics at SS and FF
 PART_FINAL := $(PART_DIR)/final
 
-$(PART_DIR)/6_final.sha256: $(PART_DIR)/5_4_eco.sha256 FORCE
-	$(call part_stamp,$(PART_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(PART_COMMON))
+$(PART_DIR)/6_final.sha256: $(PART_DIR)/5_3_fill.sha256 FORCE
+	$(call part_stamp,$(PART_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(PART_COMMON))
 
-$(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_4_eco.odb
+$(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_3_fill.odb
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
-	STAGE_IN=$(PART_DIR)/5_4_eco.odb FINAL_DIR=$(PART_FINAL) STAGE_REPORT=$(PART_DIR)/reports/6_final.rpt \
+	STAGE_IN=$(PART_DIR)/5_3_fill.odb FINAL_DIR=$(PART_FINAL) STAGE_REPORT=$(PART_DIR)/reports/6_final.rpt \
 	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) $(call part_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(PART_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(PART_DIR)/logs/6_final.log 2>&1 \
@@ -122,7 +121,7 @@ part-floorplan: $(PART_DIR)/2_6_scan.odb
 part-gpl: $(PART_DIR)/3_2_stitch.odb
 part-place: $(PART_DIR)/reports/3_timing.rpt
 part-cts: $(PART_DIR)/4_2_repair.odb
-part-route: $(PART_DIR)/5_4_eco.odb
+part-route: $(PART_DIR)/5_3_fill.odb
 part-final: $(PART_FINAL)/tci_part.gds
 
 # floorplan and scan targets on the placed database

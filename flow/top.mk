@@ -83,11 +83,10 @@ TOP_STAGES := \
   4_2_repair:clock_repair:4_1_cts \
   5_1_grt:route_global:4_2_repair \
   5_2_route:route_detail:5_1_grt \
-  5_3_fill:fill:5_2_route \
-  5_4_eco:eco:5_3_fill
+  5_3_fill:fill:5_2_route
 
 # stages after the clock tree repair and report at SS and FF together
-top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 \
+top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 M2_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.15 \
   $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
 TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
@@ -127,12 +126,12 @@ $(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_5_report.sha256 $(TOP_DIR)/3_4_pla
 # final database, netlist, parasitics and constraints, and the GDS with the partition's merged
 TOP_FINAL := $(TOP_DIR)/final
 
-$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_3_fill.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(TOP_COMMON))
 
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_4_eco.odb
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_3_fill.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_4_eco.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	STAGE_IN=$(TOP_DIR)/5_3_fill.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
 	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
@@ -150,7 +149,7 @@ top-floorplan: $(TOP_DIR)/2_5_chains.odb
 top-gpl: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/reports/3_timing.rpt
 top-cts: $(TOP_DIR)/4_2_repair.odb
-top-route: $(TOP_DIR)/5_4_eco.odb
+top-route: $(TOP_DIR)/5_3_fill.odb
 top-final: $(TOP_FINAL)/tci_top.gds
 
 # floorplan targets on the placed top

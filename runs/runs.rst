@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run of a level's flow. Timing is at SS with ideal clocks until a clock tree is built. Overflow is
-from global routing. Area is the standard-cell count and area, taps included.
+Each row is one run of a level's flow. Timing is at SS with ideal clocks until a clock tree is built, then with
+propagated clocks, and from P2 on with extracted parasitics. Hold is the worse of SS and FF once both are loaded.
+Overflow is from global routing, and DRC counts the router's and the rule deck's markers in sign-off. Area is the
+standard-cell count and area, taps included.
 
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 Run  Date        Level     Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
@@ -12,7 +14,11 @@ T1a  2026-12-22  tci_top   detailed placement  +8.9      0         -          no
 T1   2026-12-22  tci_top   global route        -5.7      -16       +19.7      0         -    38,399 cells
 T2   2026-12-22  tci_top   global route        -1.5      -1.5      -          0         -    38,399 cells
 T3   2026-12-22  tci_top   global route        +6.0      0         +19.4      0         -    38,080 cells
+P2   2026-12-23  tci_part  GDS, sign-off       -13.2     -48.9     +5.0       0         10k  15,042 cells, 1,733 um2
+T4   2026-12-23  tci_top   global route        -27.9     -71.6     +7.9       not done  -    +2,802 hold buffers
+P3   2026-12-23  tci_part  GDS, sign-off       -22.9     -22.9     -1.9       0         0    15,567 cells, 1,819 um2
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
-Records: "P1: partition trial placement" and "T1: top-level trial placement". The bench's figures (733 batch cycles, 1,052 for
+Records: "P1: partition trial placement", "T1: top-level trial placement", "P2: partition first full pass",
+"T4: first top-level clock trees" and "P3: partition at RTL freeze". The bench's figures (733 batch cycles, 1,052 for
 identical candidates, 11-cycle latency at every bank) come from the RTL and are in the README.

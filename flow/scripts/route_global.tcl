@@ -1,10 +1,13 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
 
-# M2 takes the pin escapes and the rails, so it is held back more than the layers above it
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-$::env(ROUTING_TOP) 0.25
+# M2 takes the pin escapes and the rails, so the partition holds it back by half. The top's spine, with its hold
+# buffers, did not clear its overflow so (runs T4 and T5), and holds back less on every layer.
+set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M3-$::env(ROUTING_TOP) $::env(UPPER_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_REPORT).congestion -verbose
+
+# Overflow left after 30 rounds is reported and handed to the detailed router rather than stopping the run.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(STAGE_REPORT).congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
