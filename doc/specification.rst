@@ -220,6 +220,24 @@ Clock        Port         Period                    Domain
 ``axi_clk`` tree is balanced to the ``clk`` tree at the crossing registers. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have typical views only.
 
+Clock trees
+~~~~~~~~~~~
+
+In the partition the tree is built for the registers and clock gates, with BUFx8 and BUFx12 leaves in clusters of at
+most 12 sinks within 25 um, so that no clock pin sees more than 60 ps of slew at TT. The four SRAMs are taken off the
+tree and fed each by a buffer of its own from the trunk. They are then clocked about 190 ps ahead of the registers
+that drive their inputs, which covers their 50 ps input hold and gives the read the same time. The routed partition
+has a mean clock arrival of 282 ps at SS at its registers, which its views state for the top.
+
+At the top the tree is built with LVT buffers. Each partition's clock pin is wanted that mean arrival ahead of the
+top's registers, so that registers on both sides of the partition ports are clocked together. It is fed from the
+ungated ``clk`` tree net nearest the pin that arrives early enough, or else from the port through a buffer beside the
+port. Delay buffers then bring the later side level: ahead of the root buffer when the partitions are late, at a
+partition's pin when it is early. The ``axi_clk`` root is delayed in the same way until its registers' mean arrival
+meets that of ``clk``. A clock gate whose enable comes from a port through logic is clocked ahead of its registers by
+its own branch, so such a gate gets up to three delay buffers at its clock pin, where the registers behind it keep
+40 ps of setup slack.
+
 Resets
 ~~~~~~
 
