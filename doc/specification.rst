@@ -355,8 +355,8 @@ tree, hold and repair buffers and taps. The weight words moved into the cell-sel
 flip-flops (42 um2), for 1,775 um2. At 56% these need 3,170 um2 beside the 5,618 um2 of SRAM footprints, a core of
 8,788 um2, which is a square of 93.7 um. At the fixed width the core is 89.76 um tall, taken down to 332 rows of 0.27
 um, so the core is 97.902 x 89.64 um and the die, with a 1.08 um margin, 100.062 x 91.80 um (9,185.7 um2). The SRAMs
-with their 1.08 um keep-out leave a band of 3.5 um above them. This outline is fixed at RTL freeze, and its die area
-is the ceiling for the partition.
+with their 1.08 um keep-out leave a band of 3.5 um above them. The RTL was frozen at commit 88dc0b5 with this outline,
+whose die area is the ceiling for the partition.
 
 Power
 -----
