@@ -178,8 +178,9 @@ Changes since the review
      - The larger die is 5.6 by 3.8 bump tiles. With bumps in whole tiles from one corner, the far corner drops about
        5 times as much as an interior tile, which the M8 and M9 straps sized for the old die would not cover.
      - serious
-     - Open. A 6 x 4 bump array centred on the die, or straps sized for the worst offset, set in the top's power grid.
-     - Static IR analysis of the top with the bump coordinates of the floorplan.
+     - Fixed. The bumps form a 6 x 4 array of tiles centred on the die, one VDD and one VSS bump a tile, each fed at
+       points every 4 um on the M9 straps under its 16 um pad (``make bumps``).
+     - Sign-off's static IR analysis of the top with those feed points (run T5).
    * - C3
      - The specification did not say where the grid load is registered. Driven straight from the port, the south
        partitions' grid-write pins would see about 660 ps against their 0.55 ns budget.

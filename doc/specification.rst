@@ -328,13 +328,14 @@ Spine
 
 The spine holds the lanes, scheduler, crossbars, result merge, batch control and AXI4-Lite registers, with the two
 candidate buffers stacked at its south end. Its least width is one buffer with a register strip and keep-out on each
-side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (runs T1 to T3) needs more: 4,875 um2 of cells, with 518 um2
-for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a spine of
-76.7 um (run T3). With partitions of 100.06 x 92.61 um the die is 279.02 x 189.81 um, and the partitions of one column are
-2.16 um apart, a plain channel with no rows. The rows beside the candidate buffers hold cells and are part of the
-spine, not plain channels. Global routing of that floorplan on M2 to M7 had no overflow. The grid load is registered
-once at the north end of the spine, and that register drives the grid-write ports of all four partitions, so the
-0.55 ns partition budget holds at the farthest partition.
+side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (runs T1 to T3) needs more: 4,875 um2 of cells, with
+518 um2 for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a
+spine of 76.7 um (run T3). The floorplan script derives it from the spine's area over the height that the partitions
+set, so with the frozen partitions of 100.062 x 91.80 um it is 77.382 um and the die 279.666 x 188.190 um (run T5).
+The partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside the candidate buffers
+hold cells and are part of the spine, not plain channels. Global routing of that floorplan on M2 to M7 had no
+overflow. The grid load is registered once at the north end of the spine, and that register drives the grid-write
+ports of all four partitions, so the 0.55 ns partition budget holds at the farthest partition.
 
 Partition
 ~~~~~~~~~
@@ -361,12 +362,14 @@ whose die area is the ceiling for the partition.
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. M5 straps cross the
-SRAMs' M4 supply pins. The top has the same lower grid in the spine, and M7, M8 and M9 straps over the whole die. M7
-joins the partitions' M6 pins, and signals never use M8 or M9. The supply enters from bumps, one VDD and one VSS bump in
-each 50 um by 50 um tile, fed on the M9 straps under each bump. Static IR drop is held to 3% per rail in total, shared as
-0.5% for the partition grid and 2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and
-each candidate buffer 2 mW.
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. M5 straps cross
+the SRAMs' M4 supply pins. The top has the same lower grid in the spine, and M7, M8 and M9 straps over the whole die.
+M7 joins the partitions' M6 pins, and signals never use M8 or M9. The supply enters from bumps, one VDD and one VSS
+bump in each 50 um by 50 um tile, fed on the M9 straps under each bump. The tiles form a 6 x 4 array centred on the
+die. In each tile the VDD bump sits a quarter tile in from the south-west corner and the VSS bump a quarter tile in
+from the north-east corner, each on the nearest M9 strap of its net, and each is taken as a 16 um pad that feeds its
+strap at points every 4 um. Static IR drop is held to 3% per rail in total, shared as 0.5% for the partition grid and
+2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and each candidate buffer 2 mW.
 
 Timing and port budgets
 -----------------------
