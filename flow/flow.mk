@@ -137,3 +137,10 @@ part-picture: $(PART_DIR)/3_4_place.odb
 	STAGE_IN=$< PICTURE_DIR=$(PART_DIR)/picture openroad -no_init -exit flow/scripts/picture_data.tcl \
 	  > $(PART_DIR)/logs/picture.log 2>&1
 	python3 flow/scripts/layout_picture.py $(PART_DIR)/picture
+
+# picture of the routed partition, supply straps hidden
+.PHONY: part-routed-picture
+part-routed-picture: $(PART_FINAL)/tci_part.odb
+	@mkdir -p $(PART_DIR)/picture
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(PART_DIR)/picture/routed.png RESOLUTION=0.15 \
+	  openroad -no_init -exit flow/scripts/route_picture.tcl > $(PART_DIR)/logs/routed_picture.log 2>&1
