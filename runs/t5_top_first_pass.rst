@@ -41,12 +41,14 @@ against 5 for the partition, and the third left almost as many markers as the se
     [INFO DRT-0199]   Number of violations = 4282.
 
 The run was stopped there. Global routing had no overflow, so the markers come from local crowding that the global
-router does not see. The likely causes, to be read from the marker report of the next run, are the 3,938 hold buffers,
-which repair places beside the registers at the partitions' pin edges and the candidate buffers' pins, and the lower
-reserve on M2 and the upper layers that cleared the global overflow. Where the hold misses lie was not read in this
-pass. With about 480 ps of insertion delay on each side of the partitions' ports, 5% on-chip variation alone is worth
-about 25 ps on a path between the two trees. The next pass brings the top's insertion delay down before it adds more
-reserve to the router.
+router does not see. The likely causes, to be read from the marker report of the next run, are the hold buffers (2,698
+and 1,240 inserted by the two repairs) and the lower reserve on M2 and the upper layers that cleared the global
+overflow. Of the 4,591 cells that carry hold repair's names in the globally routed database (795 of them already there
+before the clock tree), 1,382 sit within 10 um of the west column's pin edge, 555 within 10 um of the east column's,
+1,013 in the south half of the spine between them and 1,641 in the north half. The paths behind them were not read in
+this pass. With about 480 ps of insertion delay on each side of the partitions' ports, 5% on-chip variation alone is
+worth about 25 ps on a path between the two trees. The next pass brings the top's insertion delay down before it adds
+more reserve to the router.
 
 Sign-off and targets
 --------------------

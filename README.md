@@ -79,8 +79,8 @@ check. A stage is rebuilt when the content of its inputs changes. `build/` may b
 
 Open items are listed in `signoff/pending` with their figures, and the runs records give their causes. The main ones:
 
-- The top's detailed routing does not converge (run T5). Its hold buffers (3,938) and insertion delay (485 ps at SS)
-  come first.
+- The top's detailed routing does not converge (run T5). Its hold buffers (2,698 and 1,240 from the two repairs)
+  and insertion delay (485 ps at SS) come first.
 - Setup at the top misses at the enables of clock gates that the grid-load port reaches through `batch_start`.
 - The partition misses setup by 22.9 ps and hold by 1.9 ps on one endpoint each (run P3), for an ECO on the routed
   database. A first ECO stage rerouted every net and was taken out of the flow.
