@@ -82,15 +82,39 @@ $(PART_DIR)/reports/3_timing.rpt: $(PART_DIR)/3_5_timing.sha256 $(PART_DIR)/3_4_
 	  || { tail -n 20 $(PART_DIR)/logs/3_5_timing.log; exit 1; }
 	grep -A1 -m1 'worst slack' $(PART_DIR)/logs/3_5_timing.log
 
-# Final database, netlist, parasitics and constraints, with timing on extracted parasitics at SS and FF
+# Threshold-voltage ECO on the filled partition: parasitics, then the swaps, then the swaps on the routed database,
+# each in a session of its own
+$(PART_DIR)/5_4_eco.sha256: $(PART_DIR)/5_3_fill.sha256 FORCE
+	$(call part_stamp,$(PART_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/part_eco.tcl \
+	  flow/scripts/part_eco_apply.tcl $(PART_COMMON))
+
+$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_4_eco.sha256 $(PART_DIR)/5_3_fill.odb
+	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
+	STAGE_IN=$(PART_DIR)/5_3_fill.odb SPEF_OUT=$(PART_DIR)/5_4_eco.spef PART_SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  $(call part_corners,5_4_eco) openroad -no_init -exit flow/scripts/part_extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/5_4_extract.log; exit 1; }
+	STAGE_IN=$(PART_DIR)/5_3_fill.odb SPEF_IN=$(PART_DIR)/5_4_eco.spef SWAPS_OUT=$(PART_DIR)/5_4_eco.swaps \
+	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) $(call part_corners,5_4_eco) \
+	  /usr/bin/time -f '5_4_eco %e s' -a -o $(PART_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/part_eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/5_4_eco.log; exit 1; }
+	STAGE_IN=$(PART_DIR)/5_3_fill.odb SWAPS_IN=$(PART_DIR)/5_4_eco.swaps STAGE_OUT=$@ PART_SDC=$(PART_SDC) \
+	  THREADS=$(THREADS) $(call part_corners,5_4_eco) \
+	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(PART_DIR)/logs/5_4_apply.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/5_4_apply.log; exit 1; }
+	grep -E '^(before|after|hold)' $(PART_DIR)/logs/5_4_eco.log
+	grep -E 'cells swapped' $(PART_DIR)/logs/5_4_apply.log
+
+# Final database, netlist, parasitics and constraints, with timing on extracted parasitics at SS and FF, after the
+# threshold-voltage ECO
 PART_FINAL := $(PART_DIR)/final
 
-$(PART_DIR)/6_final.sha256: $(PART_DIR)/5_3_fill.sha256 FORCE
-	$(call part_stamp,$(PART_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(PART_COMMON))
+$(PART_DIR)/6_final.sha256: $(PART_DIR)/5_4_eco.sha256 FORCE
+	$(call part_stamp,$(PART_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(PART_COMMON))
 
-$(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_3_fill.odb
+$(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_4_eco.odb
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
-	STAGE_IN=$(PART_DIR)/5_3_fill.odb FINAL_DIR=$(PART_FINAL) STAGE_REPORT=$(PART_DIR)/reports/6_final.rpt \
+	STAGE_IN=$(PART_DIR)/5_4_eco.odb FINAL_DIR=$(PART_FINAL) STAGE_REPORT=$(PART_DIR)/reports/6_final.rpt \
 	  PART_SDC=$(PART_SDC) THREADS=$(THREADS) $(call part_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(PART_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(PART_DIR)/logs/6_final.log 2>&1 \

@@ -9,10 +9,10 @@ tci_part,core_area_um2,8775.94
 tci_part,die_area_um2,9185.69
 tci_part,excepted_endpoints,0
 tci_part,exceptions,2
-tci_part,hold_slack_ns,-0.001949
+tci_part,hold_slack_ns,0.000969
 tci_part,period_ns,1
-tci_part,power_mw,28.2892
-tci_part,setup_slack_ns,-0.022943
+tci_part,power_mw,28.2901
+tci_part,setup_slack_ns,0.016263
 tci_part,synth_cells,11255
 tci_part,timed_endpoints,7044
 tci_part,wire_length_um,88444.1
