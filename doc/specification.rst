@@ -229,14 +229,18 @@ tree and fed each by a buffer of its own from the trunk. They are then clocked a
 that drive their inputs, which covers their 50 ps input hold and gives the read the same time. The routed partition
 has a mean clock arrival of 282 ps at SS at its registers, which its views state for the top.
 
-At the top the tree is built with LVT buffers. Each partition's clock pin is wanted that mean arrival ahead of the
-top's registers, so that registers on both sides of the partition ports are clocked together. It is fed from the
-ungated ``clk`` tree net nearest the pin that arrives early enough, or else from the port through a buffer beside the
-port. Delay buffers then bring the later side level: ahead of the root buffer when the partitions are late, at a
-partition's pin when it is early. The ``axi_clk`` root is delayed in the same way until its registers' mean arrival
-meets that of ``clk``. A clock gate whose enable comes from a port through logic is clocked ahead of its registers by
-its own branch, so such a gate gets up to three delay buffers at its clock pin, where the registers behind it keep
-40 ps of setup slack.
+At the top the tree is built with LVT buffers. The tree builder balances the clock gates' branches against the
+ungated registers only coarsely, so each gated branch whose registers arrive more than 12 ps ahead of the ungated ones
+gets delay buffers at its gate's clock pin, one a round. A gate whose enable comes from a port through logic then also
+sees its clock later. Each partition's clock pin is wanted the partition's mean arrival ahead of the top's registers,
+so that registers on both sides of the partition ports are clocked together. It is fed from the port through a trunk
+buffer beside the port and a leaf buffer at the pin. Delay buffers then bring the later side level: ahead of the root
+buffer when the partitions are late, at a partition's pin when it is early. The ``axi_clk`` root is delayed in the same
+way until its registers' mean arrival meets that of ``clk``.
+
+With 5% on-chip variation on about 480 ps of insertion, every port and shift path at the top needs some 30 to 70 ps of
+hold delay. Hold repair at the top may therefore use the kit's HB delay cells, which give about twice a BUFx2's delay
+in 1.4 times its area.
 
 Resets
 ~~~~~~
@@ -390,3 +394,8 @@ The requirements give one delay for each interface. It applies to both direction
 0. All budgets count from the mean clock arrival at the registers. The partition's budgets are 0.55 ns for inputs and
 for outputs, minimum 0. The top's share of a partition crossing is the spine wire from its register beside the
 partition edge, and the partition's share is the path from pin to port register.
+
+The routed partition's last setup and hold misses are closed by an ECO on its filled database that changes only the
+threshold voltage of cells. A cell keeps its footprint and pins in every flavour, so no wire moves. Setup takes faster
+flavours on the failing paths. Hold takes a faster flavour on the last clock buffer ahead of the capturing register,
+as long as setup stays met, because the flip-flops are RVT already and faster flip-flops need more hold.

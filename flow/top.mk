@@ -80,9 +80,9 @@ TOP_STAGES := \
   3_3_repair:top_place_repair:3_2_stitch \
   3_4_place:top_detail_place:3_3_repair \
   4_1_cts:top_clock_tree:3_4_place \
-  4_2_repair:clock_repair:4_1_cts \
-  5_1_grt:route_global:4_2_repair \
-  5_2_route:route_detail:5_1_grt \
+  4_2_repair:top_clock_repair:4_1_cts \
+  5_1_grt:top_route_global:4_2_repair \
+  5_2_route:top_route_detail:5_1_grt \
   5_3_fill:fill:5_2_route
 
 # stages after the clock tree repair and report at SS and FF together

@@ -67,52 +67,126 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# The tree builder balances the clock gates' branches against the free ones only coarsely: at run T5 the gated
+# groups' registers arrived from 458 to 584 ps at SS (late arrival) against 533 ps for the free ones, and hold repair
+# then put about 3,900 buffers into the spine. A branch that arrives early by more than 12 ps gets a delay buffer at
+# its gate's clock pin, one a round. Its gate then sees its enable later too, which was the setup miss at run T5.
+proc gated_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  set count 0
+  foreach register $registers {
+    set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# the gates of a clock and the top's registers that no gate drives
+proc clock_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc free_registers {block gates} {
+  set gated [dict create]
+  foreach gate $gates {
+    foreach register [gated_registers [[$gate findITerm GCLK] getNet]] {
+      dict set gated $register 1
+    }
+  }
+  set free {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $gated $inst]} continue
+    if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} continue
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} continue
+    foreach clock [get_full_name [get_property $pin clocks]] {
+      dict lappend free $clock $inst
+    }
+  }
+  return $free
+}
+
+proc gate_clock {gate} {
+  return [lindex [get_full_name [get_property [get_pins [$gate getName]/CLK] clocks]] 0]
+}
+
+set gates [clock_gates $block]
+set free [free_registers $block $gates]
+set delayed 0
+foreach round {0 1 2 3 4} {
+  set targets [dict map {clock registers} $free {mean_arrival $registers}]
+  set added 0
+  foreach gate $gates {
+    set target [dict get $targets [gate_clock $gate]]
+    set mean [mean_arrival [gated_registers [[$gate findITerm GCLK] getNet]]]
+    if {$mean eq "" || $mean >= $target - 12} continue
+    set pin [$gate findITerm CLK]
+    feed $block $delay_master [$pin getNet] $pin [$gate getName]_balance$round
+    incr added
+  }
+  puts [format "round %d: free registers of clk at %.1f ps and of axi_clk at %.1f ps (late), %d gates delayed" \
+    $round [dict get $targets clk] [dict get $targets axi_clk] $added]
+  incr delayed $added
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock gates delayed: $delayed buffers"
+
+# the gated groups that are left, early or late
+set targets [dict map {clock registers} $free {mean_arrival $registers}]
+foreach gate $gates {
+  set target [dict get $targets [gate_clock $gate]]
+  set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+  set mean [mean_arrival $registers]
+  if {$mean ne "" && abs($mean - $target) > 12} {
+    puts [format "gate %s: %d registers at %.1f ps, free registers at %.1f ps" [$gate getName] [llength $registers] \
+      $mean $target]
+  }
+}
+
 # A partition's registers see its pin's arrival plus its own tree, so its pin is wanted that much ahead of the top's
-# registers. It is fed from the ungated clk tree net that is nearest the pin among those that arrive at least 30 ps
-# before that time, or else from the clk port through a driver of its own beside the port. Delay buffers in series
-# make up the rest.
+# registers. Each is fed from the clk port by a trunk driver beside the port and a leaf driver at its pin, so that the
+# delay buffers at the root, which delay the top's registers, leave the partitions out.
 set target [expr {[mean_clock_arrival clk] - $partition_latency}]
 puts [format "top registers %.1f ps, partition tree %.1f ps, partition pins wanted at %.1f ps" \
   [mean_clock_arrival clk] $partition_latency $target]
-set taps {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_(leaf_)?[0-9_]*(_leaf_)?clk(_regs)?$} [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [[$iterm getInst] getName]
-    lassign [$iterm getAvgXY] found x y
-    set arrival [get_property [get_pins $driver/Y] arrival_max_rise]
-    lappend taps [list $net $arrival $x $y]
-  }
-}
 
 set core_port [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 foreach macro $partitions {
   set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set chosen ""
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    if {$arrival > $target - 30} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$chosen eq "" || $distance < [lindex $chosen 1]} {
-      set chosen [list $net $distance]
-    }
-  }
   feed $block $buffer_master $core_port $pin [$macro getName]_clock
-  if {$chosen ne ""} {
-    set source [lindex $chosen 0]
-    [[$block findInst [$macro getName]_clock_buffer] findITerm A] disconnect
-    [[$block findInst [$macro getName]_clock_buffer] findITerm A] connect $source
-  } else {
-    set source $core_port
-    set leaf [[$block findInst [$macro getName]_clock_buffer] findITerm A]
-    feed $block $trunk_master $core_port $leaf [$macro getName]_clock_trunk
-    [$block findInst [$macro getName]_clock_trunk_buffer] setLocation [$port_box xMin] [$port_box yMax]
-  }
-  puts "[$macro getName] fed from [$source getName]"
+  set leaf [[$block findInst [$macro getName]_clock_buffer] findITerm A]
+  feed $block $trunk_master $core_port $leaf [$macro getName]_clock_trunk
+  [$block findInst [$macro getName]_clock_trunk_buffer] setLocation [$port_box xMin] [$port_box yMax]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -159,6 +233,9 @@ while {[mean_clock_arrival clk] < [latest_partition $partitions] + $partition_la
   delay_root $block clk $trunk_master clk_delay$stage
   incr stage
 }
+if {$stage >= 24} {
+  error "the top's registers did not reach the partitions' arrival after $stage delay buffers"
+}
 puts [format "top registers %.1f ps after %d delay buffers at the root" [mean_clock_arrival clk] $stage]
 
 # then the early partitions follow the top's registers, by delay buffers at their pins
@@ -185,49 +262,6 @@ while {[mean_clock_arrival axi_clk] < [mean_clock_arrival clk] - 8 && $stage < 2
 }
 puts [format "clk registers %.1f ps, axi_clk registers %.1f ps after %d delay buffers" \
   [mean_clock_arrival clk] [mean_clock_arrival axi_clk] $stage]
-
-# A clock gate is clocked ahead of its registers by the depth of its own branch, which a late enable from a port cannot
-# afford. Such a gate gets up to three delay buffers at its clock pin, as long as the registers behind it keep 40 ps
-# of setup slack on every path through their outputs.
-proc gated_registers {net} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-set delayed 0
-foreach round {0 1 2} {
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set name [$gate getName]
-    set enable_slack [get_property [get_pins $name/ENA] slack_max]
-    if {$enable_slack >= 0} continue
-    set output_slack 1e9
-    foreach register [gated_registers [[$gate findITerm GCLK] getNet]] {
-      set output [$register findITerm QN]
-      if {$output eq "NULL"} continue
-      set output_slack [expr {min($output_slack, [get_property [get_pins [$register getName]/QN] slack_max])}]
-    }
-    if {$output_slack < 40} continue
-    set pin [$gate findITerm CLK]
-    feed $block $delay_master [$pin getNet] $pin ${name}_skew$round
-    incr delayed
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "clock gates delayed: $delayed buffers"
 
 report_clock_skew
 write_db $::env(STAGE_OUT)
