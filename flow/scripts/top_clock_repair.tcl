@@ -11,7 +11,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # 70 ps, so hold repair may use the kit's delay cells, which give about twice a BUFx2's delay in 1.4 times its area.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,10 @@ source $::env(PART_VIEWS)/tci_part_latency.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Clock nets keep to M5-M7, which the tree's wire estimate assumes. On M4 a branch must go round the candidate
+# buffers, and at run T6 such a detour made one gated branch 150 ps later at global route than the tree expected.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 # The tree builder would put the partitions and candidate buffers on a macro tree of their own. Their clock pins
 # are taken off the net here and fed from the trunk once the register tree stands.
 set macros {}

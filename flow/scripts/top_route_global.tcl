@@ -17,8 +17,20 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Legalization and rerouting after the first round took setup from +3 to -66 ps at run T6b, so a second round
+# repairs on the rerouted nets (-0.7 ps after it).
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
