@@ -126,34 +126,12 @@ $(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_5_report.sha256 $(TOP_DIR)/3_4_pla
 # final database, netlist, parasitics and constraints, and the GDS with the partition's merged
 TOP_FINAL := $(TOP_DIR)/final
 
-# threshold-voltage ECO on the filled top, by the partition's three sessions
-$(TOP_DIR)/5_4_eco.sha256: $(TOP_DIR)/5_3_fill.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/part_eco.tcl \
-	  flow/scripts/part_eco_apply.tcl $(TOP_COMMON))
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_3_fill.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(TOP_COMMON))
 
-top_eco_env = TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,5_4_eco)
-
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.sha256 $(TOP_DIR)/5_3_fill.odb
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_3_fill.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_3_fill.odb SPEF_OUT=$(TOP_DIR)/5_4_eco.spef $(top_eco_env) \
-	  openroad -no_init -exit flow/scripts/part_extract.tcl > $(TOP_DIR)/logs/5_4_extract.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/5_4_extract.log; exit 1; }
-	STAGE_IN=$(TOP_DIR)/5_3_fill.odb SPEF_IN=$(TOP_DIR)/5_4_eco.spef SWAPS_OUT=$(TOP_DIR)/5_4_eco.swaps $(top_eco_env) \
-	  /usr/bin/time -f '5_4_eco %e s' -a -o $(TOP_DIR)/runtime.txt \
-	  openroad -no_init -exit flow/scripts/part_eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
-	STAGE_IN=$(TOP_DIR)/5_3_fill.odb SWAPS_IN=$(TOP_DIR)/5_4_eco.swaps STAGE_OUT=$@ $(top_eco_env) \
-	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(TOP_DIR)/logs/5_4_apply.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/5_4_apply.log; exit 1; }
-	grep -E '^(before|after|hold)' $(TOP_DIR)/logs/5_4_eco.log
-	grep -E 'cells swapped' $(TOP_DIR)/logs/5_4_apply.log
-
-$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(TOP_COMMON))
-
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_4_eco.odb
-	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_4_eco.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	STAGE_IN=$(TOP_DIR)/5_3_fill.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
 	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \

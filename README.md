@@ -10,9 +10,10 @@ partitions.
 ![Routed partition](runs/tci_part_routed.png)
 
 The design is not signed off. The RTL is frozen at commit 88dc0b5. The partition is routed to GDS on its frozen
-outline and passes every sign-off check except timing on two endpoints (run P3). The top is placed, with its clock
-trees and its own flip-flops on the scan chains, and globally routed with no overflow, but its detailed routing did
-not converge in this pass (run T5), so it has no GDS, full sign-off or flat timing yet.
+outline and passes every sign-off check after a threshold-voltage ECO (run P4). The top is placed, with its clock
+trees and its own flip-flops on the scan chains, and globally routed with no overflow, but its detailed routing
+stalls at about 4,400 markers beside the candidate buffers (runs T5 and T6), so it has no GDS, full sign-off or flat
+timing yet.
 
 ## Targets and measured figures
 
@@ -21,21 +22,21 @@ not converge in this pass (run T5), so it has no GDS, full sign-off or flat timi
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 733 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,052 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0 | bench run `test=workload`, RTL |
-| Partition setup at SS, extracted | 0 ps | -22.9 ps on 1 endpoint | run P3, sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / -1.9 ps on 1 endpoint | run P3, sign-off |
-| Top setup at SS, global route | 0 ps | -52.8 ps, TNS -131 ps | run T5 |
-| Top hold at SS / FF, global route | 0 ps | +7.0 ps | run T5 |
-| Top global route overflow | 0 | 0 on M2 to M7 | run T5 |
-| Top detailed routing | 0 markers | 4,282 after three iterations, stopped | run T5 |
-| Partition utilization | 56% | 57.6% routed | run P3, `make targets` |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | run P4, sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | run P4, sign-off |
+| Top setup at SS, global route | 0 ps | -88.0 ps, TNS -124 ps (run T6); -0.7 ps with the flow's current repair (run T6b) | runs T6 and T6b |
+| Top hold at SS / FF, global route | 0 ps | -22.2 ps (run T6); +5.8 ps (run T6b) | runs T6 and T6b |
+| Top global route overflow | 0 | 0 on M2 to M7 | run T6 |
+| Top detailed routing | 0 markers | 4,370 after three iterations, stopped | run T6 |
+| Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 77.382 um, die 279.666 x 188.190 um | run T5, `make targets` |
 | SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T5, `make targets` |
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6 routed; top not yet detailed-routed | `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% (VDD) and 0.37% (VSS) in the partition; top not yet run | run P3, sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top not yet run | run P3, sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition; top not yet run | run P4, sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top not yet run | run P4, sign-off |
 | Flat timing of all four partitions with the top | 0 ps | not yet run | `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass; top chains stitched and traced at placement, simulation waits for the routed netlist | `make scan-shift` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top chains stitched and traced at placement, simulation waits for the routed netlist | `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -79,9 +80,10 @@ check. A stage is rebuilt when the content of its inputs changes. `build/` may b
 
 Open items are listed in `signoff/pending` with their figures, and the runs records give their causes. The main ones:
 
-- The top's detailed routing does not converge (run T5). Its hold buffers (2,698 and 1,240 from the two repairs)
-  and insertion delay (485 ps at SS) come first.
-- Setup at the top misses at the enables of clock gates that the grid-load port reaches through `batch_start`.
-- The partition misses setup by 22.9 ps and hold by 1.9 ps on one endpoint each (run P3), for an ECO on the routed
-  database. A first ECO stage rerouted every net and was taken out of the flow.
+- The top's detailed routing stalls (runs T5 and T6). The markers lie beside the candidate buffers, where the
+  response crossbar sits next to the buffers' pin edges, and global routing with a stricter reserve overflows where
+  traffic crosses the buffers on M6, the only free horizontal layer there. The logic that talks across the buffers
+  has to move north of them.
+- Setup and hold at the top close at global route only with the repair that run T6b tried (-0.7 ps and +5.8 ps),
+  which is in the flow but has not yet been routed.
 - Flat timing, the top's scan shift simulation, its IR, DRC and LVS wait for the routed top.
