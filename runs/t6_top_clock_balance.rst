@@ -2,8 +2,8 @@ T6: top with balanced clock gates and delay cells for hold
 ==========================================================
 
 Run T5 left about 3,900 hold buffers in the spine and a detailed route that stalled at 4,282 markers. This run
-rebuilt the top on the views of run P4 (``make top-route``, 8 threads) to find where the hold buffers come from, bring
-their count down and read the router's markers.
+rebuilt the top on the views of run P4 (``make top-final``, 8 threads) to find where the hold buffers come from, bring
+their count down and read the router's markers. It reached a routed top with no router markers and its GDS.
 
 Where the hold buffers came from
 --------------------------------
@@ -74,13 +74,27 @@ These changes are in the flow for the next run.
 Detailed routing
 ----------------
 
-The router again stalled, as in run T5. Its iterations took about 25 minutes each with 8 threads::
+The router first seemed to stall as in run T5, then cleared its markers in its fourth iteration and finished with
+none after eight in 7,542 s (8 threads, built from commit fb5f32e, whose top scripts differ from the current flow only in the
+changes of run T6b)::
 
     [INFO DRT-0199]   Number of violations = 21808.
     [INFO DRT-0199]   Number of violations = 5059.
     [INFO DRT-0199]   Number of violations = 4370.
+    [INFO DRT-0199]   Number of violations = 319.
+    [INFO DRT-0199]   Number of violations = 69.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
 
-The markers now come out after every iteration. After the third, 1,400 of the 4,370 lay in the east strip between
+Fill, the final stage (database before extraction, SPEF, timing at SS and FF) and the GDS with the partition's
+merged then ran (``make top-final``). The flow's extracted timing::
+
+    corner ss setup -84.8 ps (tns -595.0), hold -29.6 ps (tns -29.6)
+    corner ff setup 163.7 ps (tns 0.0), hold -6.8 ps (tns -56.8)
+
+The markers come out after every iteration. After the third, 1,400 of the 4,370 lay in the east strip between
 the upper candidate buffer and ``u_part_ne`` (x 150 to 178 um, y 60 to 100 um) and most of the rest in the west strip
 beside it. The cells there are mostly the response crossbar (3,542 cells in that window, 54% of its area), next to the
 buffer's pin edge. The types are end-of-line keep-outs on M2 (1,209), spacing on M3 (655) and shorts on M2 and M3
@@ -95,9 +109,11 @@ data, cross there.
 Open
 ----
 
-- The top has no detailed route, so no GDS, full sign-off, flat timing, scan shift simulation, IR, DRC or LVS.
-- The next run must take traffic off the buffers' crossing: the logic that talks across them belongs north of them,
-  as the specification places the lanes and the crossbar.
+- The routed top of this run has not been through sign-off, flat timing or the top's scan shift simulation: the
+  session ended with the GDS. Its setup (-84.8 ps) and hold (-29.6 ps) misses are those of global route.
+- The next run takes the repair of run T6b, which met timing at global route.
+- Traffic that crosses the candidate buffers on M6 is what made the router's first iterations slow. The logic that
+  talks across the buffers belongs north of them, as the specification places the lanes and the crossbar.
 - The tree's hold repair and the global route repeat the partition's scripts (three top scripts copy theirs with
   small changes), so that the frozen partition's stages are not rebuilt. They can be merged when the partition is
   next rebuilt.

@@ -10,10 +10,9 @@ partitions.
 ![Routed partition](runs/tci_part_routed.png)
 
 The design is not signed off. The RTL is frozen at commit 88dc0b5. The partition is routed to GDS on its frozen
-outline and passes every sign-off check after a threshold-voltage ECO (run P4). The top is placed, with its clock
-trees and its own flip-flops on the scan chains, and globally routed with no overflow, but its detailed routing
-stalls at about 4,400 markers beside the candidate buffers (runs T5 and T6), so it has no GDS, full sign-off or flat
-timing yet.
+outline and passes every sign-off check after a threshold-voltage ECO (run P4). The top is routed to GDS with no router
+markers (run T6), but misses setup by 84.8 ps and hold by 29.6 ps on the flow's extracted timing, and has not yet
+been through sign-off, flat timing or its scan shift simulation.
 
 ## Targets and measured figures
 
@@ -27,7 +26,8 @@ timing yet.
 | Top setup at SS, global route | 0 ps | -88.0 ps, TNS -124 ps (run T6); -0.7 ps with the flow's current repair (run T6b) | runs T6 and T6b |
 | Top hold at SS / FF, global route | 0 ps | -22.2 ps (run T6); +5.8 ps (run T6b) | runs T6 and T6b |
 | Top global route overflow | 0 | 0 on M2 to M7 | run T6 |
-| Top detailed routing | 0 markers | 4,370 after three iterations, stopped | run T6 |
+| Top detailed routing | 0 markers | 0 after eight iterations | run T6 |
+| Top setup / hold, flow's extracted timing | 0 ps | -84.8 ps at SS (TNS -595 ps) / -29.6 ps at SS, -6.8 ps at FF | run T6 |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 77.382 um, die 279.666 x 188.190 um | run T5, `make targets` |
@@ -80,10 +80,8 @@ check. A stage is rebuilt when the content of its inputs changes. `build/` may b
 
 Open items are listed in `signoff/pending` with their figures, and the runs records give their causes. The main ones:
 
-- The top's detailed routing stalls (runs T5 and T6). The markers lie beside the candidate buffers, where the
-  response crossbar sits next to the buffers' pin edges, and global routing with a stricter reserve overflows where
-  traffic crosses the buffers on M6, the only free horizontal layer there. The logic that talks across the buffers
-  has to move north of them.
-- Setup and hold at the top close at global route only with the repair that run T6b tried (-0.7 ps and +5.8 ps),
-  which is in the flow but has not yet been routed.
-- Flat timing, the top's scan shift simulation, its IR, DRC and LVS wait for the routed top.
+- The routed top (run T6) has not been through sign-off. Its setup and hold misses come from global route, where
+  run T6b's repair, now in the flow, met timing (-0.7 ps and +5.8 ps) but has not yet been routed.
+- The router's first iterations were slow where traffic crosses the candidate buffers on M6. The logic that talks
+  across the buffers belongs north of them.
+- Flat timing, the top's scan shift simulation, its IR, DRC and LVS have not been run on the routed top.
