@@ -367,13 +367,18 @@ Power
 -----
 
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. M5 straps cross
-the SRAMs' M4 supply pins. The top has the same lower grid in the spine, and M7, M8 and M9 straps over the whole die.
-M7 joins the partitions' M6 pins, and signals never use M8 or M9. The supply enters from bumps, one VDD and one VSS
-bump in each 50 um by 50 um tile, fed on the M9 straps under each bump. The tiles form a 6 x 4 array centred on the
-die. In each tile the VDD bump sits a quarter tile in from the south-west corner and the VSS bump a quarter tile in
-from the north-east corner, each on the nearest M9 strap of its net, and each is taken as a 16 um pad that feeds its
-strap at points every 4 um. Static IR drop is held to 3% per rail in total, shared as 0.5% for the partition grid and
-2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and each candidate buffer 2 mW.
+the SRAMs' M4 supply pins. The partition's abstract draws each M6 supply strap as abutting pieces of at most 5.4 um,
+since the drop analysis takes a block's current from the centre of each supply pin shape, while the partition's own
+grid gives it up all along the strap. The top has the same lower grid in the spine, and M7, M8 and M9 straps over the
+whole die: M7 0.544 um wide with a strap of each net every 10.8 um, M8 and M9 2.0 um wide (M8's maximum width) with a
+strap of each net every 12.5 um. M7 joins the partitions' M6 pins, and signals never use M8 or M9. The supply enters
+from bumps, one VDD and one VSS bump in each 50 um by 50 um tile, fed on the M9 straps under each bump. The tiles form
+a 6 x 4 array centred on the die. Both bumps of a tile sit on its north-south centre line, VDD a quarter tile up from
+its south edge and VSS a quarter tile down from its north edge, so that the bump columns stand symmetric about the
+die's centre and the mirrored partitions see the same bumps. Each bump is taken as a 16 um pad that feeds the straps
+of its net under it at points every 4 um. ``make top-early-ir`` runs the drop of the top's grid on the partition
+abstracts, before placement, and fails above the top's share. Static IR drop is held to 3% per rail in total, shared
+as 0.5% for the partition grid and 2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and each candidate buffer 2 mW.
 
 Timing and port budgets
 -----------------------

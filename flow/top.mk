@@ -165,3 +165,21 @@ top-check: $(TOP_CHECK_DB)
 .PHONY: bumps
 bumps: $(TOP_DIR)/2_2_pdn.odb
 	STAGE_IN=$< BUMPS=signoff/tci_top_bumps.toml openroad -no_init -exit flow/scripts/bump_sources.tcl
+
+# Early static drop of the top's grid on the partition abstracts (VDD and VSS at SS, 0.63 V), each partition at the
+# power of its last recorded sign-off run. Fails if either net drops more than the top's 2.5% share.
+PART_POWER_MW = $(shell awk -F, '$$1 == "tci_part" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+.PHONY: top-early-ir
+top-early-ir: $(TOP_DIR)/2_2_pdn.odb
+	@test -n "$(PART_POWER_MW)" || { echo "top-early-ir: no partition power in runs/signoff.csv"; exit 1; }
+	@mkdir -p $(TOP_DIR)/reports
+	@for net in VDD VSS; do \
+	  STAGE_IN=$< NET=$$net VOLTS=0.63 PARTITION_MW=$(PART_POWER_MW) BUMPS=signoff/tci_top_bumps.toml \
+	    REPORT=$(TOP_DIR)/reports/early_ir_$$net THREADS=$(THREADS) \
+	    openroad -no_init -exit flow/scripts/top_early_ir.tcl > $(TOP_DIR)/logs/early_ir_$$net.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/early_ir_$$net.log; exit 1; }; \
+	  grep -E '^(u_part|early drop)' $(TOP_DIR)/logs/early_ir_$$net.log; \
+	done
+	@awk '/^early drop/ { if ($$5 + 0 > 2.5) bad = 1; seen++ } END { exit !(seen == 2 && !bad) }' \
+	  $(TOP_DIR)/logs/early_ir_VDD.log $(TOP_DIR)/logs/early_ir_VSS.log \
+	  && echo "top-early-ir: PASS" || { echo "top-early-ir: FAIL"; exit 1; }

@@ -75,6 +75,16 @@ stage = "layout"
 reason = "scan flip-flops, chains and the lockup latch are inserted by the flow after synthesis"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every AXI4-Lite access completes with OKAY: the register file has no error response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_axi"]
 reason = "lockup latch in scan chain 0 between the axi_clk flops and the clk flops"

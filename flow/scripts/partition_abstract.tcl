@@ -46,10 +46,51 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS)
 write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIEWS)/tci_part_$corner.lib
 
+# The drop analysis draws a block's current from the centre of each of its supply pin shapes. Drawn as whole straps,
+# each of the partition's 17 M6 straps a net gave up its current at one point, which reached the top's grid through
+# the one M7 strap beside it: the early drop run read 3.07% for that alone, against 0.68% with the pins drawn in
+# pieces (run record "T7: top sign-off and supply grid"). The partition's own grid joins every strap to every M7
+# crossing, so the current does enter along the straps' length. The pieces abut, so the pins' outline, and the vias
+# that the top puts on them, stay the same.
+proc split_supply_pins {path length} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set pin ""
+  set out {}
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line all name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END (\S+)} $line all name] && $name eq $pin} {
+      set pin ""
+    }
+    if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line all indent x0 y0 x1 y1]} {
+      if {$x1 - $x0 < $y1 - $y0} {
+        error "supply pin of $pin at $x0 $y0 is not a horizontal strap"
+      }
+      for {set x $x0} {$x < $x1 - 1e-6} {set x [expr {min($x + $length, $x1)}]} {
+        lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y0 [expr {min($x + $length, $x1)}] $y1]
+        incr pieces
+      }
+      continue
+    }
+    lappend out $line
+  }
+  if {!$pieces} {
+    error "no supply pin shapes in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "supply pins drawn in $pieces pieces of at most $length um"
+}
+
 # The top feeds the partition's clock pin early by the mean arrival at these registers, so that both levels'
 # registers are clocked together.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/tci_part.lef
+  split_supply_pins $::env(VIEWS)/tci_part.lef 5.4
   set latency [open $::env(VIEWS)/tci_part_latency.tcl w]
   puts $latency [format "set partition_latency %.1f" [mean_clock_arrival clk]]
   close $latency

@@ -67,6 +67,52 @@ foreach macro $macros {
     feed $block $buffer_master $core_trunk [$macro findITerm clk] [$macro getName]_clock
   }
 }
+
+# The tree builder places some buffers over the candidate buffers, and legalization then pushes them to whichever side
+# is nearer. At run T6b, eight leaf buffers of the candidate buffers' gated clocks landed on the east side with all
+# their registers 35 to 40 um away on the west, and global route's detour round the macros gave 394 ps of clock slew
+# at SS. Such a buffer is put beside the macro on its loads' side before legalization.
+proc keep_off_macros {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set step [[$block getTech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x < [$box xMin] - [[$inst getMaster] getWidth] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set sum 0.0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set sum [expr {$sum + $load_x}]
+        incr count
+      }
+      if {!$count} continue
+      if {$sum / $count < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - [[$inst getMaster] getWidth] - $step}]
+      } else {
+        set x [expr {[$box xMax] + $step}]
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  puts "clock buffers moved off the candidate buffers to their loads' side: $moved"
+}
+keep_off_macros $block
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

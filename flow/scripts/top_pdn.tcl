@@ -12,10 +12,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# whole die: M7 over the partitions' M6 pins, M8 and M9 up to the bumps
+# Whole die: M7 over the partitions' M6 pins, M8 and M9 up to the bumps. M7 is at its widest (0.544 um); M8 and M9
+# are at M8's maximum width of 2.0 um with a strap of each net every 12.5 um, where 1.6 um every 25 um gave 6.4% of
+# early drop on VDD (3.1% with these straps and bumps alone, 0.68% with the partition's supply pins in pieces as well). M9's
+# offset puts a VDD strap under each bump column, symmetric about the die's centre.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 7.52
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -12,8 +12,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on global-route parasitics, then legalize and reroute what moved
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics, then legalize and reroute what moved. Extraction read slews 16 to 17% above
+# global route's at run T6 (581 against 676 ps, 336 against 393 ps), so slew and capacitance keep 20% of margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
@@ -28,7 +29,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
 global_route -start_incremental
