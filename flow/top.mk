@@ -183,3 +183,10 @@ top-early-ir: $(TOP_DIR)/2_2_pdn.odb
 	@awk '/^early drop/ { if ($$5 + 0 > 2.5) bad = 1; seen++ } END { exit !(seen == 2 && !bad) }' \
 	  $(TOP_DIR)/logs/early_ir_VDD.log $(TOP_DIR)/logs/early_ir_VSS.log \
 	  && echo "top-early-ir: PASS" || { echo "top-early-ir: FAIL"; exit 1; }
+
+# picture of the routed top, supply straps hidden
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_FINAL)/tci_top.odb
+	@mkdir -p $(TOP_DIR)/picture
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(TOP_DIR)/picture/routed.png RESOLUTION=0.3 \
+	  openroad -no_init -exit flow/scripts/route_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1

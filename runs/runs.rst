@@ -21,11 +21,15 @@ T5   2026-12-23  tci_top   detailed route      -52.8     -131      +7.0       0 
 P4   2026-12-23  tci_part  ECO, sign-off       +16.3     0         +1.0       0         0    15,567 cells, 1,819 um2
 T6   2026-12-23  tci_top   GDS                 -84.8     -595      -29.6      0         0    40,579 cells
 T6b  2026-12-23  tci_top   global route        -0.7      -0.7      +5.8       0         -    40,526 cells
+T7   2026-12-23  tci_top   GDS, sign-off       -90.5     -1,310    -77.3      0         0    45,307 cells with taps
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
 Records: "P1: partition trial placement", "T1: top-level trial placement", "P2: partition first full pass", "T4: first
-top-level clock trees", "P3: partition at RTL freeze", "T5: top first full pass", "P4: partition timing ECO" and "T6:
-top with balanced clock gates and delay cells for hold" (which covers T6b). T5's timing is at global route, and its
+top-level clock trees", "P3: partition at RTL freeze", "T5: top first full pass", "P4: partition timing ECO", "T6:
+top with balanced clock gates and delay cells for hold" (which covers T6b) and "T7: top sign-off and supply grid"
+(which covers the sign-off of T6's database). T7's timing is sign-off's, outputs' setup counted (the flow's own extraction read -112.4 ps of
+setup), its hold the worse of SS and FF, and its DRC figure the router's and the deck's; its cell count includes the
+taps (T6 so counted: 43,175). T5's timing is at global route, and its
 DRC figure is the detailed router's count after its third iteration, where it was stopped. T6's timing is the flow's
 on extracted parasitics, and its DRC figure the router's (sign-off has not run on it). The bench's figures (733 batch
 cycles, 1,052 for identical candidates, 11-cycle latency at every bank) come from the RTL and are in the README.

@@ -11,8 +11,12 @@ partitions.
 
 The design is not signed off. The RTL is frozen at commit 88dc0b5. The partition is routed to GDS on its frozen
 outline and passes every sign-off check after a threshold-voltage ECO (run P4). The top is routed to GDS with no router
-markers (run T6), but misses setup by 84.8 ps and hold by 29.6 ps on the flow's extracted timing, and has not yet
-been through sign-off, flat timing or its scan shift simulation.
+markers and has been through the full sign-off (runs T6 and T7): its placement, routing, DRC, LVS, grid, power,
+crossings, gate simulation and the other checks pass, and its scan chains shift clean; it misses timing, slew, clock
+skew and the drop limit, as the table below shows. The supply grid and bumps that the drop limit needs, and the
+partition abstract that goes with them, are in the flow but not yet in a routed top.
+
+![Routed top](runs/tci_top_routed.png)
 
 ## Targets and measured figures
 
@@ -23,20 +27,21 @@ been through sign-off, flat timing or its scan shift simulation.
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0 | bench run `test=workload`, RTL |
 | Partition setup at SS, extracted | 0 ps | +16.3 ps | run P4, sign-off |
 | Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | run P4, sign-off |
-| Top setup at SS, global route | 0 ps | -88.0 ps, TNS -124 ps (run T6); -0.7 ps with the flow's current repair (run T6b) | runs T6 and T6b |
-| Top hold at SS / FF, global route | 0 ps | -22.2 ps (run T6); +5.8 ps (run T6b) | runs T6 and T6b |
-| Top global route overflow | 0 | 0 on M2 to M7 | run T6 |
-| Top detailed routing | 0 markers | 0 after eight iterations | run T6 |
-| Top setup / hold, flow's extracted timing | 0 ps | -84.8 ps at SS (TNS -595 ps) / -29.6 ps at SS, -6.8 ps at FF | run T6 |
+| Top setup at SS, extracted | 0 ps | -61.0 ps sign-off (75 endpoints; -90.5 ps at an output), -114.0 ps flat (run T7); -84.8 ps sign-off (run T6) | runs T6 and T7, sign-off and `make flat-timing` |
+| Top hold at SS / FF, extracted | 0 ps | -77.3 ps / -61.6 ps (287 endpoints at FF), flat -77.3 / -61.6 ps (run T7); -29.6 / -6.8 ps (run T6) | runs T6 and T7 |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 and T7 |
+| Top detailed routing | 0 markers | 0 after eight iterations (T6), after nine (T7) | runs T6 and T7 |
+| Top max slew | 320 ps | 17 pins over at SS, worst 479 ps on a clock net (run T7); 242 pins, worst 676 ps (run T6) | sign-off `electrical` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 180 ps (309 of 546 port registers) / 189 ps at 8 registers (run T7); 75 ps / 143 ps (run T6) | sign-off `clocks` |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 77.382 um, die 279.666 x 188.190 um | run T5, `make targets` |
-| SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T5, `make targets` |
-| Layers | partition M1 to M6, top to M7 | partition M2 to M6 routed; top not yet detailed-routed | `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition; top not yet run | run P4, sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top not yet run | run P4, sign-off |
-| Flat timing of all four partitions with the top | 0 ps | not yet run | `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top chains stitched and traced at placement, simulation waits for the routed netlist | `make scan-shift` |
+| SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
+| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition; top 6.48% VDD and 5.15% VSS on the old grid (runs T6 and T7); 0.68% VDD, 0.77% VSS in the early drop run of the flow's new grid (estimate: macros' power only) | run P4, sign-off `ir`, `make top-early-ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top clean (the deck on a sample of windows; the kit has no antenna rules) | runs P4, T6 and T7, sign-off |
+| Flat timing of all four partitions with the top | 0 ps | setup -114.0 ps at SS, hold -77.3 ps at SS and -61.6 ps at FF (run T7) | `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 8 chains through the top's 886 to 890 flops and all four partitions pass (runs T6 and T7) | `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -80,8 +85,17 @@ check. A stage is rebuilt when the content of its inputs changes. `build/` may b
 
 Open items are listed in `signoff/pending` with their figures, and the runs records give their causes. The main ones:
 
-- The routed top (run T6) has not been through sign-off. Its setup and hold misses come from global route, where
-  run T6b's repair, now in the flow, met timing (-0.7 ps and +5.8 ps) but has not yet been routed.
+- Top timing: once routed, the top's registers that capture the south partitions' responses, beside the candidate
+  buffers, are clocked 130 to 190 ps late, which gives the hold misses at FF; global route's clock parasitics differ
+  from the tree's estimate, and hold repair there stops within its setup margin (run T7).
+- Top slew and clock skew: 17 pins over the slew limit at T7 (from 242 at T6), the worst a clock net 50 um long. Port
+  skew rose from 75 ps (T6) to 180 ps (T7): the candidate buffer's beat registers, whose leaf buffers the tree stage
+  now keeps on their side of the candidate buffer, are clocked 180 ps after the mean of the port registers.
+- Drop: the routed tops have the old grid (6.48% at T6). The new grid, bumps and partition abstract give 0.68% and
+  0.77% in the early drop run and wait for the next top run.
+- equiv and rtl compare the partitions' scan_in pins, which the flow rewires into the top's chains, as macro inputs;
+  their configuration cannot name a block's pins ('tool:' rows), and the scan shift simulation stands in.
 - The router's first iterations were slow where traffic crosses the candidate buffers on M6. The logic that talks
   across the buffers belongs north of them.
-- Flat timing, the top's scan shift simulation, its IR, DRC and LVS have not been run on the routed top.
+- The threshold-voltage ECO is not yet a stage of the top. Its global routing, which the resizer needs to record
+  swaps, takes several minutes a session at the top.
