@@ -79,7 +79,9 @@ the early constraint sign-off on each.
 (`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). `make signoff`
 builds the same and then runs the full sign-off of both levels, the flat timing (`make flat-timing`), the scan shift
 simulation (`make scan-shift`), the targets that sign-off does not measure (`make targets`) and the four-state reset
-check. A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
+check. `make top-early-ir` runs the drop of the top's grid on the partition abstracts before placement, and
+`make top-routed-picture` draws the routed top. A stage is rebuilt when the content of its inputs changes. `build/`
+may be a link to a folder elsewhere.
 
 ## Open items
 
