@@ -32,10 +32,7 @@ module tci_top (
   output logic [31:0]  s_axi_rdata,
   output logic [1:0]   s_axi_rresp,
   input  logic         scan_en,
-  // the flow stitches the chains, so scan_in has no load here
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
 );
 
@@ -92,7 +89,15 @@ module tci_top (
   logic [79:0]  latency;
   logic [15:0]  latency_measured;
 
-  // scan chains are stitched by the flow
+  // Chain k runs through the partitions' chains k in the order nw, sw, se, ne. The flow stitches the top's own
+  // flops after u_part_ne and ends each chain at scan_out.
+  logic [7:0]   nw_scan_out;
+  logic [7:0]   sw_scan_out;
+  logic [7:0]   se_scan_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]   ne_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign scan_out = '0;
 
   // every response is OKAY
@@ -272,8 +277,8 @@ module tci_top (
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .scan_en(scan_en),
-    .scan_in(8'h00),
-    .scan_out()
+    .scan_in(scan_in),
+    .scan_out(nw_scan_out)
   );
 
   tci_part u_part_sw (
@@ -293,8 +298,8 @@ module tci_top (
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .scan_en(scan_en),
-    .scan_in(8'h00),
-    .scan_out()
+    .scan_in(nw_scan_out),
+    .scan_out(sw_scan_out)
   );
 
   tci_part u_part_ne (
@@ -314,8 +319,8 @@ module tci_top (
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .scan_en(scan_en),
-    .scan_in(8'h00),
-    .scan_out()
+    .scan_in(se_scan_out),
+    .scan_out(ne_scan_out)
   );
 
   tci_part u_part_se (
@@ -335,8 +340,8 @@ module tci_top (
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .scan_en(scan_en),
-    .scan_in(8'h00),
-    .scan_out()
+    .scan_in(sw_scan_out),
+    .scan_out(se_scan_out)
   );
 
 endmodule

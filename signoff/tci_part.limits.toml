@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw = { fakeram_256x128 = 4.0 }
+
+# outline fixed at RTL freeze: near-square, 56% utilization of the area beside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 9186
