@@ -331,15 +331,36 @@ Spine
 ~~~~~
 
 The spine holds the lanes, scheduler, crossbars, result merge, batch control and AXI4-Lite registers, with the two
-candidate buffers stacked at its south end. Its least width is one buffer with a register strip and keep-out on each
-side, 33.25 + 2 x (12 + 1.08 + 1.08) = 61.57 um. Trial synthesis (runs T1 to T3) needs more: 4,875 um2 of cells, with
-518 um2 for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held to 60% utilization, gives a
-spine of 76.7 um (run T3). The floorplan script derives it from the spine's area over the height that the partitions
-set, so with the frozen partitions of 100.062 x 91.80 um it is 77.382 um and the die 279.666 x 188.190 um (run T5).
-The partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside the candidate buffers
-hold cells and are part of the spine, not plain channels. Global routing of that floorplan on M2 to M7 had no
-overflow. The grid load is registered once at the north end of the spine, and that register drives the grid-write
-ports of all four partitions, so the 0.55 ns partition budget holds at the farthest partition.
+candidate buffers side by side across its north end. Each partition has its crossbar pins (``req_`` and ``rsp_``) in
+the southern 44% of its spine edge, so they span y = 1 to 42 um beside the south partitions and y = 95 to 136 um beside
+the north ones. The buffers stand above that span, from y = 139 um to the core's north edge, and the request and
+response buses of all four partitions meet in one region of the spine below them. The scheduler, lanes, response
+crossbar, accumulators and min-tree are placed in the middle of that region, each partition's spine registers beside
+its own pins, and the result and AXI4-Lite ports at the south edge.
+
+The west buffer is mirrored, so the two buffers' pin edges face each other across a pin channel of 8.64 um. Their
+read data leaves the channel southwards to the candidate fetch, and their write data comes up from the candidate port
+register at the south edge, a non-critical path of about 140 um. M5 to M7 are free over the buffers (they block M1 to
+M4), so the grid port's pins on the north edge are all on M5 and reach the spine over the buffers. Between each buffer
+and the north partition beside it is a keep-out of 1.08 um, a gap of 2.16 um and the buffer's halo of 1.08 um. The
+north partitions' grid-write, configuration and scan pins face that gap, and their M4 pins are reached by vias to M5
+inside it.
+
+The spine's least width is therefore 2 x (33.25 + 2 x 1.08) + 8.64 + 2 x (1.08 + 2.16) = 85.94 um. Trial synthesis
+needs less: 4,860 um2 of cells, with 519 um2 for scan, 192 um2 for hold buffers at the candidate buffers and 15%
+growth, held to 60% utilization of the spine less the buffers. The spine is 85.968 um and the die 288.252 x 188.190
+um (run T8). The partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside and between
+the candidate buffers hold cells and are part of the spine, not plain channels. The grid load is registered once at
+the north end of the spine, and that register drives the grid-write ports of all four partitions, so the 0.55 ns
+partition budget holds at the farthest partition.
+
+The first layout stacked the two buffers at the south end of the spine, between two 12 um register strips. There the
+south partitions' crossbar buses, their capture registers and their clock branches were squeezed into the strips and
+met the rest of the spine at the buffers' north end. Run T7 showed the congestion, the late capture clocks (130 to 190
+ps after the partitions' launching registers), the worst slews and the slowest detailed routing all at that place.
+The other arrangement that clears the crossbar span, both buffers at the south end with the partition's pin order
+reversed, needs a new partition run and puts the south partitions' grid-write pins beside the buffers instead, far
+from the grid port on the north edge. It was not run.
 
 Partition
 ~~~~~~~~~

@@ -85,24 +85,36 @@ check spine {
       [um [expr {$spine_x1 - $spine_x0}]] [um $west_gap] [um $east_gap]]
 }
 
-# The lower buffer sits a keep-out above the core edge and the upper one a keep-out above the lower one's halo, each
-# rounded up to the track or row grid.
+# Both buffers stand side by side a keep-out below the core's north edge, their pin edges facing each other, and
+# above the northmost crossbar pin (req_ or rsp_) of every partition.
 check buffers {
   set inside 1
-  set edges {}
+  set boxes {}
   foreach inst $buffers {
     set box [$inst getBBox]
     if {[$box xMin] < $spine_x0 || [$box xMax] > $spine_x1} {
       set inside 0
     }
-    lappend edges [list [$box yMin] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
   }
-  set edges [lsort -integer -index 0 $edges]
-  set offset [um [expr {[lindex $edges 0 0] - [[$block getCoreArea] yMin]}]]
-  set stack [um [expr {[lindex $edges 1 0] - [lindex $edges 0 1]}]]
-  list [expr {[llength $buffers] == 2 && $inside && $offset <= 2.16 && $stack >= 0 && $stack <= 2.43}] \
-    [format "%d of fakeram7_64x256 %s the spine, %.3f um above the core edge and %.3f um apart" \
-      [llength $buffers] [expr {$inside ? "inside" : "outside"}] $offset $stack]
+  set boxes [lsort -integer -index 0 $boxes]
+  lassign [lindex $boxes 0] west_x0 west_y0 west_x1 west_y1 west_orientation
+  lassign [lindex $boxes 1] east_x0 east_y0 east_x1 east_y1 east_orientation
+  set gap [um [expr {[[$block getCoreArea] yMax] - max($west_y1, $east_y1)}]]
+  set crossbar 0
+  foreach inst [dict values $partitions] {
+    foreach iterm [$inst getITerms] {
+      if {![string match {r[es][qp]_*} [[$iterm getMTerm] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set crossbar [expr {max($crossbar, $y)}]
+    }
+  }
+  set clearance [um [expr {min($west_y0, $east_y0) - $crossbar}]]
+  set facing [expr {$west_orientation eq "MY" && $east_orientation eq "R0"}]
+  list [expr {[llength $buffers] == 2 && $inside && $west_y0 == $east_y0 && $gap <= 2.43 && $facing
+      && $clearance >= 1.08}] \
+    [format "%d of fakeram7_64x256 %s the spine, %.3f um below the core edge, %s and %s, %.3f um above the crossbar pins" \
+      [llength $buffers] [expr {$inside ? "inside" : "outside"}] $gap $west_orientation $east_orientation $clearance]
 }
 
 # placement: every instance placed, no cell over a macro, and the placer's own legality check

@@ -89,7 +89,8 @@ TOP_STAGES := \
 top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 M2_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.15 \
   $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
-TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl flow/scripts/top_clock_regions.tcl \
+  flow/scripts/top_clock_balance.tcl $(TOP_SDC) $(PART_VIEW_FILES)
 
 # the first stage reads the netlist, the others the previous database
 top_input = $(if $(filter 1_synth,$(1)),$(TOP_DIR)/1_synth.v,$(TOP_DIR)/$(1).odb)

@@ -34,11 +34,13 @@ set buffer_master [$db findMaster fakeram7_64x256]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 
-# The spine is at least the candidate buffer with a 12 um register strip on each side, a 1.08 um keep-out at the
-# partition's pin edge and a 1.08 um halo at the buffer.
+# The spine is at least the two candidate buffers side by side with their halos, a channel between their facing
+# pin edges for the pins' escape and hold buffers, and a pin-access gap with a keep-out at each partition edge,
+# where the north partitions' grid-write pins stand beside the buffers.
 set keep_out 1.08
-set strip 12.0
-set narrowest [expr {$buffer_width + 2 * ($keep_out + $strip + $keep_out)}]
+set pin_channel 8.64
+set pin_gap 2.16
+set narrowest [expr {2 * ($buffer_width + 2 * $keep_out) + $pin_channel + 2 * ($keep_out + $pin_gap)}]
 
 # It widens to hold the top's cells at 60% of its free area. Allowances on the synthesized cells: the scan flop swap,
 # five BUFx2 of hold repair at every buffer input, and 15% of repair growth on the logic.
@@ -106,17 +108,19 @@ dict for {corner inst} $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# Candidate buffers stacked at the south end of the spine, centred. The lower one faces its pins west and the upper
-# one east, each to its own register strip.
+# Candidate buffers side by side across the north end of the spine, north of every partition's crossbar pins, so
+# the request and response buses of all four partitions meet in one region below them. The west buffer is mirrored,
+# so the two pin edges face each other across the pin channel, and the read data leaves southwards from the centre.
 set spine_x0 [expr {$margin + $part_width}]
 set spine_x1 [expr {$spine_x0 + $spine}]
-set buffer_x [expr {round(($spine_x0 + ($spine - $buffer_width) / 2) / $site) * $site}]
-set buffer_y [expr {$south + $keep_out}]
+set centre [expr {($spine_x0 + $spine_x1) / 2}]
+set buffer_y [expr {floor(($margin + $core_height - $keep_out - $buffer_height) / $row) * $row}]
+set west_x [expr {floor(($centre - $pin_channel / 2 - $buffer_width) / $site) * $site}]
+set east_x [expr {ceil(($centre + $pin_channel / 2) / $site) * $site}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] \
-  orientation {R0 MY} {
-  place_macro -macro_name [$inst getName] -location [list $buffer_x $buffer_y] -orientation $orientation
+  x [list $west_x $east_x] orientation {MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  set buffer_y [expr {ceil(($buffer_y + $buffer_height + 2 * $keep_out) / $row) * $row}]
 }
 
 foreach inst [concat [dict values $partitions] $buffers] {

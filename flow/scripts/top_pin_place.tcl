@@ -83,8 +83,35 @@ proc place_edge {pins y} {
   }
 }
 
-place_edge $north [expr {[ord::dbu_to_microns [$die yMax]] - $length / 2}]
 place_edge $south [expr {[ord::dbu_to_microns [$die yMin]] + $length / 2}]
+
+# The candidate buffers block M1 to M4 below the north edge, so the grid pins go on M5 only. A pin that meets a
+# strap moves east to the next free track, and the following pins keep their order behind it.
+proc place_north {pins y} {
+  global tracks length inset straps spine_x0 spine_x1
+  lassign [dict get $tracks M5] offset pitch width
+  set low [expr {$spine_x0 + $inset}]
+  set high [expr {$spine_x1 - $inset}]
+  set spacing [expr {($high - $low) / [llength $pins]}]
+  set x 0.0
+  set index 0
+  foreach pin $pins {
+    set ideal [expr {$low + ($index + 0.5) * $spacing}]
+    set x [expr {max($x + $pitch, $offset + round(($ideal - $offset) / $pitch) * $pitch)}]
+    foreach strap [lsort -real -index 0 $straps] {
+      lassign $strap left right
+      if {$x + $width / 2 + 0.1 > $left && $x - $width / 2 - 0.1 < $right} {
+        set x [expr {$offset + ceil(($right + 0.1 + $width / 2 - $offset) / $pitch) * $pitch}]
+      }
+    }
+    if {$x > $high} {
+      error "north pins run past the spine at $pin"
+    }
+    place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size [list $width $length] -force_to_die_boundary
+    incr index
+  }
+}
+place_north $north [expr {[ord::dbu_to_microns [$die yMax]] - $length / 2}]
 puts "pins: [llength $north] north, [llength $south] south, between x = $spine_x0 and $spine_x1 um"
 
 write_db $::env(STAGE_OUT)

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
+source [file dirname [info script]]/top_clock_regions.tcl
+source $::env(PART_VIEWS)/tci_part_latency.tcl
 
 # The spine's hold cells crowd M2 more than the partition's logic does, so the top holds it back less (runs T4 and T5).
 set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
@@ -11,6 +13,15 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The clock nets' routes differ from the tree's wire estimate, so the taps are balanced again on global route's
+# parasitics before the last repair.
+set block [ord::get_db_block]
+set geometry [spine_geometry $block]
+report_clock_regions $block $geometry "global route"
+set ::env(BALANCE_ON_ROUTES) 1
+source [file dirname [info script]]/top_clock_balance.tcl
+report_clock_regions $block $geometry "global route, balanced again"
 
 # Repair on global-route parasitics, then legalize and reroute what moved. Extraction read slews 16 to 17% above
 # global route's at run T6 (581 against 676 ps, 336 against 393 ps), so slew and capacitance keep 20% of margin.
