@@ -65,6 +65,9 @@ module tci_result
   logic                 skid_valid;
   logic [BEAT_BITS-1:0] skid_beat;
   logic [BEAT_BITS-1:0] output_beat;
+  logic [10:0]          output_batch;
+  logic                 output_weight_seq;
+  logic                 output_grid_seq;
   logic                 output_best;
   logic                 arrive;
   logic                 accept;
@@ -124,7 +127,11 @@ module tci_result
     .gated_clk(skid_clk)
   );
 
+  // the batch's own fields are held with the beat, so that every bit of res_data leaves from this register
   always_ff @(posedge output_clk) begin
+    output_batch <= batch_count;
+    output_weight_seq <= weight_seq;
+    output_grid_seq <= grid_seq;
     if (skid_valid) begin
       output_beat <= skid_beat;
     end else if (arrive) begin
@@ -138,7 +145,7 @@ module tci_result
     skid_beat <= pick_beat;
   end
 
-  assign res_data = {batch_count, output_beat[BEAT_BITS-1 -: 9], weight_seq, grid_seq, output_best,
+  assign res_data = {output_batch, output_beat[BEAT_BITS-1 -: 9], output_weight_seq, output_grid_seq, output_best,
                      output_beat[BEAT_BITS-10:0]};
 
   // running best of accepted beats, lowest cost then lowest index
