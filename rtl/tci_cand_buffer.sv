@@ -30,38 +30,62 @@ module tci_cand_buffer (
   logic          fill_select_next;
   logic          read_select;
 
+  logic          accept;
+  logic          held_valid;
+  logic          held_last;
+  logic [127:0]  held_data;
+  logic          held_clk;
+
   logic [6:0]    beat;
   logic          dropping;
-  logic          accept;
   logic          store;
   logic          final_beat;
   logic          batch_complete;
   logic          misframed;
 
   logic          beat0_clk;
-  logic          beat1_clk;
   logic [127:0]  beat0_data;
-  logic [127:0]  beat1_data;
-  logic [5:0]    write_index;
-  logic          write_buffer;
-  logic          write_pending;
   logic [255:0]  read_data [2];
 
   assign accept = cand_valid & cand_ready;
-  assign store = accept & ~dropping;
+
+  // port register
+  // The port closes behind a last beat by itself, because the buffer states that decide whether the next batch
+  // has room are known only a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= accept;
+    end
+  end
+
+  tci_clock_gate u_gate_held (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_last <= cand_last;
+    held_data <= cand_data;
+  end
+
+  assign store = held_valid & ~dropping;
   assign final_beat = &beat;
-  assign batch_complete = store & final_beat & cand_last;
-  assign misframed = store & (cand_last != final_beat);
+  assign batch_complete = store & final_beat & held_last;
+  assign misframed = store & (held_last != final_beat);
 
   // framing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
       dropping <= 1'b0;
-    end else if (accept) begin
+    end else if (held_valid) begin
       if (dropping) begin
-        dropping <= ~cand_last;
-      end else if (cand_last) begin
+        dropping <= ~held_last;
+      end else if (held_last) begin
         beat <= '0;
       end else begin
         beat <= beat + 7'd1;
@@ -116,7 +140,7 @@ module tci_cand_buffer (
       buffer_state[1] <= buffer_next[1];
       fill_select <= fill_select_next;
       read_select <= read_select ^ batch_done;
-      cand_ready <= ~buffer_next[fill_select_next][1];
+      cand_ready <= accept ? ~cand_last : ~buffer_next[fill_select_next][1];
     end
   end
 
@@ -132,42 +156,21 @@ module tci_cand_buffer (
   );
 
   always_ff @(posedge beat0_clk) begin
-    beat0_data <= cand_data;
-  end
-
-  // one word per candidate, written the cycle after beat 1
-  tci_clock_gate u_gate_beat1 (
-    .clk(clk),
-    .enable(store & beat[0]),
-    .scan_en(scan_en),
-    .gated_clk(beat1_clk)
-  );
-
-  always_ff @(posedge beat1_clk) begin
-    beat1_data <= cand_data;
-    write_index <= beat[6:1];
-    write_buffer <= fill_select;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= store & beat[0];
-    end
+    beat0_data <= held_data;
   end
 
   // the filling buffer is written and the reading buffer is read, never the same one
   for (genvar index = 0; index < 2; index++) begin : g_buffer
     logic write_here;
 
-    assign write_here = write_pending & (write_buffer == index[0]);
+    // one word per candidate, written from the port register while it holds beat 1
+    assign write_here = store & beat[0] & (fill_select == index[0]);
 
     tci_cand_sram u_sram (
       .rd_out(read_data[index]),
-      .addr_in(write_here ? write_index : cand_rd_index),
+      .addr_in(write_here ? beat[6:1] : cand_rd_index),
       .we_in(write_here),
-      .wd_in({beat1_data, beat0_data}),
+      .wd_in({held_data, beat0_data}),
       .clk(clk),
       .ce_in(write_here | (cand_rd_en & (read_select == index[0])))
     );
