@@ -2,9 +2,10 @@ module tci_batch_ctrl (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         grid_valid,
-  input  logic         grid_last,
-  output logic         grid_ready,
+  input  logic         grid_ready,
+  input  logic         held_valid,
+  input  logic         held_last,
+  output logic         grid_open,
   input  logic         grid_loaded,
   input  logic         batch_waiting,
   output logic         batch_start,
@@ -21,10 +22,7 @@ module tci_batch_ctrl (
   output logic [2:0]   cfg_addr,
   output logic [31:0]  cfg_data,
   output logic         run_start,
-  input  logic         res_valid,
-  input  logic         res_ready,
-  input  logic         res_best,
-  output logic         batch_done,
+  input  logic         batch_done,
   output logic [15:0]  batch_count,
   output logic [15:0]  batch_cycles
 );
@@ -36,7 +34,7 @@ module tci_batch_ctrl (
   } ctrl_state_t;
 
   ctrl_state_t  state;
-  logic         grid_accept;
+  logic         frame_end;
   logic         configuring;
   logic [3:0]   config_step;
   logic         config_send;
@@ -45,44 +43,55 @@ module tci_batch_ctrl (
   logic         config_clk;
   logic [255:0] shadow_layers;
 
-  assign grid_accept = grid_valid & grid_ready;
-
-  // the engine's run_done comes a cycle late, so the batch ends on the best beat's handshake
-  assign batch_done = (state == BATCH) & res_valid & res_ready & res_best;
-  assign batch_start = (state == IDLE) & ~grid_accept & batch_waiting & grid_loaded;
+  // A batch starts only while the grid port is closed and holds no beat, so no grid beat can be taken in its first
+  // cycle. batch_done is the result stage's registered pulse, a cycle after the best beat's handshake.
+  assign frame_end = held_valid & held_last;
+  assign batch_start = (state == IDLE) & ~grid_ready & ~held_valid & batch_waiting & grid_loaded;
   assign batch_active = state == BATCH;
   assign grid_frame = state == GRID;
 
   // turn taking between grid frames and batches
+  always_comb begin
+    grid_open = 1'b0;
+    case (state)
+      IDLE: begin
+        if (held_valid) begin
+          grid_open = ~held_last;
+        end else begin
+          grid_open = ~(batch_waiting & grid_loaded);
+        end
+      end
+      GRID: begin
+        grid_open = ~frame_end;
+      end
+      BATCH: begin
+        grid_open = batch_done;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      grid_ready <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (grid_accept) begin
-            if (!grid_last) begin
-              state <= GRID;
-            end
-            grid_ready <= ~grid_last;
+          if (held_valid && !held_last) begin
+            state <= GRID;
           end else if (batch_start) begin
             state <= BATCH;
-            grid_ready <= 1'b0;
-          end else begin
-            grid_ready <= 1'b1;
           end
         end
         GRID: begin
-          if (grid_accept && grid_last) begin
+          if (frame_end) begin
             state <= IDLE;
-            grid_ready <= 1'b0;
           end
         end
         BATCH: begin
           if (batch_done) begin
             state <= IDLE;
-            grid_ready <= 1'b1;
           end
         end
         default: begin
@@ -146,9 +155,10 @@ module tci_batch_ctrl (
       batch_cycles <= '0;
       cycle_count <= '0;
     end else begin
-      // starts at 2 because the shadow copy cycle and the best beat cycle both count
+      // Start at 1, so that the count taken at the done pulse, a cycle after the best beat, includes the shadow
+      // copy cycle and the best beat's cycle.
       if (batch_start) begin
-        cycle_count <= 16'd2;
+        cycle_count <= 16'd1;
       end else if (state == BATCH && cycle_count != 16'hFFFF) begin
         cycle_count <= cycle_count + 16'd1;
       end

@@ -3,9 +3,12 @@ module tci_grid_loader (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         grid_valid,
-  input  logic         grid_ready,
+  output logic         grid_ready,
   input  logic         grid_last,
   input  logic [127:0] grid_data,
+  input  logic         grid_open,
+  output logic         held_valid,
+  output logic         held_last,
   input  logic         error_clear,
   output logic         grid_loaded,
   output logic         grid_seq,
@@ -16,17 +19,45 @@ module tci_grid_loader (
   output logic [127:0] gw_data
 );
 
-  logic [11:0] beat;
-  logic        dropping;
-  logic        accept;
-  logic        write;
-  logic        final_beat;
-  logic [3:0]  bank;
-  logic [7:0]  word;
-  logic        write_clk;
+  logic         accept;
+  logic         held_clk;
+  logic [127:0] held_data;
+  logic [11:0]  beat;
+  logic         dropping;
+  logic         write;
+  logic         final_beat;
+  logic [3:0]   bank;
+  logic [7:0]   word;
+  logic         write_clk;
 
   assign accept = grid_valid & grid_ready;
-  assign write = accept & ~dropping;
+
+  // port register
+  // The port closes behind a last beat by itself, so that batch control can hold it closed for a waiting batch
+  // without seeing the port in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_ready <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      grid_ready <= accept ? ~grid_last : grid_open;
+      held_valid <= accept;
+    end
+  end
+
+  tci_clock_gate u_gate_held (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_last <= grid_last;
+    held_data <= grid_data;
+  end
+
+  assign write = held_valid & ~dropping;
   assign final_beat = &beat;
 
   // beat n is layer n[11:9], patch row n[8:4], patch column n[3:0]
@@ -38,10 +69,10 @@ module tci_grid_loader (
     if (!rst_n) begin
       beat <= '0;
       dropping <= 1'b0;
-    end else if (accept) begin
+    end else if (held_valid) begin
       if (dropping) begin
-        dropping <= ~grid_last;
-      end else if (grid_last) begin
+        dropping <= ~held_last;
+      end else if (held_last) begin
         beat <= '0;
       end else begin
         beat <= beat + 12'd1;
@@ -56,7 +87,7 @@ module tci_grid_loader (
       grid_loaded <= 1'b0;
       grid_seq <= 1'b0;
     end else if (write) begin
-      if (final_beat && grid_last) begin
+      if (final_beat && held_last) begin
         grid_loaded <= 1'b1;
         grid_seq <= ~grid_seq;
       end else if (beat == '0) begin
@@ -69,7 +100,7 @@ module tci_grid_loader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing_error <= 1'b0;
-    end else if (write && (grid_last != final_beat)) begin
+    end else if (write && (held_last != final_beat)) begin
       framing_error <= 1'b1;
     end else if (error_clear) begin
       framing_error <= 1'b0;
@@ -97,7 +128,7 @@ module tci_grid_loader (
   always_ff @(posedge write_clk) begin
     gw_bank <= bank[1:0];
     gw_addr <= word;
-    gw_data <= grid_data;
+    gw_data <= held_data;
   end
 
 endmodule

@@ -42,6 +42,9 @@ module tci_top (
   logic         axi_leaf_rst_n;
 
   // grid path
+  logic         grid_open;
+  logic         grid_held_valid;
+  logic         grid_held_last;
   logic         grid_loaded;
   logic         grid_seq;
   logic         grid_error;
@@ -133,6 +136,9 @@ module tci_top (
     .grid_ready(grid_ready),
     .grid_last(grid_last),
     .grid_data(grid_data),
+    .grid_open(grid_open),
+    .held_valid(grid_held_valid),
+    .held_last(grid_held_last),
     .error_clear(error_clear[0]),
     .grid_loaded(grid_loaded),
     .grid_seq(grid_seq),
@@ -166,9 +172,10 @@ module tci_top (
     .clk(clk),
     .rst_n(core_rst_n[2]),
     .scan_en(scan_en),
-    .grid_valid(grid_valid),
-    .grid_last(grid_last),
     .grid_ready(grid_ready),
+    .held_valid(grid_held_valid),
+    .held_last(grid_held_last),
+    .grid_open(grid_open),
     .grid_loaded(grid_loaded),
     .batch_waiting(batch_waiting),
     .batch_start(batch_start),
@@ -185,9 +192,6 @@ module tci_top (
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .run_start(run_start),
-    .res_valid(res_valid),
-    .res_ready(res_ready),
-    .res_best(res_data[41]),
     .batch_done(batch_done),
     .batch_count(batch_count),
     .batch_cycles(batch_cycles)
@@ -235,7 +239,7 @@ module tci_top (
     .rst_n(core_rst_n[3]),
     .scan_en(scan_en),
     .run_start(run_start),
-    .run_done(),
+    .run_done(batch_done),
     .running(),
     .ego_x(ego_x),
     .ego_y(ego_y),
