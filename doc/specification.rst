@@ -112,9 +112,25 @@ Grid loading and batch evaluation never overlap. The block is idle, loading a gr
 * A batch starts from idle when a candidate buffer is full and the grid is valid.
 * When both are waiting, they take turns. After a grid frame ends, one waiting batch runs before the next grid beat is
   accepted. After a batch ends, a waiting grid load goes first.
-* A batch ends when its best beat has been accepted. The next batch or grid frame can start in the following cycle.
+* A batch ends in the cycle after its best beat has been accepted, when the result stage's registered done pulse
+  reaches batch control.
 
-``grid_ready`` is high when idle (unless a batch has the turn) and during a grid frame, and low while a batch runs.
+Each streaming input port has a port register beside it. An accepted beat is held there for one cycle, and the
+framing and buffer logic work on the held beat, so no input port reaches logic beyond the port register and the ready.
+``grid_ready`` and ``cand_ready`` are registers beside their ports. Each port closes for at least one cycle after it
+accepts a beat with its last flag, because the state that decides the next beat's place is known only once the held
+last beat has been processed.
+
+Batch control decides whether the grid port may be open in the next cycle, from its own state, the held grid beat,
+the grid-valid flag and whether a full candidate buffer waits. ``grid_ready`` then follows:
+
+* In idle it is high, unless a batch waits on a valid grid. A batch starts only in a cycle in which ``grid_ready`` is
+  low and no grid beat is held, so the cycle of a batch start never accepts a grid beat.
+* During a grid frame it stays high until the last beat is accepted. It is low in the next two cycles, so a waiting
+  batch can start in the second of them.
+* It is low while a batch runs and rises in the cycle after the batch ends, two cycles after the best beat is
+  accepted. A grid beat offered then goes first. Otherwise a waiting batch starts one cycle later.
+
 ``cand_ready`` is high while a candidate buffer is free to fill. A batch is scored on the grid that was valid when it
 started, and its result beats carry that grid's sequence bit.
 
@@ -124,10 +140,10 @@ A batch runs as follows:
 2. The eight layer words of the shadow are sent over ``cfg_`` to all four partitions, one per cycle.
 3. The lanes fetch and walk the 64 candidates of the buffer, in index order of fetch.
 4. Result beats leave as candidates finish, then the best beat. The candidate buffer is freed and the batch count
-   increments when the best beat is accepted.
+   increments in the cycle after the best beat is accepted.
 
-BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted. It changes
-only when a batch ends. BATCH_GRANTS counts the grants of the running batch from its start and holds the count after
+BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted, but not the
+cycle of the done pulse. It changes only when a batch ends. BATCH_GRANTS counts the grants of the running batch from its start and holds the count after
 the batch ends. When both candidate buffers are full, the one filled first runs first. The batch field of the result
 beats is the number of batches finished since the core reset, before this one, modulo 2048.
 
@@ -256,7 +272,8 @@ The minimum length of each reset is one cycle of its own clock: ``rst_n`` low at
 ``axi_rst_n`` low at one rising edge of ``axi_clk``. Every register that holds control state is cleared directly by its
 leaf in that one cycle, and no control register depends on another being cleared first, so no longer reset is needed
 for any pipeline or handshake. Port ready and valid outputs are registers cleared by their leaf, so no port accepts a
-transfer while the logic behind it is in reset. A transfer whose handshake completes in the three cycles between the
+transfer while the logic behind it is in reset. The port registers' valid bits are cleared by the same leaves. A
+transfer whose handshake completes in the three cycles between the
 port sampling the reset and the leaves acting is lost with the rest of the reset state. After the reset ends at the
 port, the readies stay low for three more cycles while the leaves are still in reset, so a sender that raises valid in
 the first cycle after the reset loses nothing.
@@ -338,8 +355,9 @@ spine of 76.7 um (run T3). The floorplan script derives it from the spine's area
 set, so with the frozen partitions of 100.062 x 91.80 um it is 77.382 um and the die 279.666 x 188.190 um (run T5).
 The partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside the candidate buffers
 hold cells and are part of the spine, not plain channels. Global routing of that floorplan on M2 to M7 had no
-overflow. The grid load is registered once at the north end of the spine, and that register drives the grid-write
-ports of all four partitions, so the 0.55 ns partition budget holds at the farthest partition.
+overflow. The grid load enters the grid port register at the north end of the spine, and the grid-write register
+behind it drives the grid-write ports of all four partitions, so the 0.55 ns partition budget holds at the farthest
+partition. The candidate port register and the result output register stand at the south end, beside their ports.
 
 Partition
 ~~~~~~~~~
@@ -396,7 +414,10 @@ AXI4-Lite                           axi_clk  0.940        inputs and outputs
 ==================================  =======  ===========  =====================
 
 The requirements give one delay for each interface. It applies to both directions of the handshake. Minimum delays are
-0. All budgets count from the mean clock arrival at the registers. The partition's budgets are 0.55 ns for inputs and
+0. All budgets count from the mean clock arrival at the registers. Every top-level port is met by a register beside
+it. A streaming input passes at most the handshake gate and the ready's two-way select before its first register, and
+every ready, valid and data output is a register output. ``res_ready`` reaches only the result output stage, whose
+done pulse is registered before batch control and the candidate buffers see it. The partition's budgets are 0.55 ns for inputs and
 for outputs, minimum 0. The top's share of a partition crossing is the spine wire from its register beside the
 partition edge, and the partition's share is the path from pin to port register.
 
