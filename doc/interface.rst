@@ -51,6 +51,26 @@ scan_in             in     8       clk        S     scan chain inputs
 scan_out            out    8       clk        S     scan chain outputs
 ==================  =====  ======  =========  ====  ============================================================
 
+Streaming ports
+~~~~~~~~~~~~~~~
+
+Each streaming port is met by registers beside it. An input beat goes straight into a port register, passing only the
+handshake gate, and is processed in the next cycle. A ready that is low never accepts a beat, so no beat is taken
+after a ready falls.
+
+==========  ==============================  ===========================================================================
+Port        Register at the port            Ready or valid behaviour
+==========  ==============================  ===========================================================================
+grid        ``grid_ready``, held beat       low in the two cycles after a beat with ``grid_last`` is accepted, in the
+                                            cycle of a batch start and until two cycles after the batch's best beat is
+                                            accepted
+candidates  ``cand_ready``, held beat       low for at least the cycle after a beat with ``cand_last`` is accepted, and
+                                            while the buffer to be filled is full; a freed buffer raises it two cycles
+                                            after the best beat is accepted
+results     ``res_valid``, ``res_data``     all 64 data bits from the output register; ``res_ready`` acts only on the
+                                            output register and its skid register
+==========  ==============================  ===========================================================================
+
 ``s_axi_bresp`` and ``s_axi_rresp`` are always 0 (OKAY). The AXI protection signals are not present. ``scan_out`` is
 low in the RTL and is driven by the chains after scan insertion.
 
@@ -81,8 +101,8 @@ Ordering at the ports
 ===============================================  ===================================================================
 Case                                             Outcome
 ===============================================  ===================================================================
-grid beats while a batch runs                    not accepted: ``grid_ready`` is low until the batch's best beat
-                                                 has been accepted
+grid beats while a batch runs                    not accepted: ``grid_ready`` is low from the batch start until two
+                                                 cycles after the batch's best beat is accepted
 grid load waiting when a batch ends              the grid frame goes first
 batch waiting when a grid frame ends             the batch goes first; ``grid_ready`` stays low until it ends
 candidate beats while both buffers are full      not accepted: ``cand_ready`` is low
@@ -129,6 +149,11 @@ Offset        Name          Type   Reset         Fields
 0x048         BATCH_GRANTS  RO     0             15:0 grants issued in the last batch
 0x080 + 4b    LATENCY[b]    RO     0             4:0 measured grant-to-cost cycles of bank b, 8 measured; b = 0..15
 ============  ============  =====  ============  =====================================================================
+
+Because accepted beats are held for a cycle at the port, STATUS bits 0, 1 and 4, the full buffers in STATUS bits 6:5
+and the ERROR bits change at the end of the cycle after the beat that causes them is accepted. BATCH_COUNT,
+BATCH_CYCLES, STATUS bit 3 and the buffer freed in STATUS bits 6:5 change at the end of the cycle after the best beat
+is accepted.
 
 Unused bits read 0. EGO's unused bits are not stored. STATUS, ERROR, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and
 LATENCY are core-domain values, read across the related clocks. ERROR, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and
