@@ -418,7 +418,10 @@ def trace(design, partition_chains=None, flop_clocks=None, partition_clocks=None
                     sink = f"SI of {instance.name}"
                     net = design.pin(instance, "SI")
                 elif is_latch(instance.cell) and pin == "Q":
-                    reverse.append(("latch", instance.name, None))
+                    clock = design.clock_root(design.pin(instance, "CLK")) if flop_clocks is not None else None
+                    if flop_clocks is not None and not instance.cell.startswith("DLL"):
+                        fail(f"lockup latch {instance.name} ({instance.cell}) is not open while its clock is low")
+                    reverse.append(("latch", instance.name, clock))
                     chain.latches += 1
                     sink = f"D of {instance.name}"
                     net = design.pin(instance, "D")
@@ -458,21 +461,26 @@ def trace(design, partition_chains=None, flop_clocks=None, partition_clocks=None
     return chains
 
 
+# A change of clock along a chain needs a lockup latch on the clock of the flop ahead of it.
 def check_lockup(chain):
     previous = None
-    latch_seen = False
+    latch = None
     for kind, name, clock in chain.elements:
         if kind == "latch":
-            latch_seen = True
+            latch = (name, clock)
             continue
         if clock is None:
             chain.error = f"clock of {name} does not trace to a clock port"
             return
-        if previous and previous[1] != clock and not latch_seen:
-            chain.error = f"{previous[0]} ({previous[1]}) is followed by {name} ({clock}) with no lockup latch"
-            return
+        if previous and previous[1] != clock:
+            if latch is None:
+                chain.error = f"{previous[0]} ({previous[1]}) is followed by {name} ({clock}) with no lockup latch"
+                return
+            if latch[1] != previous[1]:
+                chain.error = f"lockup latch {latch[0]} is clocked by {latch[1]}, not by {previous[1]} of {previous[0]}"
+                return
         previous = (name, clock)
-        latch_seen = False
+        latch = None
 
 
 def segments(elements, level):
@@ -874,14 +882,14 @@ def run(arguments, out):
 
         top_clocks = design.flop_clocks()
         chains = trace(design, partition_chains=part_chains, flop_clocks=top_clocks, partition_clocks=partition_clock)
-        expected = list(top_clocks) + [f"{instance}/{name}" for instance in PARTITIONS for name in part_flops]
+        expected = [f"{instance}/{name}" for instance in PARTITIONS for name in part_flops] + list(top_clocks)
         for chain in chains:
             if chain.error:
                 continue
             order = [label.split()[0] for label, _ in chain.segments if label != "latch"]
             order = [owner for index, owner in enumerate(order) if index == 0 or order[index - 1] != owner]
-            if [owner for owner in order if owner != "top"] != PARTITIONS or order[-len(PARTITIONS):] != PARTITIONS:
-                chain.error = f"passes {', '.join(order)}, not the top's own flops and then {', '.join(PARTITIONS)}"
+            if order != PARTITIONS + ["top"]:
+                chain.error = f"passes {', '.join(order)}, not {', '.join(PARTITIONS)} and then the top's own flops"
 
     # every scan flop on exactly one chain
     problems = []
