@@ -276,9 +276,14 @@ Modes and test
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks run at 100 MHz. Register groups with a
 common enable are clocked through ``tci_clock_gate``, which wraps the kit's ICG cell with its test enable on
 ``scan_en``. Scan ports stand in the RTL with their outputs tied low. The flow swaps flip-flops for scan flip-flops and
-stitches 8 chains in the partition and 8 at the top, where chain ``k`` passes through the top's own flip-flops and then
-through chain ``k`` of ``u_part_nw``, ``u_part_sw``, ``u_part_se`` and ``u_part_ne``. The ``axi_clk`` flip-flops head
-chain 0, followed by a lockup latch.
+stitches 8 chains in the partition and 8 at the top. The top's RTL already runs chain ``k`` from ``scan_in[k]`` through
+chain ``k`` of ``u_part_nw``, ``u_part_sw``, ``u_part_se`` and ``u_part_ne``, and the flow keeps these connections. It
+stitches the top's own scan flip-flops after ``u_part_ne`` and ends the chain at ``scan_out[k]``. The ``clk``
+flip-flops are cut by x into eight columns across the spine, one a chain, and each column is walked from the north end
+of the spine down to the south edge in 5 um bands, so each chain ends near its port. Chain 0 ends with the ``axi_clk``
+flip-flops of the AXI4-Lite slave, behind the lockup latch ``scan_lockup_clk_to_axi``, which is clocked by ``clk`` and
+open while ``clk`` is low. Chain 0 takes that many fewer ``clk`` flip-flops, so the top's parts of the chains differ in
+length by at most one.
 
 Memories
 --------

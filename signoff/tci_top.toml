@@ -86,8 +86,8 @@ reason = "registers are 32-bit words, so the byte offset within a word is not de
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_axi"]
-reason = "lockup latch in scan chain 0 between the axi_clk flops and the clk flops"
+names = ["scan_lockup_clk_to_axi"]
+reason = "lockup latch in scan chain 0 on clk, open while clk is low, between the last clk flop and the first axi_clk flop"
 
 [[coverage.exclude]]
 module = "tci_batch_ctrl"
