@@ -74,8 +74,7 @@ TOP_STAGES := \
   2_2_pdn:top_pdn:2_1_floorplan \
   2_3_pins:top_pin_place:2_2_pdn \
   2_4_scan:scan_swap:2_3_pins \
-  2_5_chains:top_scan_partitions:2_4_scan \
-  3_1_gpl:top_global_place:2_5_chains \
+  3_1_gpl:top_global_place:2_4_scan \
   3_2_stitch:top_scan_stitch:3_1_gpl \
   3_3_repair:top_place_repair:3_2_stitch \
   3_4_place:top_detail_place:3_3_repair \
@@ -145,7 +144,7 @@ $(TOP_FINAL)/tci_top.gds: $(TOP_FINAL)/tci_top.odb $(PART_FINAL)/tci_part.gds
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-views: $(PART_VIEW_FILES)
-top-floorplan: $(TOP_DIR)/2_5_chains.odb
+top-floorplan: $(TOP_DIR)/2_4_scan.odb
 top-gpl: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/reports/3_timing.rpt
 top-cts: $(TOP_DIR)/4_2_repair.odb
