@@ -202,8 +202,8 @@ check utilization {
   list [expr {$utilization <= 60.0}] [format "%.1f%% (%.0f um2 of cells, at most 60%%)" $utilization $cell_area]
 }
 
-# Scan: chain k runs from scan_in[k] through top scan flops, and on chain 0 the lockup latch, then through chain k of
-# u_part_nw, u_part_sw, u_part_se and u_part_ne to scan_out[k]. Buffers on the way are passed through.
+# Scan: chain k runs from scan_in[k] through chain k of u_part_nw, u_part_sw, u_part_se and u_part_ne, then through
+# top scan flops, and on chain 0 the lockup latch, to scan_out[k]. Buffers on the way are passed through.
 proc scan_stages {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -282,8 +282,8 @@ check chains {
       switch $kind {
         flop {
           incr flops
-          if {[llength $order]} {
-            lappend problems "chain $chain has top flops after a partition"
+          if {[llength $order] != 4} {
+            lappend problems "chain $chain has top flops ahead of a partition"
           }
         }
         latch {incr latches}
