@@ -245,14 +245,42 @@ tree and fed each by a buffer of its own from the trunk. They are then clocked a
 that drive their inputs, which covers their 50 ps input hold and gives the read the same time. The routed partition
 has a mean clock arrival of 282 ps at SS at its registers, which its views state for the top.
 
-At the top the tree is built with LVT buffers. The tree builder balances the clock gates' branches against the
-ungated registers only coarsely, so each gated branch whose registers arrive more than 12 ps ahead of the ungated ones
-gets delay buffers at its gate's clock pin, one a round. A gate whose enable comes from a port through logic then also
-sees its clock later. Each partition's clock pin is wanted the partition's mean arrival ahead of the top's registers,
-so that registers on both sides of the partition ports are clocked together. It is fed from the port through a trunk
-buffer beside the port and a leaf buffer at the pin. Delay buffers then bring the later side level: ahead of the root
-buffer when the partitions are late, at a partition's pin when it is early. The ``axi_clk`` root is delayed in the same
-way until its registers' mean arrival meets that of ``clk``.
+The top's clock is a designed distribution rather than the tree builder's default. A root buffer (BUFx16f) at the
+``clk`` port drives one trunk buffer (BUFx24) at the middle of the spine's crossbar region, and its net, the trunk,
+runs up the centre of the spine from the south edge to the candidate buffers. Both trunk nets carry a non-default
+rule of twice the width and spacing on M5 to M7. The trunk has these taps, each a BUFx12 on the spine's centre line:
+
+- one for each partition, level with the partition's ``clk`` pin, whose buffer drives that pin alone
+- one for each band of the spine south of the candidate buffers (seven bands of 19.7 um at run T8), and one for the
+  band beside the buffers, feeding the band's clock gates and a region buffer placed at the centre of its free
+  registers
+- one for the two candidate buffers' clock pins
+
+Every clock gate is placed at the centre of the registers that it gates before the tree is built, so that its branch
+stays inside its region. The tree builder then builds only local trees, below each region buffer, each tap and each
+gate (BUFx8 and BUFx12 leaves in clusters of at most 12 sinks within 25 um, as in the partition). ``axi_clk`` has the
+same structure without a trunk: a root buffer at its port, a tap beside its registers for its gates, and a region
+buffer for its free registers. All clock buffers are RVT, as in the partition's tree, so that the insertion delays of
+both levels scale alike between SS and FF.
+
+The insertion budget follows from the partition. Its registers see the arrival at its ``clk`` pin plus its own mean
+insertion of 282 ps (at SS, from the routed partition's views), and the top's registers on the other side of each
+partition port must be clocked with them. The partitions are therefore fed first, straight from the trunk, and every
+other branch is delayed to meet a target of the partitions' mean pin arrival plus 282 ps. The allowed spread is set by
+the shortest paths across the partition boundary: a partition output register reaches the top's spine register in little
+more than a clock-to-output (est. 30 to 40 ps at FF), against 8 ps of uncertainty and the capture register's hold time,
+so the top's registers may be at most about 25 ps later than the partition's. Each region's mean is therefore held
+within 10 ps of the target, each gate's registers within 12 ps of their region's, and no top register may be more than
+50 ps from the mean, which is also the skew allowed at the port registers. The candidate buffers are clocked 100 ps
+ahead of the target, which covers their 50 ps input hold without hold buffers while their 300 ps clock-to-output still
+meets the fetch registers' hold. The ``axi_clk`` registers are brought to the same target, so that the crossing
+registers are level.
+
+The balance is made by delay buffers (BUFx4), one a round, placed by the pin that they delay. A tap whose branches
+are all early is delayed as a whole, and otherwise each early gate or region buffer is delayed alone. If some branch
+is later than the target by more than 10 ps, the partitions' pins are delayed first, by at most three buffers. The
+same balance runs again on global route's parasitics before the last repair, because the routed clock nets differ from
+the tree's wire estimate. Each run reports the arrival by region at both points.
 
 With 5% on-chip variation on about 480 ps of insertion, every port and shift path at the top needs some 30 to 70 ps of
 hold delay. Hold repair at the top may therefore use the kit's HB delay cells, which give about twice a BUFx2's delay
@@ -362,20 +390,20 @@ its own pins, and the result and AXI4-Lite ports at the south edge.
 
 The west buffer is mirrored, so the two buffers' pin edges face each other across a pin channel of 8.64 um. Their
 read data leaves the channel southwards to the candidate fetch, and their write data comes up from the candidate port
-register at the south edge, a non-critical path of about 140 um. M5 to M7 are free over the buffers (they block M1 to
+register at the south edge, a non-critical path of up to 185 um to the farthest data pin. M5 to M7 are free over the buffers (they block M1 to
 M4), so the grid port's pins on the north edge are all on M5 and reach the spine over the buffers. Between each buffer
 and the north partition beside it is a keep-out of 1.08 um, a gap of 2.16 um and the buffer's halo of 1.08 um. The
 north partitions' grid-write, configuration and scan pins face that gap, and their M4 pins are reached by vias to M5
 inside it.
 
-The spine's least width is therefore 2 x (33.25 + 2 x 1.08) + 8.64 + 2 x (1.08 + 2.16) = 85.94 um. Trial synthesis
-needs less: 4,860 um2 of cells, with 519 um2 for scan, 192 um2 for hold buffers at the candidate buffers and 15%
-growth, held to 60% utilization of the spine less the buffers. The spine is 85.968 um and the die 288.252 x 188.190
-um (run T8). The partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside and between
-the candidate buffers hold cells and are part of the spine, not plain channels. The grid load enters the grid port register at
-the north end of the spine, and the grid-write register behind it drives the grid-write ports of all four partitions,
-so the 0.55 ns partition budget holds at the farthest partition. The candidate port register and the result output
-register stand at the south end, beside their ports.
+The spine's least width is therefore 2 x (33.25 + 2 x 1.08) + 8.64 + 2 x (1.08 + 2.16) = 85.94 um. Trial synthesis needs
+less: 4,860 um2 of cells, with 519 um2 for scan, 192 um2 for hold buffers at the candidate buffers and 15% growth, held
+to 60% utilization of the spine less the buffers. The spine is 85.968 um and the die 288.252 x 188.190 um (run T8). The
+partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside and between the candidate
+buffers hold cells and are part of the spine, not plain channels. The grid load enters the grid port register at the
+north end of the spine, and the grid-write register behind it drives the grid-write ports of all four partitions, so the
+0.55 ns partition budget holds at the farthest partition. The candidate port register and the result output register
+stand at the south end, beside their ports.
 
 The first layout stacked the two buffers at the south end of the spine, between two 12 um register strips. There the
 south partitions' crossbar buses, their capture registers and their clock branches were squeezed into the strips and

@@ -17,8 +17,11 @@ define part_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the partition's own sources, so that a change at the top leaves it alone
+include flow/tci_part/rtl.mk
+
 $(PART_DIR)/1_synth.sha256: FORCE
-	$(call part_stamp,$(sort $(wildcard rtl/*.sv)) flow/tci_part/config.mk,$(PART_DONT_USE))
+	$(call part_stamp,$(addprefix rtl/,$(PART_RTL)) flow/tci_part/rtl.mk flow/tci_part/config.mk,$(PART_DONT_USE))
 
 $(PART_DIR)/1_synth.odb: $(PART_DIR)/1_synth.sha256
 	rm -rf $(PART_ORFS)

@@ -15,10 +15,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Whole die: M7 over the partitions' M6 pins, M8 and M9 up to the bumps. M7 is at its widest (0.544 um); M8 and M9
 # are at M8's maximum width of 2.0 um with a strap of each net every 12.5 um, where 1.6 um every 25 um gave 6.4% of
 # early drop on VDD (3.1% with these straps and bumps alone, 0.68% with the partition's supply pins in pieces as well). M9's
-# offset puts a VDD strap under each bump column, symmetric about the die's centre.
+# offset puts a VDD strap under each bump column of the 6 x 4 array of 50 um tiles centred on the die, the second
+# strap of each 12.5 um pitch being VDD.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 7.52
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set bump_column [expr {($die_width - 6 * 50.0) / 2 + 25.0}]
+set m9_offset [expr {fmod($bump_column - $core_x0 - 6.25 + 125.0, 12.5)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,7 +46,6 @@ add_pdn_connect -grid buffer -layers {M4 M5}
 pdngen
 
 # every supply pin on its net; the grid's continuity is checked once the cells are placed
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue

@@ -4,8 +4,8 @@ export DESIGN_NAME = tci_part
 export DESIGN_NICKNAME = tci_part
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
-  tci_pkg.sv tci_clock_gate.sv tci_grid_sram.sv tci_cost.sv tci_bank.sv tci_part.sv)
+include $(PROJECT_ROOT)/flow/tci_part/rtl.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, $(PART_RTL))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tci_part.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
