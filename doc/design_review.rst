@@ -194,3 +194,102 @@ Changes since the review
      - minor
      - Text corrected to the 7 um strip and 6.5 um band, and the measure stated.
      - The partition floorplan check, which uses the same measure.
+
+Findings on the first routed top
+--------------------------------
+
+These rows come from reading the routed top of run T7 against the requirements. Each is fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's clock was the stock tree with delay buffers added at gates and buffers moved off the candidate
+       buffers afterwards. Its registers arrived from 213 to 791 ps at SS, the south partitions' response-capture
+       registers 134 to 185 ps after the partitions' launching registers, port skew was 180 ps and clock slew 189 ps
+       at TT.
+     - serious
+     - A designed distribution: a trunk up the spine with a non-default rule, a tap a band, gates placed with their
+       registers, partitions fed first and every branch balanced to the partitions' pin arrival plus their 282 ps
+       insertion, again on global route's parasitics. The candidate buffers are clocked 100 ps ahead of the target.
+     - Arrival by region at the tree and at global route (run T8), sign-off's clock checks and flat timing.
+   * - F2
+     - The stacked candidate buffers stood across the south partitions' crossbar pins, squeezing their buses,
+       capture registers and clocks into two 22 um strips (congestion, late clocks, slews and slow routing at T7).
+     - serious
+     - Both buffers side by side across the north end of the spine, above every partition's crossbar pins, with the
+       partition unchanged. The south-end arrangement with a reversed pin order was not run.
+     - Floorplan check ``buffers`` (clearance above the crossbar pins) and global route of run T8.
+   * - F3
+     - The RTL tied the partitions' scan inputs to 0 and the flow rewired them, so equivalence saw 32 partition pins
+       differ from the RTL.
+     - minor
+     - The RTL threads chain k through the partitions (nw, sw, se, ne). The flow stitches only the top's flops after
+       ``u_part_ne`` and ends each chain at ``scan_out``, with the lockup latch where the ``axi_clk`` flops join
+       chain 0.
+     - The stitch stage's own check, the floorplan check ``chains``, the scan shift simulation and sign-off's equiv
+       and rtl items.
+   * - F4
+     - grid_ready was decided in batch control, away from the north-edge port, in the same cycle as the beat's
+       last flag, and missed setup by 61 ps.
+     - serious
+     - grid_ready, cand_ready and every bit of res_data come from registers beside their ports, and beats enter a
+       port register first. The changed ready timing is in the interface document.
+     - Bench, mutants and the four-state reset check on RTL. Setup of the port paths in run T8.
+   * - F5
+     - The routed top still had the old supply grid (6.48% drop on VDD at T7).
+     - serious
+     - The new grid and bumps, with M9 straps that follow the bump columns of the wider die.
+     - Early drop run (0.65% VDD, 0.76% VSS, an estimate on abstracts) and sign-off's drop analysis of the routed top.
+   * - F6
+     - The top had no ECO stage for its last violations.
+     - minor
+     - A scripted ECO stage on the routed top that make rebuilds.
+     - The stage's before and after figures in the run record.
+   * - F7
+     - Global route took 54 minutes and detailed route 2.4 hours at T7.
+     - minor
+     - Ideas are judged at placement or global route, and detailed routing starts only with no overflow and timing
+       nearly met.
+     - Run times in the run records.
+
+Review of the north-end candidate buffers
+-----------------------------------------
+
+The changed floorplan section was given with the requirements to a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The 10.8 um between the two buffers' pin edges has about 660 vertical tracks on M3, M5 and M7, against 786 or
+       more nets of read data, write data and control that would leave or enter the channel through it.
+     - serious
+     - No change. The buffers block only M1 to M4, so the nets leave the pins on M4 and run over the buffers' bodies
+       on M5 to M7 (about 690 M5 tracks over each), which the section states. The read and write buses do not have to
+       pass the channel's own cut.
+     - Global route congestion over y = 137 to 187 um in run T8.
+   * - N2
+     - The buffers' supply pins were taken to lie on the pin edge, with no strap planned to reach them.
+     - minor
+     - None needed. The buffers' VDD and VSS pins are M4 stripes across the whole macro, crossed by the top's M5
+       straps in a macro grid.
+     - The flow's supply connection check and sign-off's grid check.
+   * - N3
+     - The write path was given as about 140 um, but the buffers' data pins reach y = 185.8 um, about 185 um from the
+       south-edge candidate register.
+     - minor
+     - Text corrected.
+     - Setup of the candidate write path in run T8.
