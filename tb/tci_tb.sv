@@ -79,6 +79,8 @@ module tci_tb;
   int       grid_accepted = 0;
   int       grid_sent = 0;
   int       cand_accepted = 0;
+  longint   cand_cycle = 0;
+  bit       cand_last_taken = 1'b0;
   int       results_accepted = 0;
   longint   last_grid_cycle = 0;
   bit       result_hold = 1'b0;
@@ -217,7 +219,12 @@ module tci_tb;
         grid_accepted++;
         last_grid_cycle = cycle;
       end
-      if (cand_valid && cand_ready) cand_accepted++;
+      if (cand_valid && cand_ready) begin
+        if (cand_last_taken) fail("candidate beat accepted in the cycle after a last beat");
+        cand_accepted++;
+        cand_cycle = cycle;
+      end
+      cand_last_taken = cand_valid && cand_ready && cand_last;
     end
   end
 
@@ -494,12 +501,18 @@ module tci_tb;
     end
   end
 
-  task automatic cand_send(Batch batch, int beats = 128, int last_at = 127, bit expect_results = 1'b1,
-                           int gap_percent = 0);
-    int ticket;
+  // batches queued together are sent back to back, the next first beat in the cycle after a last beat
+  task automatic cand_queue(Batch batch, int beats = 128, int last_at = 127, bit expect_results = 1'b1,
+                            int gap_percent = 0);
     cand_requests.push_back('{beats, last_at, expect_results, gap_percent});
     cand_batches.push_back(batch);
     cand_requested++;
+  endtask
+
+  task automatic cand_send(Batch batch, int beats = 128, int last_at = 127, bit expect_results = 1'b1,
+                           int gap_percent = 0);
+    int ticket;
+    cand_queue(batch, beats, last_at, expect_results, gap_percent);
     ticket = cand_requested;
     while (cand_done < ticket) tick();
   endtask
@@ -594,9 +607,7 @@ module tci_tb;
       cand_valid = 1'b1;
       cand_data = restart_batch.beat(0);
       cand_last = 1'b0;
-      cand_requests.push_back('{128, 127, 1'b1, 0});
-      cand_batches.push_back(restart_batch);
-      cand_requested++;
+      cand_queue(restart_batch);
     end
   endtask
 
