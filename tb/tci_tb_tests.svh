@@ -515,7 +515,12 @@ endtask
 task automatic test_stall();
   weights_t weights;
   Batch batch;
+  Batch second;
+  Batch third;
   int start;
+  int base;
+  longint first_beat;
+  longint last_beat;
   watchdog_cycles = 80000;
   weights = make_weights(2, 3, 24, 250, 25, 25);
   stage_and_commit(weights);
@@ -549,6 +554,51 @@ task automatic test_stall();
   ready_mode = READY_STRETCH;
   wait_batches(start + 5, 60000);
   ready_mode = READY_HIGH;
+
+  // three batches back to back while the first is held by res_ready
+  ready_mode = READY_LOW;
+  batch = random_batch("held in a buffer", 15);
+  second = random_batch("second buffer", 15);
+  third = random_batch("behind two full buffers", 15);
+  start = batches_done;
+  base = cand_accepted;
+  cand_queue(batch);
+  cand_queue(second);
+  cand_queue(third);
+  while (cand_accepted < base + 129) tick();
+  first_beat = cand_cycle;
+  while (cand_accepted < base + 256) tick();
+  last_beat = cand_cycle;
+  if (last_beat - first_beat != 127) begin
+    fail($sformatf("second batch took %0d cycles with a free buffer", last_beat - first_beat + 1));
+  end
+
+  // the cycle after the last beat, then both buffers full
+  if (cand_ready) fail("cand_ready high in the cycle after a last beat");
+  tick();
+  if (cand_accepted == base + 256 && (!cand_valid || cand_data !== third.beat(0))) begin
+    fail("third batch not offered right after the second");
+  end
+  for (int n = 0; n < 400; n++) begin
+    if (cand_ready) begin
+      fail($sformatf("cand_ready high %0d cycles after the last beat with both buffers full", n + 2));
+      break;
+    end
+    tick();
+  end
+  expect_register(REG_STATUS, status_value(1'b1, grid_seq, committed_seq, 1'b1, 1'b0, 2),
+                  "STATUS with both buffers full");
+  if (cand_accepted != base + 256) fail("candidate beat accepted while both buffers are full");
+  if (batch.count != 0 || batch.best_cycle != 0) fail("held batch gave results, so the case was not tested");
+
+  // the freed buffer opens the port two cycles after the best beat
+  ready_mode = READY_HIGH;
+  while (cand_accepted == base + 256) tick();
+  if (cand_cycle != batch.best_cycle + 2) begin
+    fail($sformatf("third batch's first beat taken %0d cycles after the best beat, expected 2",
+                   cand_cycle - batch.best_cycle));
+  end
+  wait_batches(start + 3);
 endtask
 
 task automatic test_axi();
