@@ -126,12 +126,33 @@ $(TOP_DIR)/reports/3_timing.rpt: $(TOP_DIR)/3_5_report.sha256 $(TOP_DIR)/3_4_pla
 # final database, netlist, parasitics and constraints, and the GDS with the partition's merged
 TOP_FINAL := $(TOP_DIR)/final
 
-$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_3_fill.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+# Timing ECO on the filled top: parasitics in a session of their own, then repair, legalization of the changed cells
+# and incremental routing. The database is removed when the second session fails, since that session writes it
+# before its last extraction.
+$(TOP_DIR)/5_4_eco.sha256: $(TOP_DIR)/5_3_fill.sha256 $(PART_VIEW_FILES) FORCE
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/top_eco.tcl $(TOP_COMMON))
 
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_3_fill.odb
+top_eco_env = TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,5_4_eco)
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.sha256 $(TOP_DIR)/5_3_fill.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_3_fill.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	rm -f $@
+	STAGE_IN=$(TOP_DIR)/5_3_fill.odb SPEF_OUT=$(TOP_DIR)/5_3_fill.spef $(top_eco_env) \
+	  openroad -no_init -exit flow/scripts/part_extract.tcl > $(TOP_DIR)/logs/5_4_extract.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/5_4_extract.log; exit 1; }
+	STAGE_IN=$(TOP_DIR)/5_3_fill.odb SPEF_IN=$(TOP_DIR)/5_3_fill.spef STAGE_OUT=$@ SPEF_OUT=$(TOP_DIR)/5_4_eco.spef \
+	  STAGE_REPORT=$(TOP_DIR)/reports/5_4_eco.rpt $(top_eco_env) \
+	  /usr/bin/time -f '5_4_eco %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/top_eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
+	grep -E '^(before|after|eco)' $(TOP_DIR)/logs/5_4_eco.log
+
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_4_eco.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	STAGE_IN=$(TOP_DIR)/5_4_eco.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
 	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
@@ -141,7 +162,7 @@ $(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_3_fill.odb
 $(TOP_FINAL)/tci_top.gds: $(TOP_FINAL)/tci_top.odb $(PART_FINAL)/tci_part.gds
 	$(call stream_gds,tci_top,$(ASAP7)/lef/fakeram7_64x256.lef $(PART_VIEWS)/tci_part.lef,fakeram.*,$(abspath $(PART_FINAL)/tci_part.gds))
 
-.PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts top-route top-final
+.PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts top-route top-eco top-final
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-views: $(PART_VIEW_FILES)
@@ -150,6 +171,7 @@ top-gpl: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/reports/3_timing.rpt
 top-cts: $(TOP_DIR)/4_2_repair.odb
 top-route: $(TOP_DIR)/5_3_fill.odb
+top-eco: $(TOP_DIR)/5_4_eco.odb
 top-final: $(TOP_FINAL)/tci_top.gds
 
 # floorplan targets on the placed top
