@@ -60,9 +60,11 @@ module tci_cand_buffer (
     end
   end
 
+  // The port register is clocked whenever ready is high, so that its gate's enable comes from a register and not
+  // from the port. A beat taken without valid is never used, since held_valid stays low.
   tci_clock_gate u_gate_held (
     .clk(clk),
-    .enable(accept),
+    .enable(cand_ready),
     .scan_en(scan_en),
     .gated_clk(held_clk)
   );
