@@ -88,8 +88,12 @@ TOP_STAGES := \
 top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 M2_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.15 \
   $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
-TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl flow/scripts/top_clock_regions.tcl \
-  flow/scripts/top_clock_balance.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+
+# scripts that only some stages source
+TOP_CLOCK_SCRIPTS := flow/scripts/top_clock_regions.tcl flow/scripts/top_clock_balance.tcl
+TOP_EXTRA_4_1_cts := $(TOP_CLOCK_SCRIPTS)
+TOP_EXTRA_5_1_grt := $(TOP_CLOCK_SCRIPTS)
 
 # the first stage reads the netlist, the others the previous database
 top_input = $(if $(filter 1_synth,$(1)),$(TOP_DIR)/1_synth.v,$(TOP_DIR)/$(1).odb)
@@ -97,7 +101,7 @@ top_input = $(if $(filter 1_synth,$(1)),$(TOP_DIR)/1_synth.v,$(TOP_DIR)/$(1).odb
 # scan_swap.tcl is the partition's own, loads through open.tcl and reads the constraints under PART_SDC
 define top_stage
 $(TOP_DIR)/$(1).sha256: $(TOP_DIR)/$(3).sha256 $(PART_VIEW_FILES) FORCE
-	$$(call top_stamp,$(TOP_DIR)/$(3).sha256 flow/scripts/$(2).tcl $(TOP_COMMON))
+	$$(call top_stamp,$(TOP_DIR)/$(3).sha256 flow/scripts/$(2).tcl $(TOP_COMMON) $(TOP_EXTRA_$(1)))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha256 $(call top_input,$(3))
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports

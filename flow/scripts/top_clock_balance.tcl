@@ -53,15 +53,21 @@ proc delay_ahead {inst pin label} {
   feed $::delay_master $iterm ${inst}_$label$index
 }
 
+# On global route, the router follows each round's edits incrementally. It must be started before the edits, since
+# a net made while it is stopped is unknown to it and the next legalization crashes on that net.
 proc legalize {} {
+  detailed_placement
   if {[info exists ::env(BALANCE_ON_ROUTES)]} {
-    global_route -start_incremental
-    detailed_placement
     global_route -end_incremental
+    clock_parasitics
+    global_route -start_incremental
   } else {
-    detailed_placement
+    clock_parasitics
   }
-  clock_parasitics
+}
+
+if {[info exists ::env(BALANCE_ON_ROUTES)]} {
+  global_route -start_incremental
 }
 
 set partition_drivers {}
@@ -211,3 +217,8 @@ foreach tap $taps {
 set srams [mean_of [clock_leaves [output_net clk_tap_buffers]]]
 puts [format "candidate buffers %.1f ps (%+.1f against %.1f wanted)" $srams [expr {$srams - $goal + $sram_lead}] \
   [expr {$goal - $sram_lead}]]
+
+if {[info exists ::env(BALANCE_ON_ROUTES)]} {
+  global_route -end_incremental
+  clock_parasitics
+}
