@@ -1,8 +1,8 @@
 name,figure,value
 tci_part,bench_bank_latency_max,11
 tci_part,bench_bank_latency_spread,0
-tci_part,bench_batch_cycles,733
-tci_part,bench_identical_batch_cycles,1052
+tci_part,bench_batch_cycles,735
+tci_part,bench_identical_batch_cycles,1054
 tci_part,bench_lanes,8
 tci_part,cell_area_um2,1762.08
 tci_part,core_area_um2,8775.94
@@ -11,7 +11,7 @@ tci_part,excepted_endpoints,0
 tci_part,exceptions,2
 tci_part,hold_slack_ns,0.000969
 tci_part,period_ns,1
-tci_part,power_mw,28.2901
+tci_part,power_mw,28.2889
 tci_part,setup_slack_ns,0.016263
 tci_part,synth_cells,11255
 tci_part,timed_endpoints,7044

@@ -145,23 +145,15 @@ proc child_mean {child} {
   return [mean_of $leaves]
 }
 
-proc latest_child {} {
-  set latest 0.0
-  dict for {tap list} $::children {
-    foreach child $list {
-      set mean [child_mean $child]
-      if {$mean ne ""} {
-        set latest [expr {max($latest, $mean)}]
-      }
-    }
-  }
-  return $latest
+proc core_mean {} {
+  return [mean_of [concat {*}[lmap tap $::taps {clock_leaves [output_net $tap]}]]]
 }
 
-# A branch later than the target by more than 10 ps can only be met by delaying the partitions' pins, by at most
-# three rounds.
+# When the top's registers are late on the whole, by more than 10 ps, the partitions' pins follow them, by at most
+# three buffers. A single late branch is left as it is, since delaying the partitions for it would delay every
+# other branch as well.
 for {set round 0} {$round < 3} {incr round} {
-  if {[latest_child] <= [target] + 10} break
+  if {[core_mean] <= [target] + 10} break
   foreach driver $partition_drivers {
     delay_ahead $driver A partition_delay
   }
