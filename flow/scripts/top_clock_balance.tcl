@@ -43,31 +43,35 @@ proc output_net {name} {
   return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
 }
 
-# inserts a delay buffer ahead of an instance's clock input
+# Delay buffers are queued while the arrivals are read and inserted together. On global route the router follows
+# the insertion incrementally, and it must be started before the new nets are made, since a net made while it is
+# stopped is unknown to it and legalization then crashes on that net. Arrivals are read only while it is stopped.
+set queued {}
+
 proc delay_ahead {inst pin label} {
-  set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-  set index 0
-  while {[[ord::get_db_block] findNet ${inst}_$label$index] ne "NULL"} {
-    incr index
-  }
-  feed $::delay_master $iterm ${inst}_$label$index
+  lappend ::queued [list $inst $pin $label]
 }
 
-# On global route, the router follows each round's edits incrementally. It must be started before the edits, since
-# a net made while it is stopped is unknown to it and the next legalization crashes on that net.
 proc legalize {} {
-  detailed_placement
-  if {[info exists ::env(BALANCE_ON_ROUTES)]} {
-    global_route -end_incremental
-    clock_parasitics
+  set routes [info exists ::env(BALANCE_ON_ROUTES)]
+  if {$routes} {
     global_route -start_incremental
-  } else {
-    clock_parasitics
   }
-}
-
-if {[info exists ::env(BALANCE_ON_ROUTES)]} {
-  global_route -start_incremental
+  foreach edit $::queued {
+    lassign $edit inst pin label
+    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
+    set index 0
+    while {[[ord::get_db_block] findNet ${inst}_$label$index] ne "NULL"} {
+      incr index
+    }
+    feed $::delay_master $iterm ${inst}_$label$index
+  }
+  set ::queued {}
+  detailed_placement
+  if {$routes} {
+    global_route -end_incremental
+  }
+  clock_parasitics
 }
 
 set partition_drivers {}
@@ -209,8 +213,3 @@ foreach tap $taps {
 set srams [mean_of [clock_leaves [output_net clk_tap_buffers]]]
 puts [format "candidate buffers %.1f ps (%+.1f against %.1f wanted)" $srams [expr {$srams - $goal + $sram_lead}] \
   [expr {$goal - $sram_lead}]]
-
-if {[info exists ::env(BALANCE_ON_ROUTES)]} {
-  global_route -end_incremental
-  clock_parasitics
-}
