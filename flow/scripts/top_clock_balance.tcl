@@ -3,7 +3,7 @@
 # 12 ps of their region's free registers, and the candidate buffers 100 ps ahead. Delay buffers are added one a
 # round ahead of an early tap, gate or root, since a buffer's delay depends on where legalization puts it.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set delay_master_name BUFx4_ASAP7_75t_R
 set sram_lead 100.0
 
 proc clock_parasitics {} {
@@ -43,9 +43,10 @@ proc output_net {name} {
   return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
 }
 
-# Delay buffers are queued while the arrivals are read and inserted together. On global route the router follows
-# the insertion incrementally, and it must be started before the new nets are made, since a net made while it is
-# stopped is unknown to it and legalization then crashes on that net. Arrivals are read only while it is stopped.
+# Delay buffers are queued while the arrivals are read and inserted together by the resizer, which keeps its own
+# parasitics in step (buffers made directly in the database left repair_design with EST-0104 on global route). On
+# global route the router follows the insertion incrementally. It must be started before the new nets are made, since
+# a net made while it is stopped is unknown to it and legalization then crashes on that net.
 set queued {}
 
 proc delay_ahead {inst pin label} {
@@ -60,11 +61,11 @@ proc legalize {} {
   foreach edit $::queued {
     lassign $edit inst pin label
     set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-    set index 0
-    while {[[ord::get_db_block] findNet ${inst}_$label$index] ne "NULL"} {
-      incr index
-    }
-    feed $::delay_master $iterm ${inst}_$label$index
+    lassign [$iterm getAvgXY] found x y
+    set name [regsub -all {[^A-Za-z0-9_]+} ${inst}_$label _]
+    insert_buffer -buffer_cell $::delay_master_name -load_pins [get_pins $inst/$pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
+      -net_name $name
   }
   set ::queued {}
   detailed_placement
