@@ -20,6 +20,10 @@ set block [ord::get_db_block]
 set geometry [spine_geometry $block]
 report_clock_regions $block $geometry "global route"
 set ::env(BALANCE_ON_ROUTES) 1
+
+# The resizer legalizes each buffer that it inserts, which needs the detailed placer's grid of this session. The
+# cells are legal already, so this moves nothing.
+detailed_placement
 source [file dirname [info script]]/top_clock_balance.tcl
 report_clock_regions $block $geometry "global route, balanced again"
 
