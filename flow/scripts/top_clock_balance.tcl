@@ -70,7 +70,7 @@ proc legalize {} {
   set ::queued {}
   detailed_placement
   if {$routes} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
   clock_parasitics
 }

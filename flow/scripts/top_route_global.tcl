@@ -37,7 +37,7 @@ repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Legalization and rerouting after the first round took setup from +3 to -66 ps at run T6b, so a second round
 # repairs on the rerouted nets (-0.7 ps after it).
@@ -49,7 +49,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

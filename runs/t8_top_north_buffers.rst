@@ -1,0 +1,70 @@
+T8: top with the candidate buffers at the north end and a designed clock
+========================================================================
+
+Run T8 rebuilds the top from its floorplan with every change that the routed top of run T7 called for: the two
+candidate buffers side by side across the north end of the spine, the new supply grid and bumps, a clock trunk with
+taps and balanced regions, the partitions' scan chains threaded in the RTL, and the port handshakes decided by
+registers beside their ports. The partition is the one of run P4, rebuilt unchanged from the same sources and signed
+off again (SIGNOFF PASS, 28 checks, setup +16.3 ps, hold +1.0 ps at FF, 28.3 mW, die 9,185.7 um2).
+
+Trial T8a ran the same floorplan and clock scripts by hand, at 6 threads, on the RTL before the port registers' clock
+gates took their enable from the registered ready. It found the faults below before run T8 reached them.
+
+Floorplan
+---------
+
+The spine is 85.968 um, set by its least width (85.94 um) rather than by the cells, and the die 288.252 x 188.190 um.
+The buffers stand from y = 139.056 to 185.856 um, 3.49 um above the northmost crossbar pin::
+
+    PASS buffers      2 of fakeram7_64x256 inside the spine, 1.254 um below the core edge, MY and R0, 3.488 um above the crossbar pins
+    PASS utilization  43.5% (5606 um2 of cells, at most 60%)
+
+The M9 straps follow the bump columns of the wider die, and the early drop run on the partition abstracts reads
+0.65% on VDD and 0.76% on VSS (an estimate from the macros' power only).
+
+Clock
+-----
+
+At T8a the tree as built left the gated registers up to 90 ps ahead of their region's free registers, since each
+gate hangs directly on its tap. After balancing, every top register was between 533 and 592 ps against a target of
+546 ps (the partitions' pins at 264 ps plus their 282 ps), and the candidate buffers at 446 ps, 100 ps ahead::
+
+    region1 free        301    462.7    456.4    471.4     (tree as built)
+    region1 gated       959    388.2    368.6    419.3
+    region1 free        301    547.3    541.8    556.0     (balanced)
+    region1 gated       959    548.9    536.4    570.0
+
+T7 had its registers from 213 to 791 ps. After global route the regions of T8a stood 7 to 32 ps after the target,
+before any balance on the routed parasitics.
+
+Faults found at T8a
+-------------------
+
+- After the tree, setup missed by 171.7 ps at clock-gate enables. The gates are clocked about 100 ps ahead of their
+  registers, and the ICG's own setup is 70 to 85 ps. The tree repair mended the lanes' gates (-18.8 ps left), but not
+  the grid port register's gate, whose enable came from grid_valid through one AND gate and whose clock was 280 ps
+  ahead of the mean (-14.5 ps). The grid and candidate port registers are now gated by their registered ready, so no
+  port input reaches a gate's enable. A beat taken without valid is never used.
+- The balance on global route crashed in legalization (a segmentation fault in the router's dirty-net callback), since
+  the router had not been started before the delay buffers' nets were made. Started first, it then left the
+  resizer's parasitics out of step (EST-0104 at repair_design), because the buffers were made in the database directly.
+  They are now inserted with insert_buffer, which then needed the detailed placer set up in that session.
+- Editing the clock scripts changed the stamp of every top stage, since they were part of the common inputs, and
+  forced rebuilds from the floorplan. They now join only the stamps of the tree and global route stages.
+
+Figures
+-------
+
+===========================  ============  ================  =================
+Figure                       T7            T8a               T8
+===========================  ============  ================  =================
+Die (um)                     279.7 x 188.2  288.3 x 188.2     288.3 x 188.2
+Setup at placement (ps)      -             +15.1             
+Setup / hold after tree
+repair (ps)                  -             -18.8 / +4.8      
+Global route overflow        0             0                 
+Setup / hold at global
+route, before repair (ps)    -954 / -161   -38.7 / -4.5      
+Top register clock arrival
+at SS (ps)                   213 to 791    533 to 592        
+===========================  ============  ================  =================
