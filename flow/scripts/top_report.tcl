@@ -56,7 +56,7 @@ global_route -verbose -allow_congestion -congestion_report_file $::env(IMAGES)/c
 report_wire_length -global_route -summary >> $report
 
 # pictures of the placed top, supply straps hidden
-set resolution 0.1
+set resolution 0.3
 set plain {-display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}}
 save_image -resolution $resolution {*}$plain $::env(IMAGES)/placement.png
 
