@@ -9,14 +9,14 @@ partitions.
 
 ![Routed partition](runs/tci_part_routed.png)
 
-The design is not signed off. The RTL is frozen at commit 88dc0b5. The partition is routed to GDS on its frozen
-outline and passes every sign-off check after a threshold-voltage ECO (run P4). The top is routed to GDS with no router
-markers and has been through the full sign-off (runs T6 and T7): its placement, routing, DRC, LVS, grid, power,
-crossings, gate simulation and the other checks pass, and its scan chains shift clean; it misses timing, slew, clock
-skew and the drop limit, as the table below shows. The supply grid and bumps that the drop limit needs, and the
-partition abstract that goes with them, are in the flow but not yet in a routed top.
+The design is not signed off. The partition is routed to GDS on its frozen outline and passes every sign-off check
+(run P4, signed off again from this commit's sources). The top was last routed and signed off at run T7, where it
+missed timing, slew, clock skew and the drop limit. Run T8 rebuilds the top with the candidate buffers side by side at
+the north end of the spine, a designed clock trunk with balanced regions, the new supply grid, the partitions' scan
+chains threaded in the RTL and the ports' handshakes decided by registers beside them. It has reached global route;
+its detailed routing and sign-off are still to come, so the top's sign-off figures below are still those of run T7.
 
-![Routed top](runs/tci_top_routed.png)
+![Floorplan of run T8](runs/t8_top_floorplan.png)
 
 ## Targets and measured figures
 
