@@ -4,7 +4,7 @@ T8: top with the candidate buffers at the north end and a designed clock
 Run T8 rebuilds the top from its floorplan with every change that the routed top of run T7 called for: the two
 candidate buffers side by side across the north end of the spine, the new supply grid and bumps, a clock trunk with
 taps and balanced regions, the partitions' scan chains threaded in the RTL, and the port handshakes decided by
-registers beside their ports. The partition is the one of run P4, rebuilt unchanged from the same sources and signed
+registers beside their ports. The partition is the one of run P4, rebuilt unchanged from the same sources as run P5 and signed
 off again (SIGNOFF PASS, 28 checks, setup +16.3 ps, hold +1.0 ps at FF, 28.3 mW, die 9,185.7 um2).
 
 Trial T8a ran the same floorplan and clock scripts by hand, at 6 threads, on the RTL before the port registers' clock
@@ -52,19 +52,58 @@ Faults found at T8a
 - Editing the clock scripts changed the stamp of every top stage, since they were part of the common inputs, and
   forced rebuilds from the floorplan. They now join only the stamps of the tree and global route stages.
 
+Run T8
+------
+
+Run T8 is built by make from the sources of commit c75314e, at 8 threads. At the tree the partitions' pins arrive at 197
+ps, the target is 478.5 ps, and every top register is between 427 and 511 ps. The tree repair leaves +9.7 ps of setup
+and +7.2 ps of hold (SS and FF together). Global route has no overflow on M2 to M7 and took 17 minutes for the whole
+stage, against 54 at T7. On its parasitics the regions stood up to 37 ps after the target, so the balance delayed the
+partitions' pins by one buffer each and the early branches by 61 more (243 delay buffers in all)::
+
+    clock arrival by region, global route (ps at SS)
+      partitions            4    179.3    172.8    185.5
+      region3 free       1106    497.7    477.7    504.7
+      region5 gated       634    464.4    451.8    499.7
+    partition pins 213.3 ps, partition insertion 281.9 ps, top registers wanted at 495.2 ps
+    clock arrival by region, global route, balanced again (ps at SS)
+      region3 free       1106    496.8    492.3    518.3
+      region5 gated       634    495.3    483.5    524.7
+
+After the balance every top register is between 441 and 528 ps, the candidate buffers at 405 ps and the axi_clk
+registers at 483 to 521 ps. The last repair leaves +5.4 ps of setup and +9.4 ps of hold, with no slew or capacitance
+miss on global route's parasitics.
+
+The first attempt at run T8's global route, with the trunk's rule on M5 to M7 only, read 191 overflows, all from one
+gcell beside a tap with a usage of 2,970 against a capacity of 23, and the incremental route of the balance then
+stopped (GRT-0232). The cause was not traced. The rule now covers every routing layer, incremental routes allow
+congestion, and the rebuilt run had none.
+
+Detailed routing started from this database, but did not finish within this working period, so T8 has no extracted
+timing, drop analysis or sign-off yet. The trial T8a's detailed route was stopped in its first iteration (7,452
+markers at 60% after 20 minutes at 6 threads) to free the machine. The ECO stage (5_4_eco) has run only on a copy of
+the partition, where detailed routing after the edits left 270 markers; it has not run on a top.
+
 Figures
 -------
 
-===========================  ============  ================  =================
-Figure                       T7            T8a               T8
-===========================  ============  ================  =================
+===========================  =============  ================  =================
+Figure                       T7             T8a               T8
+===========================  =============  ================  =================
 Die (um)                     279.7 x 188.2  288.3 x 188.2     288.3 x 188.2
-Setup at placement (ps)      -             +15.1             
+Setup at placement (ps)      -              +15.1             +16.0
 Setup / hold after tree
-repair (ps)                  -             -18.8 / +4.8      
-Global route overflow        0             0                 
+repair (ps)                  -              -18.8 / +4.8      +9.7 / +7.2
+Global route overflow        0              0                 0
+Global route stage (min)     54             19                17
 Setup / hold at global
-route, before repair (ps)    -954 / -161   -38.7 / -4.5      
+route, before repair (ps)    -954 / -161    -38.7 / -4.5      -44.1 / -5.4
+Setup / hold at global
+route, after repair (ps)     -56.4 / -66.1  -45.5 / +9.7      +5.4 / +9.4
 Top register clock arrival
-at SS (ps)                   213 to 791    533 to 592        
-===========================  ============  ================  =================
+at SS (ps)                   213 to 791     533 to 592        441 to 528
+Cells with taps              45,307         -                 43,192
+===========================  =============  ================  =================
+
+T7's figures at global route are from its own record. T8a's last setup miss is the grid port's gate enable, which
+the registered-ready gating removed in T8.

@@ -22,23 +22,23 @@ its detailed routing and sign-off are still to come, so the top's sign-off figur
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 733 cycles | bench run `test=workload`, RTL |
-| 64 identical candidates (no limit) | | 1,052 cycles | bench run `test=identical`, RTL |
+| Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
+| 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0 | bench run `test=workload`, RTL |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | run P4, sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | run P4, sign-off |
-| Top setup at SS, extracted | 0 ps | -61.0 ps sign-off (75 endpoints; -90.5 ps at an output), -114.0 ps flat (run T7); -84.8 ps sign-off (run T6) | runs T6 and T7, sign-off and `make flat-timing` |
-| Top hold at SS / FF, extracted | 0 ps | -77.3 ps / -61.6 ps (287 endpoints at FF), flat -77.3 / -61.6 ps (run T7); -29.6 / -6.8 ps (run T6) | runs T6 and T7 |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 and T7 |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4 and P5, sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4 and P5, sign-off |
+| Top setup at SS, extracted | 0 ps | -61.0 ps sign-off (75 endpoints; -90.5 ps at an output), -114.0 ps flat (run T7); -84.8 ps sign-off (run T6); +5.4 ps at global route, not yet extracted (run T8) | runs T6 to T8, sign-off and `make flat-timing` |
+| Top hold at SS / FF, extracted | 0 ps | -77.3 ps / -61.6 ps (287 endpoints at FF), flat -77.3 / -61.6 ps (run T7); -29.6 / -6.8 ps (run T6); +9.4 ps at global route, SS and FF together (run T8) | runs T6 to T8 |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T8 |
 | Top detailed routing | 0 markers | 0 after eight iterations (T6), after nine (T7) | runs T6 and T7 |
 | Top max slew | 320 ps | 17 pins over at SS, worst 479 ps on a clock net (run T7); 242 pins, worst 676 ps (run T6) | sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 180 ps (309 of 546 port registers) / 189 ps at 8 registers (run T7); 75 ps / 143 ps (run T6) | sign-off `clocks` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 180 ps (309 of 546 port registers) / 189 ps at 8 registers (run T7); 75 ps / 143 ps (run T6); at global route of run T8 every top register within 441 to 528 ps at SS, against 213 to 791 at T7 (flow's estimate) | sign-off `clocks`, run T8's clock report |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
-| Channels between partitions | 10 um | 2.28 um in both columns; spine 77.382 um, die 279.666 x 188.190 um | run T5, `make targets` |
+| Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
 | SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition; top 6.48% VDD and 5.15% VSS on the old grid (runs T6 and T7); 0.68% VDD, 0.77% VSS in the early drop run of the flow's new grid (estimate: macros' power only) | run P4, sign-off `ir`, `make top-early-ir` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition; top 6.48% VDD and 5.15% VSS on the old grid (runs T6 and T7); 0.65% VDD, 0.76% VSS in the early drop run of run T8's grid (estimate: macros' power only) | runs P4 and P5, sign-off `ir`, `make top-early-ir` |
 | DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top clean (the deck on a sample of windows; the kit has no antenna rules) | runs P4, T6 and T7, sign-off |
 | Flat timing of all four partitions with the top | 0 ps | setup -114.0 ps at SS, hold -77.3 ps at SS and -61.6 ps at FF (run T7) | `make flat-timing` |
 | Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 8 chains through the top's 886 to 890 flops and all four partitions pass (runs T6 and T7) | `make scan-shift` |
@@ -85,19 +85,14 @@ may be a link to a folder elsewhere.
 
 ## Open items
 
-Open items are listed in `signoff/pending` with their figures, and the runs records give their causes. The main ones:
+Open items are listed in `signoff/pending` with their figures, and the run records give their causes. The main ones:
 
-- Top timing: once routed, the top's registers that capture the south partitions' responses, beside the candidate
-  buffers, are clocked 130 to 190 ps late, which gives the hold misses at FF; global route's clock parasitics differ
-  from the tree's estimate, and hold repair there stops within its setup margin (run T7).
-- Top slew and clock skew: 17 pins over the slew limit at T7 (from 242 at T6), the worst a clock net 50 um long. Port
-  skew rose from 75 ps (T6) to 180 ps (T7): the candidate buffer's beat registers, whose leaf buffers the tree stage
-  now keeps on their side of the candidate buffer, are clocked 180 ps after the mean of the port registers.
-- Drop: the routed tops have the old grid (6.48% at T6). The new grid, bumps and partition abstract give 0.68% and
-  0.77% in the early drop run and wait for the next top run.
-- equiv and rtl compare the partitions' scan_in pins, which the flow rewires into the top's chains, as macro inputs;
-  their configuration cannot name a block's pins ('tool:' rows), and the scan shift simulation stands in.
-- The router's first iterations were slow where traffic crosses the candidate buffers on M6. The logic that talks
-  across the buffers belongs north of them.
-- The threshold-voltage ECO is not yet a stage of the top. Its global routing, which the resizer needs to record
-  swaps, takes several minutes a session at the top.
+- The top of run T8 has reached global route with no overflow, +5.4 ps of setup and +9.4 ps of hold on global route's
+  parasitics. Its detailed routing, extraction, drop analysis, sign-off, flat timing and scan shift simulation are
+  still to run, so the top's sign-off figures are those of run T7.
+- The top's ECO stage (`make top-eco`) has run only on a copy of the partition, where detailed routing after its edits
+  left 270 markers. It has not run on a top.
+- Clock: at run T8 the top's registers arrive within 87 ps of one another at global route, but the tree's insertion is
+  about 500 ps at SS, so 5% OCV still costs some 25 ps on paths between regions. A single late branch is left late.
+- equiv and rtl: the RTL now threads the scan chains through the partitions, so the netlist's partition pins should
+  match it; this waits for a sign-off run of a routed top.
