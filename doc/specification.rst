@@ -251,7 +251,7 @@ runs up the centre of the spine from the south edge to the candidate buffers. Bo
 rule of twice the width and spacing on M5 to M7. The trunk has these taps, each a BUFx12 on the spine's centre line:
 
 - one for each partition, level with the partition's ``clk`` pin, whose buffer drives that pin alone
-- one for each band of the spine south of the candidate buffers (seven bands of 19.7 um at run T8), and one for the
+- one for each band of the spine south of the candidate buffers (six bands of 22.8 um at run T8), and one for the
   band beside the buffers, feeding the band's clock gates and a region buffer placed at the centre of its free
   registers
 - one for the two candidate buffers' clock pins
