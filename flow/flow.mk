@@ -171,3 +171,8 @@ part-routed-picture: $(PART_FINAL)/tci_part.odb
 	@mkdir -p $(PART_DIR)/picture
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(PART_DIR)/picture/routed.png RESOLUTION=0.15 \
 	  openroad -no_init -exit flow/scripts/route_picture.tcl > $(PART_DIR)/logs/routed_picture.log 2>&1
+
+# pin order table of the routed partition, from its abstract
+.PHONY: partition-pin-table
+partition-pin-table: $(BUILD)/tci_part/views/tci_part.lef
+	python3 flow/scripts/partition_pin_table.py $< doc/partition_pins.rst
