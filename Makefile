@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk

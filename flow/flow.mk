@@ -124,6 +124,9 @@ $(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_4_eco.odb
 	  || { tail -n 20 $(PART_DIR)/logs/6_final.log; exit 1; }
 	grep -E '^corner' $(PART_DIR)/logs/6_final.log
 
+# netlist and parasitics come with the final database
+$(PART_FINAL)/tci_part.v $(PART_FINAL)/tci_part.spef: $(PART_FINAL)/tci_part.odb ;
+
 # GDS from the final DEF, with the cells' layouts merged. The srams have no layout in the kit.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -163,6 +163,9 @@ $(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_4_eco.odb
 	  || { tail -n 20 $(TOP_DIR)/logs/6_final.log; exit 1; }
 	grep -E '^corner' $(TOP_DIR)/logs/6_final.log
 
+# netlist and parasitics come with the final database
+$(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.spef: $(TOP_FINAL)/tci_top.odb ;
+
 $(TOP_FINAL)/tci_top.gds: $(TOP_FINAL)/tci_top.odb $(PART_FINAL)/tci_part.gds
 	$(call stream_gds,tci_top,$(ASAP7)/lef/fakeram7_64x256.lef $(PART_VIEWS)/tci_part.lef,fakeram.*,$(abspath $(PART_FINAL)/tci_part.gds))
 
