@@ -83,6 +83,11 @@ check. `make top-early-ir` runs the drop of the top's grid on the partition abst
 `make top-routed-picture` draws the routed top. A stage is rebuilt when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.
 
+`make handoff` gathers what chip integration receives into `build/handoff/`: for each level its GDS, netlist, SPEF and
+the SDC of both modes, and for the partition also its LEF abstract, Liberty at SS, TT and FF, and its pin order table.
+It then checks that the top GDS holds four placements of the partition, 16 grid SRAMs and 2 candidate buffers.
+`make partition-pin-table` writes the pin order table (`doc/partition_pins.rst`) from the partition's abstract.
+
 ## Open items
 
 Open items are listed in `signoff/pending` with their figures, and the run records give their causes. The main ones:
