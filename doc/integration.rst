@@ -1,0 +1,241 @@
+Carnlough-TCI integration
+=========================
+
+``tci_top`` is placed in the SoC as one hard block. It contains the four bank partitions ``tci_part`` in two columns,
+the spine between them and the two candidate buffers at the north end of the spine. ``make`` writes the top's GDS,
+DEF, netlist (with and without supply pins), SPEF and SDC to ``build/tci_top/final``, and the partition's LEF abstract
+and Liberty views at SS, TT and FF to ``build/tci_part/views``. The top has no abstract or Liberty view of its own, so
+the SoC times it from its netlist and SPEF.
+
+The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top was last routed and
+signed off at run T7, on an older floorplan, where it missed timing, slew, clock skew and the drop limit. Run T8, on the
+floorplan given here, has reached global route. Every figure below names its run, and (est.) marks an estimate.
+
+Outline and placement
+---------------------
+
+==============================  ==============================================  =====
+Figure                          Value                                           Run
+==============================  ==============================================  =====
+``tci_top`` die                 288.252 x 188.190 um (54,246 um2)               T8
+``tci_top`` core                inset 1.08 um from the die edge on every side   T8
+``tci_part`` die                100.062 x 91.80 um (9,185.7 um2), frozen        P3
+spine                           85.968 um wide                                  T8
+channel between partitions      2.28 um in each column, no rows                 T8
+candidate buffers               y = 139.056 to 185.856 um                       T8
+==============================  ==============================================  =====
+
+The partitions ``u_part_nw`` and ``u_part_sw`` are placed in R0 in the west column, and ``u_part_ne`` and
+``u_part_se`` mirrored (MY) in the east column, so that each partition's pins face the spine. The west candidate
+buffer is MY and the east one R0, their pin edges facing across an 8.64 um channel. Every partition and buffer carries
+a keep-out of 1.08 um. These placements are fixed inside the block.
+
+The block was implemented and analysed in R0 only. MY keeps the grid port on the north edge and each bump over a strap
+of its own net, because the bump columns are symmetric about the die's vertical centre line, but it has not been run. MX
+and R180 put the grid port on the south edge and the VDD bump rows where the VSS rows were, so they are not allowed.
+
+Signal wires use M1 to M7 and the supply grid covers the whole die on M7, M8 and M9, so no SoC route may cross the
+block on any layer up to M9. Pins are 0.2 um long at the die edge and lie only across the spine, between the partition
+columns and 1 um in from them. The north edge holds the 131 grid pins, all on M5. The south edge holds 324 pins,
+alternating between M5 and M3, in this order from west to east: AXI4-Lite with ``axi_clk`` and ``axi_rst_n``, then
+``clk``, ``rst_n`` and scan, then the candidate port and then the result port.
+
+Ports and budgets
+-----------------
+
+Every budget is the maximum delay outside the block, from the SoC's launching edge to an input pin or from an output
+pin to the SoC's capturing edge, with a minimum of 0. Each budget applies to both directions of its interface, in both
+the functional and the shift mode. Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF load.
+
+=============  ================================================  ====  =====  ========  ===========
+Interface      Ports                                             Pins  Edge   Clock     Budget (ns)
+=============  ================================================  ====  =====  ========  ===========
+grid load      ``grid_valid``, ``grid_ready``, ``grid_last``,    131   north  clk       0.515
+               ``grid_data[127:0]``
+candidates     ``cand_valid``, ``cand_ready``, ``cand_last``,    131   south  clk       0.420
+               ``cand_data[127:0]``
+results        ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    south  clk       0.375
+AXI4-Lite      ``s_axi_*``                                       106   south  axi_clk   0.940
+clocks         ``clk``, ``axi_clk``                              2     south
+core reset     ``rst_n``                                         1     south  clk       0.500
+AXI reset      ``axi_rst_n``                                     1     south  axi_clk   0.940
+scan           ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  17    south  clk       0.500
+=============  ================================================  ====  =====  ========  ===========
+
+Every functional port and both resets are met by a register beside the pin. The budgets were not met at run T7,
+where setup missed by 61.0 ps from ``grid_last`` to the ``grid_ready`` register and by 90.5 ps at ``scan_out[6]``.
+Run T8 has no port timing on extracted parasitics yet.
+
+Clocks
+------
+
+=============  ==========  ===========  ========================================================
+Clock          Functional  Shift        Relation
+=============  ==========  ===========  ========================================================
+``clk``        1.0 ns      10 ns        core clock, for every port but AXI4-Lite and its reset
+``axi_clk``    2.0 ns      10 ns        ``clk`` divided by two outside the block, in phase
+=============  ==========  ===========  ========================================================
+
+The two clocks are related and there is no asynchronous clock. ``axi_clk`` must reach its pin with its rising edges
+coinciding with every second rising edge of ``clk`` at the ``clk`` pin. The block balances its ``axi_clk`` tree to its
+``clk`` tree at the crossing registers and times every crossing in one ``clk`` period, with no synchronizer, so a
+phase offset between the two pins comes straight off those paths. No run has analysed an offset. Uncertainty is 28 ps
+for setup and 8 ps for hold, with 5% on-chip variation.
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SoC's registers
+on the other end of each port are therefore taken to be clocked at the block's mean register arrival, the insertion
+delay below, and any difference comes off the budget. A register on a port path may stand up to 50 ps from that mean
+(the sign-off's skew limit).
+
+=============================================  ======================  ===============================
+Clock arrival at SS                            Value                   Run
+=============================================  ======================  ===============================
+partition registers after the partition's pin  281.9 ps, mean          P4, routed view
+top ``clk`` registers after ``clk``            441 to 528 ps (est.)    T8, global route
+top ``axi_clk`` registers after ``axi_clk``    483 to 521 ps (est.)    T8, global route
+candidate buffers after ``clk``                405 ps (est.)           T8, global route
+top port registers after ``clk``               513 ps, mean            T7, sign-off, extracted
+top ``clk`` registers after ``clk``            212.8 to 791.3 ps       T7, flat timing, extracted
+top port register skew                         180 ps (limit 50)       T7, sign-off, extracted
+=============================================  ======================  ===============================
+
+At run T8 the clock balance aimed every top register at the partitions' mean pin arrival plus their own 281.9 ps,
+which was 495.2 ps on global route before it delayed each partition's pin by one more buffer. The mean after that
+balance was not recorded, and the extracted insertion delay of run T8 is not yet measured.
+
+Resets
+------
+
+==============  ==========  ==========  ===========================  ===========  ============================
+Reset           Clock       Polarity    Minimum length               Budget (ns)  Readies after release
+==============  ==========  ==========  ===========================  ===========  ============================
+``rst_n``       clk         active low  low at one ``clk`` edge      0.500        low for 3 more ``clk`` cycles
+``axi_rst_n``   axi_clk     active low  low at one ``axi_clk`` edge  0.940        low for 3 more ``axi_clk`` cycles
+==============  ==========  ==========  ===========================  ===========  ============================
+
+Both resets are synchronous and reach every leaf of their domain three registers after the pin, so a handshake that
+completes in those three cycles is lost with the reset state, and a sender may raise valid in the first cycle after
+release. A core reset alone abandons the batch and the grid, empties both candidate buffers, clears the framing
+errors, the batch count and the latency monitors, and drops any result beat not yet accepted. The AXI4-Lite
+registers keep their values. An AXI reset alone returns the staging and committed registers and the weight-set
+sequence bit to their reset values and ends an AXI transaction in progress without a response, while a running batch
+finishes with the weights that it copied at its start.
+
+Scan
+----
+
+There are eight chains. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, in phase. Chain ``k`` starts
+at ``scan_in[k]``, runs through chain ``k`` of each partition in turn and then through the top's own flip-flops, and
+ends at ``scan_out[k]``.
+
+=====  ===================================================  ====================  ====
+Order  Segment of chain ``k``                               Flip-flops            Run
+=====  ===================================================  ====================  ====
+1      chain ``k`` of ``u_part_nw``                         173 to 177            P4
+2      chain ``k`` of ``u_part_sw``                         173 to 177            P4
+3      chain ``k`` of ``u_part_se``                         173 to 177            P4
+4      chain ``k`` of ``u_part_ne``                         173 to 177            P4
+5      top ``clk`` flip-flops of spine column ``k``,        886 to 890            T7
+       north to south
+6      chain 0 only: lockup latch, then the ``axi_clk``     counted in row 5      T7
+       flip-flops
+=====  ===================================================  ====================  ====
+
+A whole chain therefore held between 1,578 and 1,598 flip-flops (4 x 173 + 886 and 4 x 177 + 890) at run T7, whose flow
+stitched the partitions into the chains itself. Run T8 stitches the top's flip-flops after the partitions, in the order
+above, with chain 0 taking as many fewer ``clk`` flip-flops as it has ``axi_clk`` ones, so that the top's parts differ
+by at most one. Its chain lengths and its scan shift simulation are not yet measured. The lockup latch
+``scan_lockup_clk_to_axi`` is clocked by ``clk`` and open while ``clk`` is low, so the first ``axi_clk`` flip-flop sees
+a new bit only half a cycle after the ``clk`` edge, which covers the skew between the two trees.
+
+Supply
+------
+
+The block has one supply domain, VDD and VSS at 0.63 V at SS. Its supply pins are its M9 straps, 2.0 um wide, with a
+strap of each net every 12.5 um running north to south. Below them, M8 straps of the same width and pitch run east to
+west, and M7 straps of 0.544 um every 10.8 um join the partitions' M6 supply pins. The partitions' own straps are on
+M5 and M6 at 5.4 um.
+
+The drop figures assume a 6 x 4 array of 50 um bump tiles centred on the die, so the bump pitch is 50 um for each net
+in both directions. Each tile has a VDD and a VSS bump on its north-south centre line, 25 um apart, and each bump is
+taken as a 16 um pad feeding the straps of its net under it every 4 um. In die coordinates of run T8 the bumps are at
+x = 19.126 + 50i um (i = 0 to 5), VDD at y = 6.595 + 50j um and VSS at y = 31.595 + 50j um (j = 0 to 3). The feed
+points are listed in ``signoff/tci_top_bumps.toml``, which ``make bumps`` writes from the top's grid. The array is
+300 x 200 um, so the pads of the southern VDD row and the northern VSS row reach past the die edge, and their feed
+points outside it are left out.
+
+Static drop is limited to 3% of the 0.63 V supply per rail, measured from the bumps to the cells. The block's two
+levels share it, because their drops add.
+
+=============================  =====  ==========  =================================================  ==========
+Level                          Share  Limit (mV)  Measured (VDD / VSS)                               Run
+=============================  =====  ==========  =================================================  ==========
+``tci_part`` grid              0.5%   3.15        0.38%                                              P4
+``tci_top`` grid above the     2.5%   15.75       6.48% / 5.15% on the old grid                      T7
+partition pins                                    0.65% / 0.76% (est., macros' power on abstracts)   T8, early
+total                          3%     18.9        not yet measured with the new grid
+=============================  =====  ==========  =================================================  ==========
+
+Drop ahead of the bumps, in the package and the SoC's own supply, is outside this budget.
+
+Power
+-----
+
+Power is the sign-off's figure at SS (0.63 V, 100 C) with extracted parasitics. Its activity comes from the testbench's
+sustained workload run (``test=workload``, back-to-back batches of 64 candidates of 64 cells), simulated on the final
+netlist at the SDC's clock period. Glitches are not counted. The top counts each partition at the power of the
+partition's own run, not at its activity inside the top. Each grid SRAM is counted at 4 mW and each candidate buffer at
+2 mW, figures from the specification rather than from a view.
+
+=========================  ===========  ===========  ============  ===========  =========================
+Part                       Power (mW)   Of it SRAMs  Area (um2)    W/cm2        Runs
+=========================  ===========  ===========  ============  ===========  =========================
+``tci_part``               28.29        16.0         9,185.7       308          power P5, outline P3
+spine                      16.07        4.0          15,887.5      101          T7 and P4
+``tci_top``, whole die     129.23       68.0         52,630.3      246          T7
+=========================  ===========  ===========  ============  ===========  =========================
+
+The partition's density is its 28.29 mW over its die area, 28.29e-3 W / 9,185.7e-8 cm2 = 308 W/cm2. Its logic alone,
+12.29 mW over the 3,567.8 um2 beside the four SRAM footprints (4 x 16.72 x 84.0 um), comes to 344 W/cm2. The top's
+power is from run T7's sign-off, on the older floorplan with a 279.7 um die, and T7 used the partitions of run P4 at
+28.29 mW each. The spine's power is therefore 129.23 - 4 x 28.29 = 16.07 mW, and its area is T7's die less the four
+partition outlines, 52,630.3 - 4 x 9,185.7 = 15,887.5 um2, for 101 W/cm2. Run T8's power is not yet measured. The same
+16.07 mW over run T8's spine area, 54,246 - 36,743 = 17,503 um2, would average 92 W/cm2 (est.).
+
+The article *Thermal Modeling, Analysis, and Management in VLSI Circuits: Principles and Methods* (section 1,
+Introduction) gives 10 to 15 W/cm2 as the heat flux of the microprocessors of its time, already at the limit of air
+cooling. The partitions run at 20 to 30 times that, the spine at 7 to 10 times and the whole block at 16 to 25 times.
+That figure is a whole-die average, while the block covers 0.054 mm2 of an SoC (run T8). The document *Chip Thermal
+Management, Hotspot Spreading, and Cooling Architectures* (section 2, Silicon conduction and hotspot spreading) notes
+that a small source does not conduct through the whole die's area, that sources at an edge or a corner spread worse and
+that nearby sources couple. Its section 6, Heat spreaders, vapor chambers, and air cooling, sizes spreaders for the
+local heat flux rather than the total power. The block should therefore enter the SoC's power map at its own density,
+and is best placed away from the die edge and from other dense blocks. Section 2 of the article, Full-Chip Temperature
+Calculation, gives the mean chip temperature as ambient plus power density times an area-normalised thermal resistance.
+That resistance belongs to the SoC's package, so no temperature is given here.
+
+Section 3.4 of the same article, Effect on P/G Integrity, separates the static drop that a block's own current causes on
+its way from the supply pins from the transient drop caused by switching elsewhere, and notes that logic farthest from
+the pins sees the most drop and that track resistance rises with temperature. Run T7 showed the effect of distance, with
+the east partitions, farther from a VDD strap, dropping 12 mV more than the west ones. The block's sign-off analyses
+only the static drop, at SS, with the kit's layer resistances. The transient drop, such as the step in current when a
+batch starts after idle and the gated registers begin to clock, is for the SoC to analyse.
+
+Estimates and open figures
+--------------------------
+
+These figures are estimates, because they rest on views or on unextracted parasitics:
+
+- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T7 and
+  T8), uses the SRAMs' typical-only views with a 10% derate.
+- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.23 mW, is the specification's figure.
+- The top's sign-off timing (run T7) and the flow's timing of run T8 use the partition's Liberty views, and the top's
+  power takes each partition from its own run.
+- The early drop of run T8 uses the partition's LEF abstract, with its supply pins in pieces of at most 5.4 um, and
+  the macros' power only.
+- Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
+
+Run T8 has not finished detailed routing, so its extracted timing and clock arrival, power, drop, DRC, LVS, flat timing,
+scan chain lengths and scan shift simulation, and the power and drop of the spine on T8's outline are not yet measured.
+A phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the power at any corner but SS have
+not been analysed.
