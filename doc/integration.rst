@@ -202,8 +202,7 @@ power is from run T7's sign-off, on the older floorplan with a 279.7 um die, and
 partition outlines, 52,630.3 - 4 x 9,185.7 = 15,887.5 um2, for 101 W/cm2. Run T8's power is not yet measured. The same
 16.07 mW over run T8's spine area, 54,246 - 36,743 = 17,503 um2, would average 92 W/cm2 (est.).
 
-The article *Thermal Modeling, Analysis, and Management in VLSI Circuits: Principles and Methods* (section 1,
-Introduction) gives 10 to 15 W/cm2 as the heat flux of the microprocessors of its time, already at the limit of air
+The article on thermal effects in CMOS VLSI circuits (its copy carries no title line; section 1, Introduction) gives 10 to 15 W/cm2 as the heat flux of the microprocessors of its time, already at the limit of air
 cooling. The partitions run at 20 to 30 times that, the spine at 7 to 10 times and the whole block at 16 to 25 times.
 That figure is a whole-die average, while the block covers 0.054 mm2 of an SoC (run T8). The document *Chip Thermal
 Management, Hotspot Spreading, and Cooling Architectures* (section 2, Silicon conduction and hotspot spreading) notes
@@ -216,8 +215,9 @@ That resistance belongs to the SoC's package, so no temperature is given here.
 
 Section 3.4 of the same article, Effect on P/G Integrity, separates the static drop that a block's own current causes on
 its way from the supply pins from the transient drop caused by switching elsewhere, and notes that logic farthest from
-the pins sees the most drop and that track resistance rises with temperature. Run T7 showed the effect of distance, with
-the east partitions, farther from a VDD strap, dropping 12 mV more than the west ones. The block's sign-off analyses
+the pins sees the most drop and that track resistance rises with temperature. The early drop runs of the top's grid showed the
+effect of distance: with bump columns a quarter tile from each tile's edge, the east partitions had two columns over
+them against the west's three and dropped 12 mV more, which the symmetric columns removed. The block's sign-off analyses
 only the static drop, at SS, with the kit's layer resistances. The transient drop, such as the step in current when a
 batch starts after idle and the gated registers begin to clock, is for the SoC to analyse.
 
