@@ -154,7 +154,8 @@ if {$level eq "bench"} {
     set verdict ""
     foreach text_line [split $text \n] {
       if {[string match bank* $text_line]} {
-        if {![regexp {^bank +(\d+): result delay (\d+) cycles after the empty candidate, LATENCY (\d+)$} \
+        if {![regexp {^bank +(\d+): result delay (\d+) cycles after the empty candidate, port latency \d+,\
+                  LATENCY (\d+)$} \
                 $text_line -> bank bank_delay bank_latency]} {
           error "unparsed line '$text_line'"
         }

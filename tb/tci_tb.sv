@@ -18,6 +18,10 @@ module tci_tb;
   localparam logic [31:0] ID_VALUE = 32'h54434901;
   localparam int LATENCY_CYCLES = 11;
 
+  // The probe's result beat trails the empty candidate's by the bank's grant-to-cost latency plus 4 cycles of fetch
+  // and walk start, which no bank changes.
+  localparam int PROBE_EXTRA_CYCLES = 4;
+
   // ports
   logic         clk = 1'b0;
   logic         axi_clk = 1'b0;

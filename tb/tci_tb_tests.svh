@@ -166,7 +166,11 @@ task automatic test_workload();
   latency_max = 0;
   latency_min = 31;
   for (int b = 0; b < 16; b++) begin
-    $display("bank %2d: result delay %0d cycles after the empty candidate, LATENCY %0d", b, delta[b], latency[b]);
+    $display("bank %2d: result delay %0d cycles after the empty candidate, port latency %0d, LATENCY %0d", b, delta[b],
+             delta[b] - PROBE_EXTRA_CYCLES, latency[b]);
+    if (delta[b] - PROBE_EXTRA_CYCLES != latency[b]) begin
+      fail($sformatf("bank %0d: port latency %0d, LATENCY %0d", b, delta[b] - PROBE_EXTRA_CYCLES, latency[b]));
+    end
     if (delta[b] - delta[0] > port_spread) port_spread = delta[b] - delta[0];
     if (delta[0] - delta[b] > port_spread) port_spread = delta[0] - delta[b];
     if (latency[b] > latency_max) latency_max = latency[b];
