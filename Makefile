@@ -14,6 +14,7 @@ include flow/flat.mk
 include model/murphi/model.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include tests/bank_latency/bank_latency.mk
 
 # checks run on every landing
 ci: ci-function reset-x ci-flow ci-early
