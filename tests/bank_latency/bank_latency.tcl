@@ -39,6 +39,10 @@ if {[llength $argv] != 2} {
   usage
 }
 lassign $argv log_path table_path
+if {![file exists $log_path]} {
+  puts "FAIL log: $log_path does not exist"
+  exit 1
+}
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set errors {}
 
