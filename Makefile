@@ -23,6 +23,7 @@ ci: ci-function reset-x ci-flow ci-early
 ci-function:
 	signoff run signoff/tci_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
 	signoff run signoff/tci_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
+	$(MAKE) bank-latency-check
 
 # the top is placed on views of the placed partition, whose clocks are ideal
 ci-flow:

@@ -24,7 +24,7 @@ its detailed routing and sign-off are still to come, so the top's sign-off figur
 |---|---|---|---|
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
-| Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0 | bench run `test=workload`, RTL |
+| Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
 | Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4 and P5, sign-off |
 | Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4 and P5, sign-off |
 | Top setup at SS, extracted | 0 ps | -61.0 ps sign-off (75 endpoints; -90.5 ps at an output), -114.0 ps flat (run T7); -84.8 ps sign-off (run T6); +5.4 ps at global route, not yet extracted (run T8) | runs T6 to T8, sign-off and `make flat-timing` |
@@ -63,14 +63,15 @@ the top rests on its abstract views, so those figures are estimates.
 ## Building and testing
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys,
-KLayout, Verilator, Icarus Verilog, Python 3, and for `make model` the Debian package `rumur`. The ASAP7 platform of
-the flow is used as installed.
+KLayout, Verilator, Icarus Verilog, Python 3, Tcl (`tclsh`), and for `make model` the Debian package `rumur`. The
+ASAP7 platform of the flow is used as installed.
 
 The test command, which CI runs on every landing:
 
     make -j 2 ci
 
-It runs the sign-off tool's lock, design, bench, mutant and coverage checks at both levels, a four-state Icarus
+It runs the sign-off tool's lock, design, bench, mutant and coverage checks at both levels, a comparison of the
+per-bank latency table (`doc/bank_latency.rst`) with the top-level bench's workload run, a four-state Icarus
 simulation in which every control output must be known after the resets, the partition's flow through detailed
 placement and the top's on views of that placed partition, the floorplan and scan checks of both placed databases, and
 the early constraint sign-off on each.
@@ -79,9 +80,10 @@ the early constraint sign-off on each.
 (`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). `make signoff`
 builds the same and then runs the full sign-off of both levels, the flat timing (`make flat-timing`), the scan shift
 simulation (`make scan-shift`), the targets that sign-off does not measure (`make targets`) and the four-state reset
-check. `make top-early-ir` runs the drop of the top's grid on the partition abstracts before placement, and
-`make top-routed-picture` draws the routed top. A stage is rebuilt when the content of its inputs changes. `build/`
-may be a link to a folder elsewhere.
+check. `make bank-latency` runs the top-level bench and writes the latency table from its workload run, and
+`make bank-latency-check` holds the committed table against the last CI run's log. `make top-early-ir` runs the drop
+of the top's grid on the partition abstracts before placement, and `make top-routed-picture` draws the routed top. A
+stage is rebuilt when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
 
 ## Open items
 
