@@ -15,6 +15,7 @@ include flow/handoff.mk
 include model/murphi/model.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include tests/bank_latency/bank_latency.mk
 
 # checks run on every landing
 ci: ci-function reset-x ci-flow ci-early
@@ -23,6 +24,7 @@ ci: ci-function reset-x ci-flow ci-early
 ci-function:
 	signoff run signoff/tci_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
 	signoff run signoff/tci_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
+	$(MAKE) bank-latency-check
 
 # the top is placed on views of the placed partition, whose clocks are ideal
 ci-flow:
