@@ -149,11 +149,12 @@ proc microns {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# a placed clock buffer that drives a new net from the given one
+# A placed clock buffer that drives a new net from the given one. The net takes a name of its own, since Verilog
+# keeps instances and nets in one name space.
 proc add_buffer {master name x y source} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $net
