@@ -25,13 +25,14 @@ T7   2026-12-23  tci_top   GDS, sign-off       -90.5     -1,310    -77.3      0 
 P5   2026-12-23  tci_part  ECO, sign-off       +16.3     0         +1.0       0         0    1,819 um2, as P4
 T8a  2026-12-23  tci_top   global route        -45.5     -45.5     +9.7       0         -    trial, stopped in routing
 T8   2026-12-24  tci_top   global route        +5.4      0         +9.4       0         -    43,192 cells with taps
+T8b  2026-12-24  tci_top   global route        +5.4      0         +9.4       0         -    as T8, clock nets renamed
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
 Records: "P1: partition trial placement", "T1: top-level trial placement", "P2: partition first full pass", "T4: first
 top-level clock trees", "P3: partition at RTL freeze", "T5: top first full pass", "P4: partition timing ECO", "T6:
 top with balanced clock gates and delay cells for hold" (which covers T6b), "T7: top sign-off and supply grid"
 (which covers the sign-off of T6's database), and "T8: top with the candidate buffers at the north end and a designed
-clock" (which covers T8a and P5). T7's timing is sign-off's, outputs' setup counted (the flow's own extraction read -112.4 ps of
+clock" (which covers T8a, T8b and P5). T7's timing is sign-off's, outputs' setup counted (the flow's own extraction read -112.4 ps of
 setup), its hold the worse of SS and FF, and its DRC figure the router's and the deck's; its cell count includes the
 taps (T6 so counted: 43,175). T5's timing is at global route, and its
 DRC figure is the detailed router's count after its third iteration, where it was stopped. T6's timing is the flow's

@@ -79,7 +79,13 @@ gcell beside a tap with a usage of 2,970 against a capacity of 23, and the incre
 stopped (GRT-0232). The cause was not traced. The rule now covers every routing layer, incremental routes allow
 congestion, and the rebuilt run had none.
 
-Detailed routing started from this database, but did not finish within this working period, so T8 has no extracted
+The scan shift simulation on run T8's netlist at global route did not compile: 22 clock buffers of the trunk, taps and
+region roots had nets of the same name, which Verilog does not allow, and which would also have stopped every check
+that reads the final netlist. The nets now take names of their own, and run T8b rebuilt the top from the tree stage
+with that fix. Its tree repair and global route gave the same figures as T8 (+9.7 / +7.2 ps after the tree repair,
+no overflow, +5.4 / +9.4 ps after the last repair), and its database has no net named as an instance.
+
+Detailed routing started from run T8's database, but did not finish within this working period, so T8 has no extracted
 timing, drop analysis or sign-off yet. The trial T8a's detailed route was stopped in its first iteration (7,452
 markers at 60% after 20 minutes at 6 threads) to free the machine. The ECO stage (5_4_eco) has run only on a copy of
 the partition, where detailed routing after the edits left 270 markers; it has not run on a top.
