@@ -83,7 +83,12 @@ The scan shift simulation on run T8's netlist at global route did not compile: 2
 region roots had nets of the same name, which Verilog does not allow, and which would also have stopped every check
 that reads the final netlist. The nets now take names of their own, and run T8b rebuilt the top from the tree stage
 with that fix. Its tree repair and global route gave the same figures as T8 (+9.7 / +7.2 ps after the tree repair,
-no overflow, +5.4 / +9.4 ps after the last repair), and its database has no net named as an instance.
+no overflow, +5.4 / +9.4 ps after the last repair), and its database has no net named as an instance. The scan shift simulation on T8b's netlist at global route,
+with the routed partition's netlist, passed on all 8 chains (1,598 to 1,615 flops each, the top's own 906 or 907, and
+on chain 0 the 329 clk flops, the lockup latch and the 578 axi_clk flops after the four partitions)::
+
+    scan_shift: 12901 scan flops, 12901 on a chain
+    scan_shift: 8 chains passed, 0 failed
 
 Detailed routing started from run T8's database, but did not finish within this working period, so T8 has no extracted
 timing, drop analysis or sign-off yet. The trial T8a's detailed route was stopped in its first iteration (7,452
