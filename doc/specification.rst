@@ -254,11 +254,16 @@ rule of twice the width and spacing on M5 to M7. The trunk has these taps, each 
 - one for each band of the spine south of the candidate buffers (six bands of 22.8 um at run T8), and one for the
   band beside the buffers, feeding the band's clock gates and a region buffer placed at the centre of its free
   registers
-- one for the two candidate buffers' clock pins
+- one for the two candidate buffers, which feeds a BUFx12 beside each macro's ``clk`` pin. The pins stand at the
+  macros' north corners, 47 um north of the tap, and take 25 fF each; fed by the tap alone, run T8b's global route
+  read 123 ps of clock slew on them at TT.
 
 Every clock gate is placed at the centre of the registers that it gates before the tree is built, so that its branch
 stays inside its region. The tree builder then builds only local trees, below each region buffer, each tap and each
-gate (BUFx8 and BUFx12 leaves in clusters of at most 12 sinks within 25 um, as in the partition). ``axi_clk`` has the
+gate (BUFx8 and BUFx12 leaves in clusters of at most 12 sinks within 25 um, as in the partition). A buffer of these
+trees whose loads' centre lies more than 15 um away is then moved to that centre and kept off the macros: at run
+T8b one buffer of the grid loader's gated clock stood 34 um from its seven registers, at up to 79 ps of clock slew
+at TT on global route. ``axi_clk`` has the
 same structure without a trunk: a root buffer at its port, a tap beside its registers for its gates, and a region
 buffer for its free registers. All clock buffers are RVT, as in the partition's tree, so that the insertion delays of
 both levels scale alike between SS and FF.
@@ -474,6 +479,12 @@ every ready, valid and data output is a register output. ``res_ready`` reaches o
 done pulse is registered before batch control and the candidate buffers see it. The partition's budgets are 0.55 ns for inputs and
 for outputs, minimum 0. The top's share of a partition crossing is the spine wire from its register beside the
 partition edge, and the partition's share is the path from pin to port register.
+
+The partition's timing views give each input a single setup and hold value, whatever the edge at the pin, while its
+own sign-off drives every input from a BUFx2. Each input pin of the views therefore carries a transition limit of
+100 ps, which the top's repair meets and sign-off checks; at 100 ps a BUFx2 driving 23 fF is 17 ps slower than at
+20 ps (the kit's SS table). Without the limit, run T8b's global route had partition inputs at up to 468 ps, and a
+279 ps edge on ``u_part_nw/scan_in[0]`` left the flat timing 64 ps short where the top's own timing read +21 ps.
 
 The routed partition's last setup and hold misses are closed by an ECO on its filled database that changes only the
 threshold voltage of cells. A cell keeps its footprint and pins in every flavour, so no wire moves. Setup takes faster

@@ -46,6 +46,40 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS)
 write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIEWS)/tci_part_$corner.lib
 
+# The view's setup and hold constraints are single values that do not depend on the edge at the pin, while the
+# partition's own sign-off drives each input from a BUFx2. A slow edge at the top slows the partition's input buffers
+# and the view does not show it: at run T8b's global route, a 279 ps edge on u_part_nw/scan_in[0] left the flat
+# timing 64 ps short while the top's own timing read +21 ps. Each input pin therefore carries a transition limit,
+# which the top's repair meets and sign-off checks. At 100 ps, a BUFx2 driving 23 fF is 17 ps slower than at 20 ps
+# (the kit's SS table).
+proc limit_input_transition {path limit} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set out {}
+  set previous ""
+  set limited 0
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*direction : input;} $line] && [regexp {^\s*pin\(} $previous]} {
+      regexp {^(\s*)} $line all indent
+      lappend out "${indent}max_transition : $limit;"
+      incr limited
+    }
+    if {[string trim $line] ne ""} {
+      set previous $line
+    }
+  }
+  if {!$limited} {
+    error "no input pins in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "transition limit of $limit ps on $limited input pins"
+}
+limit_input_transition $::env(VIEWS)/tci_part_$corner.lib 100
+
 # The drop analysis draws a block's current from the centre of each of its supply pin shapes. Drawn as whole straps,
 # each of the partition's 17 M6 straps a net gave up its current at one point, which reached the top's grid through
 # the one M7 strap beside it: the early drop run read 3.07% for that alone, against 0.68% with the pins drawn in

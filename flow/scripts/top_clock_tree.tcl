@@ -103,13 +103,23 @@ dict for {index members} $regions {
   lappend tree_nets $tap_net
 }
 
-# the candidate buffers from a tap of their own at the trunk's north end
-set sram_pins [dict get $core_sinks sram]
-lassign [centroid $sram_pins] sram_x sram_y
+# The candidate buffers from a tap of their own at the trunk's north end, and a buffer beside each macro's clock pin.
+# Their clock pins stand at the macros' north corners, 47 um north of the tap, and take 25 fF each: fed by the tap
+# alone, run T8b's global route read 123 ps of clock slew at TT on both pins, against the 60 ps limit.
 set sram_net [add_buffer $tap_master clk_tap_buffers $centre [expr {[dict get $geometry north] - 2.0}] $trunk_net]
-foreach pin $sram_pins {
+foreach pin [dict get $core_sinks sram] {
+  set inst [$pin getInst]
+  set box [$inst getBBox]
+  lassign [centroid [list $pin]] pin_x pin_y
+  # the buffer stands outside the macro on the pin's side
+  if {[microns $pin_x] >= ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {$pin_x + 0.2}]
+  } else {
+    set x [expr {$pin_x - 0.2 - [ord::dbu_to_microns [$tap_master getWidth]]}]
+  }
+  set y [expr {$pin_y - 0.27}]
   $pin disconnect
-  $pin connect $sram_net
+  $pin connect [add_buffer $tap_master clk_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _] $x $y $sram_net]
 }
 
 # axi_clk: a root at its port, a tap for its gates and a region buffer for its free registers
@@ -200,6 +210,33 @@ proc keep_off_macros {block} {
   }
   puts "clock buffers moved off the candidate buffers to their loads' side: $moved"
 }
+# The tree builder can leave a buffer far from the loads it drives: at run T8b, a buffer of the grid loader's gated
+# clock stood 34 um south of its seven registers, which read 57 to 79 ps of clock slew at TT on global route. Every
+# buffer of the built tree whose loads' centre lies more than 15 um away is moved there, then kept off the macros.
+proc centre_clock_buffers {block limit} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    lassign [centroid $loads] x y
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($x - [ord::dbu_to_microns $inst_x]) + abs($y - [ord::dbu_to_microns $inst_y])}]
+    if {$distance > $limit} {
+      $inst setLocation [microns $x] [microns $y]
+      incr moved
+    }
+  }
+  puts "clock buffers moved to their loads' centre: $moved"
+}
+centre_clock_buffers $block 15.0
 keep_off_macros $block
 
 global_connect
