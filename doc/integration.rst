@@ -2,10 +2,23 @@ Carnlough-TCI integration
 =========================
 
 ``tci_top`` is placed in the SoC as one hard block. It contains the four bank partitions ``tci_part`` in two columns,
-the spine between them and the two candidate buffers at the north end of the spine. ``make`` writes the top's GDS,
-DEF, netlist (with and without supply pins), SPEF and SDC to ``build/tci_top/final``, and the partition's LEF abstract
-and Liberty views at SS, TT and FF to ``build/tci_part/views``. The top has no abstract or Liberty view of its own, so
-the SoC times it from its netlist and SPEF.
+the spine between them and the two candidate buffers at the north end of the spine. ``make handoff`` gathers what
+integration receives into ``build/handoff``:
+
+- ``tci_part``: LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF, GDS, the constraints of each mode, the pin
+  order table and the static drop report.
+- ``tci_top``: netlist, SPEF, GDS with the four partitions and all 18 SRAMs merged (checked by a KLayout script for
+  four placements of ``tci_part``, 16 grid SRAMs and 2 candidate buffers), LEF abstract, the constraints of each mode
+  and the static drop report.
+- ``flat_timing``: the flat timing of the top with all four placed partitions at SS and FF in both modes: a summary,
+  the partition boundary slacks, the clock arrival at the crossing registers and by level, and the worst paths.
+
+The kit's extraction rules have one corner, so the SPEF is one file, given under an SS and an FF name. The constraints
+of each mode are written by OpenSTA from the routed database with the committed mode file read: they stand alone,
+with the port budgets as delays against a named register clock pin at the registers' mean arrival (SS), in place of
+the committed files' call to the sign-off's helper. OpenSTA writes the 5% derates as one setting for every kind of
+delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
+of its own, so the SoC times it from its netlist and SPEF.
 
 The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top was last routed and
 signed off at run T7, on an older floorplan, where it missed timing, slew, clock skew and the drop limit. Run T8, on the

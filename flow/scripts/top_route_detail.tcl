@@ -1,5 +1,20 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
 
+# The clock trunk's double-width rule serves the tree's wire estimate and global route, but detailed routing does not
+# converge with it: at run T9b the router's seventh iteration left 83 markers as its sixth had, 53 of them on the two
+# trunk nets (M5 shapes that must be rectangles where the wide wires meet the taps, and M6 shorts beside the supply
+# straps), and 3 more on a delay buffer's net with the tree builder's double-spacing rule. Every clock net with a
+# rule, the trunk and 225 of the tree builder's nets at run T9c, is routed in detail at the default width and
+# spacing, inside global route's guides.
+set relaxed {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    lappend relaxed [$net getName]
+  }
+}
+puts "non-default rule taken off for detailed routing: [join $relaxed {, }]"
+
 set drc_report $::env(STAGE_REPORT).drc
 # the markers of every iteration, to see where a run stalls
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
