@@ -20,9 +20,11 @@ the committed files' call to the sign-off's helper. OpenSTA writes the 5% derate
 delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
 of its own, so the SoC times it from its netlist and SPEF.
 
-The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top was last routed and
-signed off at run T7, on an older floorplan, where it missed timing, slew, clock skew and the drop limit. Run T8, on the
-floorplan given here, has reached global route. Every figure below names its run, and (est.) marks an estimate.
+The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top of run T9d, on the
+floorplan given here, is routed but keeps 25 router markers at the east partitions' M6 pins, so its GDS has one short
+(sign-off's LVS) and the ECO stage has not run on it. Sign-off ran on it by check only: power (129.4 mW), drop (1.43%
+on VDD, 0.92% on VSS) and clocks pass; setup misses by 10.3 ps, hold at FF by 14.7 ps, and three pins exceed the slew
+limit. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -239,16 +241,16 @@ Estimates and open figures
 
 These figures are estimates, because they rest on views or on unextracted parasitics:
 
-- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T7 and
-  T8), uses the SRAMs' typical-only views with a 10% derate.
+- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T7, T8
+  and T9d), uses the SRAMs' typical-only views with a 10% derate.
 - The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.23 mW, is the specification's figure.
-- The top's sign-off timing (run T7) and the flow's timing of run T8 use the partition's Liberty views, and the top's
-  power takes each partition from its own run.
+- The top's sign-off timing (runs T7 and T9d) and the flow's timing of runs T8 and T9 use the partition's Liberty
+  views, and the top's power (129.4 mW at run T9d) takes each partition from its own run.
 - The early drop of run T8 uses the partition's LEF abstract, with its supply pins in pieces of at most 5.4 um, and
   the macros' power only.
 - Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
 
-Run T8 has not finished detailed routing, so its extracted timing and clock arrival, power, drop, DRC, LVS, flat timing,
-scan chain lengths and scan shift simulation, and the power and drop of the spine on T8's outline are not yet measured.
-A phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the power at any corner but SS have
-not been analysed.
+Run T9d is routed but not through the ECO stage, and its GDS has the one short at the router's markers, so its
+timing, slew and flat timing figures are those before the last repair. Its scan chains shift clean (8 chains, the
+simulation of ``make scan-shift-top`` on its netlist). The power and drop of the spine on its outline, a phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the
+power at any corner but SS have not been analysed.

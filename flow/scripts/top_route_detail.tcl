@@ -16,8 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rule taken off for detailed routing: [join $relaxed {, }]"
 
 set drc_report $::env(STAGE_REPORT).drc
-# the markers of every iteration, to see where a run stalls
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+# The markers of every iteration, to see where a run stalls. Run T9c reached 25 markers at its sixth iteration and
+# kept them through its eleventh, every one at the east partitions' pins, which the router cannot mend; the stage stops
+# after twelve iterations rather than run to 64, and the markers it leaves stay in the report.
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 12 -verbose 1
 
 # antennas that the router left, mended by diodes and routed again
 set rounds 0
