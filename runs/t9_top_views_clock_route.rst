@@ -159,6 +159,11 @@ The scan shift simulation (``make scan-shift-top``) on T9d's routed netlist foun
 passed on all 8 chains; chain 0 runs through the partitions (177 flops each), 329 of the top's ``clk`` flops, the
 lockup latch and the 578 ``axi_clk`` flops.
 
+The hand-off scripts were run by hand on T9d's final files (``make handoff`` needs the ECO stage): the mode
+constraints written to stand alone hold 674 input and 232 output delays in each mode; the top's LEF abstract has 457
+pins (a first attempt, run while two other sessions read the same database, stopped with ORD-0007 and was not
+traced; run alone it passed); the drop report gives VDD's worst node at ``u_grid_loader/hold15449``.
+
 Next
 ----
 

@@ -46,6 +46,20 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS)
 write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIEWS)/tci_part_$corner.lib
 
+# Reads a view file as lines, and writes lines back to it.
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set file [open $path w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+}
+
 # The view's setup and hold constraints are single values that do not depend on the edge at the pin, while the
 # partition's own sign-off drives each input from a BUFx2. A slow edge at the top slows the partition's input buffers
 # and the view does not show it: at run T8b's global route, a 279 ps edge on u_part_nw/scan_in[0] left the flat
@@ -53,9 +67,7 @@ write_timing_model -library_name tci_part_$corner -cell_name tci_part $::env(VIE
 # which the top's repair meets and sign-off checks. At 100 ps, a BUFx2 driving 23 fF is 17 ps slower than at 20 ps
 # (the kit's SS table).
 proc limit_input_transition {path limit} {
-  set file [open $path]
-  set lines [split [read $file] \n]
-  close $file
+  set lines [read_lines $path]
   set out {}
   set previous ""
   set limited 0
@@ -73,9 +85,7 @@ proc limit_input_transition {path limit} {
   if {!$limited} {
     error "no input pins in $path"
   }
-  set file [open $path w]
-  puts -nonewline $file [join $out \n]
-  close $file
+  write_lines $path $out
   puts "transition limit of $limit ps on $limited input pins"
 }
 limit_input_transition $::env(VIEWS)/tci_part_$corner.lib 100
@@ -87,9 +97,7 @@ limit_input_transition $::env(VIEWS)/tci_part_$corner.lib 100
 # crossing, so the current does enter along the straps' length. The pieces abut, so the pins' outline, and the vias
 # that the top puts on them, stay the same.
 proc split_supply_pins {path length} {
-  set file [open $path]
-  set lines [split [read $file] \n]
-  close $file
+  set lines [read_lines $path]
   set pin ""
   set out {}
   set pieces 0
@@ -114,9 +122,7 @@ proc split_supply_pins {path length} {
   if {!$pieces} {
     error "no supply pin shapes in $path"
   }
-  set file [open $path w]
-  puts -nonewline $file [join $out \n]
-  close $file
+  write_lines $path $out
   puts "supply pins drawn in $pieces pieces of at most $length um"
 }
 

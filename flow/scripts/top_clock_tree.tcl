@@ -168,6 +168,17 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
+# the input pins that a net drives
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # The tree builder places some buffers over the candidate buffers, and legalization then pushes them to whichever side
 # is nearer. At run T6b, eight leaf buffers of the candidate buffers' gated clocks landed on the east side with all
 # their registers 35 to 40 um away on the west, and global route's detour round the macros gave 394 ps of clock slew
@@ -190,12 +201,7 @@ proc keep_off_macros {block} {
       if {$x < [$box xMin] - [[$inst getMaster] getWidth] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
         continue
       }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
+      set loads [input_loads $net]
       if {![llength $loads]} continue
       lassign [centroid $loads] load_x load_y
       if {[microns $load_x] < ([$box xMin] + [$box xMax]) / 2} {
@@ -219,12 +225,7 @@ proc centre_clock_buffers {block limit} {
     if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [input_loads $net]
     if {![llength $loads]} continue
     lassign [centroid $loads] x y
     lassign [$inst getLocation] inst_x inst_y
