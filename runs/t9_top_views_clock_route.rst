@@ -140,6 +140,9 @@ Sign-off was run on this database by check (``--only``, so no sign-off verdict):
   both modes (3 and 13 endpoints), the worst ``u_grid_loader/beat[11]`` to ``u_grid_loader/gw_addr[7]``.
 - electrical: open, 9 of 13 items: the three slew pins above at SS, one at TT (322 ps).
 - lvs: fail, one short of VSS with three signal nets, the router's markers at the east partitions.
+- routing: fail, the 25 markers. drc: fail, 2 markers of M6.AUX.3 (M6 may not bend) at (186.95, 28.54) um, at the
+  same place; the deck ran on 111 of the die's 551 windows.
+- clocks: every item passes; port skew 26.8 ps, clock slew 40.3 ps at TT, clock latency 466 ps.
 - power: pass, 129.4 mW on the workload at SS (122.8 mW of it the macros, each partition at its own run's 28.29 mW).
 - ir: the drop passes at 1.43% on VDD (9.01 mV, at ``u_grid_loader/hold15449``) and 0.92% on VSS, against 2.5%; the
   item failed only because the pending row for the drop no longer had a miss, and the row is removed.

@@ -16,7 +16,8 @@ RTL, registered port handshakes, transition limits on the partition's input pins
 buffer's clock pin. It is routed (run T9d) but detailed routing keeps 25 markers at the east partitions' M6 pins,
 where the spine's M6 supply straps end 0.158 um from them; the fix is in the supply grid and needs the top rebuilt.
 The ECO stage was therefore not run, and sign-off ran on T9d by check only: the drop, power and clock checks pass,
-timing misses by up to 14.7 ps, three pins exceed the slew limit and LVS finds the one short at the markers.
+timing misses by up to 14.7 ps, three pins exceed the slew limit, and LVS (one short) and the deck (two M6 bends)
+find the router's detours at the markers.
 
 ## Targets and measured figures
 
@@ -32,14 +33,14 @@ timing misses by up to 14.7 ps, three pins exceed the slew limit and LVS finds t
 | Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T9b |
 | Top detailed routing | 0 markers | 25 kept from the sixth iteration, all at the east partitions' M6 pins beside the spine's M6 supply straps (runs T9c, T9d); 0 at runs T6 and T7 on the older grid | sign-off `routing`, run T9d |
 | Top max slew | 320 ps | 3 pins over at SS, worst 402 ps at a candidate port register's data pin (run T9d); 17 pins over at T7 | sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | met at every corner (run T9d, routed; sign-off `clocks` passed every item but the pending row it made obsolete); 180 ps / 189 ps at run T7 | sign-off `clocks` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 26.8 ps / 40.3 ps, met at every corner (run T9d, routed; sign-off `clocks` passed every item but the pending row it made obsolete); 180 ps / 189 ps at run T7 | sign-off `clocks` |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
 | SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
 | Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.43% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW (run T9d; 6.48% and 5.15% on the old grid at T7) | sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean; top clean (the deck on a sample of windows; the kit has no antenna rules) | runs P4, T6 and T7, sign-off |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5); top of run T9d: 2 M6 bends (M6.AUX.3) and one LVS short at the router's 25 markers beside the east partitions, the deck on 111 of 551 windows; clean at runs T6 and T7 on the older grid (the kit has no antenna rules) | sign-off `drc`, `lvs` |
 | Flat timing of all four partitions with the top | 0 ps | setup -13.3 ps at SS, hold -14.7 ps at FF, all in the top's own logic; every partition boundary met (run T9d); -114.0 / -61.6 ps at T7 | `make flat-timing` |
 | Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 12,901 scan flops all on a chain, 8 chains through all four partitions and 906 to 907 of the top's flops pass on the routed netlist (run T9d) | `make scan-shift` |
 
