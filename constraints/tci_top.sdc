@@ -47,11 +47,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
+# The flat run counts the same budgets from the mean clock arrival of every register, the partitions' included, which
+# on run T9b's global route lay 46 ps later than the top's own mean. An input path that meets here by less than that
+# fails there (T9d: grid_last to grid_ready, -13.3 ps flat). The flow therefore gives every input 50 ps less than its
+# budget, so that repair leaves room for the flat run; sign-off's modes use the budgets as written.
+set input_margin [expr {$flow ? 50 : 0}]
+
 proc port_budget {pattern arrival budget} {
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {[llength $inputs]} {
-    set_input_delay {*}$arrival -max $budget $inputs
+    upvar 1 input_margin margin
+    set_input_delay {*}$arrival -max [expr {$budget + $margin}] $inputs
     set_input_delay {*}$arrival -min 0 $inputs
   }
   if {[llength $outputs]} {

@@ -45,6 +45,74 @@ add_pdn_connect -grid buffer -layers {M4 M5}
 
 pdngen
 
+# Hold the spine's M6 straps back from the partitions' facing edges, so that the router can reach the partitions'
+# M6 signal pins beside every strap end. pdngen ends most straps at their last M5 connection, 1.9 to 3.0 um from a
+# partition, but runs the VSS straps on to an M7 strap 0.158 um from the east (MY) partitions. Run T9d's detailed
+# routing kept 25 markers there, all at those VSS strap ends. The removed pieces' vias to that M7 strap go with them.
+proc hold_straps_back {block clearance_um} {
+  set clearance [ord::microns_to_dbu $clearance_um]
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tci_part"} {
+      lappend parts [$inst getBBox]
+    }
+  }
+  if {[llength $parts] != 4} {
+    error "expected four partitions, found [llength $parts]"
+  }
+  set trimmed 0
+  set vias 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set cuts {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6"} continue
+        set x0 [$sbox xMin]; set x1 [$sbox xMax]; set y0 [$sbox yMin]; set y1 [$sbox yMax]
+        set nx0 $x0; set nx1 $x1
+        foreach bb $parts {
+          if {$y1 <= [$bb yMin] || $y0 >= [$bb yMax]} continue
+          if {$x1 > [$bb xMin] - $clearance && $x1 <= [$bb xMin]} {
+            set nx1 [expr {[$bb xMin] - $clearance}]
+          }
+          if {$x0 < [$bb xMax] + $clearance && $x0 >= [$bb xMax]} {
+            set nx0 [expr {[$bb xMax] + $clearance}]
+          }
+        }
+        if {$nx0 == $x0 && $nx1 == $x1} continue
+        if {$nx1 <= $nx0} {
+          error "M6 strap of $net_name at [ord::dbu_to_microns $y0] um lies wholly within $clearance_um um of a partition"
+        }
+        if {$nx0 != $x0} { lappend cuts [list $x0 $nx0 $y0 $y1] }
+        if {$nx1 != $x1} { lappend cuts [list $nx1 $x1 $y0 $y1] }
+        set type [$sbox getWireShapeType]
+        set layer [$sbox getTechLayer]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer $nx0 $y0 $nx1 $y1 $type
+        incr trimmed
+      }
+      # vias whose M6 landing lay on a removed piece go with it
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {"M6" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        foreach cut $cuts {
+          lassign $cut cx0 cx1 cy0 cy1
+          if {[$sbox xMax] > $cx0 && [$sbox xMin] < $cx1 && [$sbox yMax] > $cy0 && [$sbox yMin] < $cy1} {
+            odb::dbSBox_destroy $sbox
+            incr vias
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "held back $trimmed M6 strap ends to $clearance_um um from the partitions, removing $vias vias"
+}
+hold_straps_back $block 1.8
+
 # every supply pin on its net; the grid's continuity is checked once the cells are placed
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
