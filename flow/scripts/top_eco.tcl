@@ -75,10 +75,19 @@ repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
 # Endpoints that the resizer left (RSZ-0064) take one delay cell ahead of the register pin, kept only while the
 # worst setup slack does not fall below zero or its value before. The cell's name comes back from insert_buffer,
 # which appends a number, because remove_buffers with a name that matches nothing strips every buffer.
+# The endpoints are named before any edit: a path object found earlier is stale once the netlist changes, and
+# reading it stopped the session with a segmentation fault (run T10).
 set mended 0
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin is_port] || [get_property $pin slack_min] >= 0} {
+  if {![get_property $pin is_port]} {
+    lappend endpoints [get_full_name $pin]
+  }
+}
+foreach name $endpoints {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] >= 0} {
     continue
   }
   set setup [worst max]
