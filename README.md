@@ -7,17 +7,16 @@ partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, 
 crossbars, the result merge, two candidate buffers and the AXI4-Lite registers in a spine between the two columns of
 partitions.
 
-![Routed top of run T9d, 25 router markers left](runs/t9_top_routed.png)
+![Routed top of run T10, no router markers, without the ECO stage](runs/t10_top_routed.png)
 
 The design is not signed off. The partition is routed to GDS on its frozen outline and passes every sign-off check
-(run P4, signed off again as P5). The top of run T9 has the candidate buffers side by side at the north end of the
-spine, a designed clock trunk with balanced regions, the new supply grid, the partitions' scan chains threaded in the
-RTL, registered port handshakes, transition limits on the partition's input pins and a buffer at each candidate
-buffer's clock pin. It is routed (run T9d) but detailed routing keeps 25 markers at the east partitions' M6 pins,
-where the spine's M6 supply straps end 0.158 um from them; the fix is in the supply grid and needs the top rebuilt.
-The ECO stage was therefore not run, and sign-off ran on T9d by check only: the drop, power and clock checks pass,
-timing misses by up to 14.7 ps, three pins exceed the slew limit, and LVS (one short) and the deck (two M6 bends)
-find the router's detours at the markers.
+(run P4, signed off again as P5). The top of run T10 has the candidate buffers side by side at the north end of the
+spine, a designed clock trunk with balanced regions, the supply grid with its spine straps held back from the
+partitions, the partitions' scan chains threaded in the RTL, registered port handshakes, transition limits on the
+partition's input pins and a buffer at each candidate buffer's clock pin. It routes with no marker (run T10), and
+sign-off's routing and LVS checks pass on it. The ECO stage repaired its timing on the flow's extraction, but its
+routing of the changed nets stopped at 271 markers, so sign-off ran by check on the database before it: setup misses
+by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, and four pins exceed the slew limit.
 
 ## Targets and measured figures
 
@@ -28,11 +27,11 @@ find the router's detours at the markers.
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
 | Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4 and P5, sign-off |
 | Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4 and P5, sign-off |
-| Top setup at SS, extracted | 0 ps | -10.3 ps at SS in func, 8 endpoints (run T9d, routed with 25 markers, no ECO stage; sign-off's slack check); -61.0 ps sign-off, -114.0 ps flat (run T7) | run T9d by check, run T7 |
-| Top hold at SS / FF, extracted | 0 ps | sign-off met at SS, -7.8 ps at TT and -14.7 ps at FF, 13 endpoints (run T9d; the flow's own extraction read -8.7 ps at SS); -77.3 / -61.6 ps (run T7) | run T9d by check, run T7 |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T9b |
-| Top detailed routing | 0 markers | 25 kept from the sixth iteration, all at the east partitions' M6 pins beside the spine's M6 supply straps (runs T9c, T9d); 0 at runs T6 and T7 on the older grid | sign-off `routing`, run T9d |
-| Top max slew | 320 ps | 3 pins over at SS, worst 402 ps at a candidate port register's data pin (run T9d); 17 pins over at T7 | sign-off `electrical` |
+| Top setup at SS, extracted | 0 ps | -0.2 ps at SS in func, 1 endpoint (run T10, routed, no ECO stage; sign-off's slack check); -10.3 ps at run T9d | run T10 by check |
+| Top hold at SS / FF, extracted | 0 ps | met at SS and TT, -8.7 ps at FF, 38 endpoints from grid_data ports (run T10, no ECO stage; the ECO stage's repair read +0.6 ps at FF but its routing failed) | run T10 by check |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T10 |
+| Top detailed routing | 0 markers | 0 after the seventh iteration (run T10, sign-off `routing` passes); the ECO stage's reroute of 180 nets stopped at 271 | sign-off `routing`, run T10 |
+| Top max slew | 320 ps | 4 pins over at SS, worst 396 ps at a candidate port register's data pin (run T10) | sign-off `electrical` |
 | Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 26.8 ps / 40.3 ps, met at every corner (run T9d, routed; sign-off `clocks` passed every item but the pending row it made obsolete); 180 ps / 189 ps at run T7 | sign-off `clocks` |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
@@ -97,12 +96,11 @@ partition, 16 grid SRAMs and 2 candidate buffers. It has not yet run on a routed
 
 Open items are listed in `signoff/pending` with their figures, and the run records give their causes. The main ones:
 
-- Routing: detailed routing of the top keeps 25 markers at the east partitions' M6 pins (run T9d), where the spine's
-  M6 supply straps end 0.158 um from the MY partitions against 2.778 um from the R0 ones. The supply grid must hold
-  the straps back from both columns alike, and the top be rebuilt from its grid. Until then LVS finds one short there,
-  and the ECO stage, whose routing would stall on the same markers, cannot run.
-- Timing: -10.3 ps of setup and -14.7 ps of hold at FF on the routed top, and three pins over the slew limit, all in
-  the top's own logic and left to the ECO stage (`make top-eco`), which has run only on a copy of the partition.
+- ECO stage: on run T10 it repaired setup (+5.1 ps at SS) and hold (+0.6 ps at FF) on the flow's extraction, but
+  detailed routing of the 180 changed nets stopped at 271 markers from its fourth iteration on, and the stage wrote
+  no database. The cause is not yet found (record "T10: spine strap ends held back from the partitions").
+- Timing: without the ECO stage, -0.2 ps of setup and -8.7 ps of hold at FF on the routed top, and four pins over
+  the slew limit, all in the top's own logic.
 - Flat timing meets every partition boundary but misses by the same paths as the top's own timing.
 - equiv and rtl: the RTL threads the scan chains through the partitions, so the netlist's partition pins should match
   it; this waits for a full sign-off run of a routed top.
