@@ -65,5 +65,19 @@ partitions, 16 grid SRAMs and 2 candidate buffers. Sign-off was run on them chec
   hold -8.7 ps at FF in func and shift, 38 endpoints, all ``grid_data[k]`` ports into
   ``u_grid_loader/held_data[k]``; met at TT.
 - electrical: 4 pins over the 320 ps slew limit at SS, the worst 396 ps at ``u_cand_buffer/held_data[23]/D``.
+- clocks: port skew 56.8 ps at SS against 50 ps, 4 of 344 port registers over; the latest is
+  ``u_grid_loader/held_data[59]`` at 525.2 ps against a mean of 468.4 ps, behind the grid loader's clock gate. The
+  same late branch gives the grid_data hold misses. Clock slew and every other item pass. At T9d this check passed.
 
 The ECO stage's repair would have met all three on the flow's extraction; its routing is the open item.
+
+Flat timing (``make flat-timing`` on the same final files, all four partitions with the top)::
+
+    func_ff   setup not checked      hold wns  -8.0 tns  -19.6 violators 5   FAIL (hold)
+    func_ss   setup wns  -0.2 tns -0.2 violators 1   hold wns 13.5           FAIL (setup)
+    shift_ff  setup not checked      hold wns  -8.0 tns  -19.6 violators 5   FAIL (hold)
+    shift_ss  setup wns 4731.8               hold wns 13.5                   PASS
+
+Every partition boundary meets. The hold misses are in ``u_grid_loader`` (beat to gw_bank and gw_addr), and the
+setup miss is the lane path of the slack check. ``grid_last`` to ``grid_ready``, -13.3 ps flat at T9d, meets with
+the flow's 50 ps input margin.

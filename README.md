@@ -16,7 +16,8 @@ partitions, the partitions' scan chains threaded in the RTL, registered port han
 partition's input pins and a buffer at each candidate buffer's clock pin. It routes with no marker (run T10), and
 sign-off's routing and LVS checks pass on it. The ECO stage repaired its timing on the flow's extraction, but its
 routing of the changed nets stopped at 271 markers, so sign-off ran by check on the database before it: setup misses
-by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, and four pins exceed the slew limit.
+by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, four pins exceed the slew limit, and the port skew
+is 56.8 ps against 50 ps on four grid port registers.
 
 ## Targets and measured figures
 
@@ -32,7 +33,7 @@ by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, and four pins exce
 | Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T10 |
 | Top detailed routing | 0 markers | 0 after the seventh iteration (run T10, sign-off `routing` passes); the ECO stage's reroute of 180 nets stopped at 271 | sign-off `routing`, run T10 |
 | Top max slew | 320 ps | 4 pins over at SS, worst 396 ps at a candidate port register's data pin (run T10) | sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 26.8 ps / 40.3 ps, met at every corner (run T9d, routed; sign-off `clocks` passed every item but the pending row it made obsolete); 180 ps / 189 ps at run T7 | sign-off `clocks` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | port skew 56.8 ps at SS, 4 of 344 port registers over (grid port registers, run T10); clock slew met. 26.8 ps / 40.3 ps and every item met at run T9d | sign-off `clocks` |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
@@ -40,7 +41,7 @@ by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, and four pins exce
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
 | Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.43% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW (run T9d; 6.48% and 5.15% on the old grid at T7) | sign-off `ir` |
 | DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5); top of run T9d: 2 M6 bends (M6.AUX.3) and one LVS short at the router's 25 markers beside the east partitions, the deck on 111 of 551 windows; clean at runs T6 and T7 on the older grid (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | setup -13.3 ps at SS, hold -14.7 ps at FF, all in the top's own logic; every partition boundary met (run T9d); -114.0 / -61.6 ps at T7 | `make flat-timing` |
+| Flat timing of all four partitions with the top | 0 ps | setup -0.2 ps at SS, hold -8.0 ps at FF, all in the top's own logic; every partition boundary met (run T10, no ECO stage); -13.3 / -14.7 ps at T9d | `make flat-timing` |
 | Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 12,901 scan flops all on a chain, 8 chains through all four partitions and 906 to 907 of the top's flops pass on the routed netlist (run T9d) | `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
@@ -101,7 +102,7 @@ Open items are listed in `signoff/pending` with their figures, and the run recor
   no database. The cause is not yet found (record "T10: spine strap ends held back from the partitions").
 - Timing: without the ECO stage, -0.2 ps of setup and -8.7 ps of hold at FF on the routed top, and four pins over
   the slew limit, all in the top's own logic.
-- Flat timing meets every partition boundary but misses by the same paths as the top's own timing.
+- Flat timing meets every partition boundary but misses by the same kind of paths as the top's own timing (run T10: -0.2 ps setup, -8.0 ps hold at FF).
 - equiv and rtl: the RTL threads the scan chains through the partitions, so the netlist's partition pins should match
   it; this waits for a full sign-off run of a routed top.
 - Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
