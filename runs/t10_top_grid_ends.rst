@@ -65,6 +65,7 @@ partitions, 16 grid SRAMs and 2 candidate buffers. Sign-off was run on them chec
   hold -8.7 ps at FF in func and shift, 38 endpoints, all ``grid_data[k]`` ports into
   ``u_grid_loader/held_data[k]``; met at TT.
 - electrical: 4 pins over the 320 ps slew limit at SS, the worst 396 ps at ``u_cand_buffer/held_data[23]/D``.
+- drc: the deck had read 30 of its 111 windows when this record was written; T10 has no DRC verdict.
 - clocks: port skew 56.8 ps at SS against 50 ps, 4 of 344 port registers over; the latest is
   ``u_grid_loader/held_data[59]`` at 525.2 ps against a mean of 468.4 ps, behind the grid loader's clock gate. The
   same late branch gives the grid_data hold misses. Clock slew and every other item pass. At T9d this check passed.

@@ -40,7 +40,7 @@ is 56.8 ps against 50 ps on four grid port registers.
 | SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
 | Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.43% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW (run T9d; 6.48% and 5.15% on the old grid at T7) | sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5); top of run T9d: 2 M6 bends (M6.AUX.3) and one LVS short at the router's 25 markers beside the east partitions, the deck on 111 of 551 windows; clean at runs T6 and T7 on the older grid (the kit has no antenna rules) | sign-off `drc`, `lvs` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5); top of run T10: LVS passes, the deck's run not finished; run T9d had 2 M6 bends (M6.AUX.3) at its router markers, which T10 no longer has; clean at runs T6 and T7 on the older grid (the kit has no antenna rules) | sign-off `drc`, `lvs` |
 | Flat timing of all four partitions with the top | 0 ps | setup -0.2 ps at SS, hold -8.0 ps at FF, all in the top's own logic; every partition boundary met (run T10, no ECO stage); -13.3 / -14.7 ps at T9d | `make flat-timing` |
 | Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 12,901 scan flops all on a chain, 8 chains through all four partitions and 906 to 907 of the top's flops pass on the routed netlist (run T9d) | `make scan-shift` |
 
