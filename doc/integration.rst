@@ -20,11 +20,12 @@ the committed files' call to the sign-off's helper. OpenSTA writes the 5% derate
 delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
 of its own, so the SoC times it from its netlist and SPEF.
 
-The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top of run T9d, on the
-floorplan given here, is routed but keeps 25 router markers at the east partitions' M6 pins, so its GDS has one short
-(sign-off's LVS) and the ECO stage has not run on it. Sign-off ran on it by check only: power (129.4 mW), drop (1.43%
-on VDD, 0.92% on VSS) and clocks pass; setup misses by 10.3 ps, hold at FF by 14.7 ps, and three pins exceed the slew
-limit. Every figure below names its run, and (est.) marks an estimate.
+The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top of run T10, on the
+floorplan given here, routes with no marker, and sign-off's routing and LVS checks pass on it, but the ECO stage's
+reroute failed, so sign-off ran by check on the database before it: setup misses by 0.2 ps, hold at FF by 8.7 ps,
+four pins exceed the slew limit and the port skew is 56.8 ps against 50 ps; the deck's DRC run on T10 has no
+verdict yet. Power (129.4 mW) and drop (1.43% on VDD, 0.92% on VSS) are those of run T9d, whose grid differs from
+T10's only by 34 vias at the spine's east edge. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -250,7 +251,7 @@ These figures are estimates, because they rest on views or on unextracted parasi
   the macros' power only.
 - Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
 
-Run T9d is routed but not through the ECO stage, and its GDS has the one short at the router's markers, so its
-timing, slew and flat timing figures are those before the last repair. Its scan chains shift clean (8 chains, the
+Runs T9d and T10 are routed but not through the ECO stage, so their timing, slew and flat timing figures are those
+before the last repair. Its scan chains shift clean (8 chains, the
 simulation of ``make scan-shift-top`` on its netlist). The power and drop of the spine on its outline, a phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the
 power at any corner but SS have not been analysed.
