@@ -25,7 +25,7 @@ floorplan given here, routes with no marker, and sign-off's routing and LVS chec
 reroute failed, so sign-off ran by check on the database before it: setup misses by 0.2 ps, hold at FF by 8.7 ps,
 four pins exceed the slew limit and the port skew is 56.8 ps against 50 ps; the deck's DRC run on T10 has no
 verdict yet. Power (129.4 mW) and drop (1.43% on VDD, 0.92% on VSS) are those of run T9d, whose grid differs from
-T10's only by 34 vias at the spine's east edge. Every figure below names its run, and (est.) marks an estimate.
+T10's only by 34 trimmed strap ends and their vias at the spine's east edge. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
