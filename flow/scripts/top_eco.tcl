@@ -43,7 +43,7 @@ proc signal_nets {inst} {
 
 report_slack before
 
-# placement, connections and wires before the edits
+# placement and connections before the edits
 remove_fillers
 set placed {}
 set connected {}
@@ -51,15 +51,97 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
   dict set connected [$inst getName] [signal_nets $inst]
 }
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set wired [$net getName] 1
+
+# late clock branches
+# The balance works on global route's estimate and only ever adds delay. On the routed wires of run T10, the grid
+# port registers behind u_grid_loader/u_gate_held came 57 ps after the port registers' mean at SS, over the 50 ps
+# port skew limit, and missed hold from grid_data, with a delay buffer of the balance still ahead of their gate.
+# A delay buffer ahead of a clock gate or region buffer whose registers arrive over 20 ps after the top's mean is
+# removed, while the branch stays no more than 10 ps early.
+proc branch_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set top_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL" || [$master isBlock]} continue
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin ne "" && [get_full_name [get_property $pin clocks]] eq "clk"} {
+    lappend top_registers [$inst getName]/CLK
+  }
+}
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branches [list $name CLK GCLK]
+  } elseif {[regexp {^clk_region\d+$} $name]} {
+    lappend branches [list $name A Y]
   }
 }
 
-# The global router records every edit from here on and reroutes those nets at the end.
-global_route -start_incremental -allow_congestion
+set clock_removed 0
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_arrival $top_registers]
+  set delays {}
+  foreach branch $branches {
+    lassign $branch name input output
+    set inst [$block findInst $name]
+    set registers [branch_registers [[$inst findITerm $output] getNet]]
+    if {![llength $registers]} continue
+    set late [expr {[mean_arrival $registers] - $mean}]
+    if {$late <= 20.0} continue
+    set driver ""
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *_delay* [$driver getName]]} continue
+    set delay [expr {[pin_arrival $driver Y] - [pin_arrival $driver A]}]
+    if {$late - $delay < -10.0} continue
+    puts [format "clock branch %s: %+.1f ps against the mean of %.1f ps, delay buffer %s of %.1f ps removed" \
+      $name $late $mean [$driver getName] $delay]
+    lappend delays [$driver getName]
+  }
+  if {![llength $delays]} break
+  # one at a time, since remove_buffers with no match strips every buffer
+  foreach name $delays {
+    set count [llength [$block getInsts]]
+    remove_buffers [get_cells $name]
+    if {[llength [$block getInsts]] != $count - 1} {
+      error "removing $name changed [expr {$count - [llength [$block getInsts]]}] cells"
+    }
+    incr clock_removed
+  }
+}
+puts "eco: $clock_removed clock delay buffers removed"
 
 # slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10
@@ -170,79 +252,36 @@ dict for {name nets} $connected {
 puts "eco: $swapped threshold-voltage swaps, $resized resized, $inserted inserted ($delays delay cells,\
   $mended of them at leftover endpoints), $removed removed"
 
-# Wires of every net whose pins changed or moved are destroyed, and the router connects them again.
-set destroyed {}
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    dict set destroyed $name 1
+# The whole top is routed again, globally and in detail, as the routing stages do. Rerouting only the changed nets
+# stalled at run T10: the detailed router held 271 markers from its fourth iteration to its 64th, on the new cells'
+# nets and beside the supply straps nearest the partitions. Incremental global routing also stopped with GRT-0703
+# once a clock delay buffer was removed.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
+puts "eco: [llength [lsort -unique $touched]] nets with moved or changed pins, wires of $unrouted nets destroyed"
 
-# The resizer undoes a rejected move by rebuilding the cell, which drops the wires of its nets although none of its
-# pins moved. Those nets are counted here and routed with the rest.
-set lost 0
-foreach name [dict keys $wired] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $destroyed $name]} {
-    incr lost
-  }
-}
-puts "eco: [dict size $destroyed] nets with moved or changed pins unrouted, $lost more had lost their wires"
-
-global_route -end_incremental -allow_congestion
-
-# DRT-1231 (a pin without an access point) can stop the router on nets that the edits never touched. Their wires are
-# destroyed as well and the router runs again.
-proc route {drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-    set log "[utl::teeStringEnd]\n$message"
-    if {!$failed} {
-      return
-    }
-    set nets {}
-    foreach line [split $log \n] {
-      if {![string match *DRT-1231* $line]} {
-        continue
-      }
-      foreach word [regexp -all -inline {\S+} $line] {
-        set word [string trim $word ".,:()'\""]
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-          set iterm [$block findITerm $word]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-          }
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          lappend nets $net
-        }
-      }
-    }
-    if {$nets eq {}} {
-      error "detailed routing failed: $message"
-    }
-    foreach net [lsort -unique $nets] {
-      puts "eco: [$net getName] unrouted after DRT-1231"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  error "detailed routing still fails after $attempt attempts"
-}
+set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M3-$::env(ROUTING_TOP) $::env(UPPER_ADJUSTMENT)
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(STAGE_REPORT).congestion
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
 
 set drc_report $::env(STAGE_REPORT).drc
 file delete $drc_report
-route $drc_report
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # antennas on the rerouted nets
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  route $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
   incr rounds
 }
 set antennas [check_antennas -report_file $::env(STAGE_REPORT).antenna]
@@ -255,6 +294,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "eco: $markers routing markers, $antennas antenna violations after $rounds repair rounds"
 if {$markers > 0 || $antennas > 0} {
+  write_db $::env(STAGE_REPORT).odb
   error "detailed routing left $markers markers and $antennas antenna violations, see $::env(STAGE_REPORT)"
 }
 if {![design_is_routed]} {
