@@ -285,7 +285,10 @@ The balance is made by delay buffers (BUFx4), one a round, placed by the pin tha
 are all early is delayed as a whole, and otherwise each early gate or region buffer is delayed alone. If some branch
 is later than the target by more than 10 ps, the partitions' pins are delayed first, by at most three buffers. The
 same balance runs again on global route's parasitics before the last repair, because the routed clock nets differ from
-the tree's wire estimate. Each run reports the arrival by region at both points.
+the tree's wire estimate. Each run reports the arrival by region at both points. The balance only adds delay, so the
+ECO stage reads the arrivals once more on the routed extraction and removes the delay buffer ahead of any gate or
+region buffer whose registers arrive more than 20 ps after the mean of the top's registers, as long as that branch
+ends no more than 10 ps early.
 
 With 5% on-chip variation on about 480 ps of insertion, every port and shift path at the top needs some 30 to 70 ps of
 hold delay. Hold repair at the top may therefore use the kit's HB delay cells, which give about twice a BUFx2's delay
