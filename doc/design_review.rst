@@ -218,7 +218,8 @@ These rows come from reading the routed top of run T7 against the requirements. 
      - A designed distribution: a trunk up the spine with a non-default rule, a tap a band, gates placed with their
        registers, partitions fed first and every branch balanced to the partitions' pin arrival plus their 282 ps
        insertion, again on global route's parasitics. The candidate buffers are clocked 100 ps ahead of the target.
-     - Arrival by region at the tree and at global route (run T8), sign-off's clock checks and flat timing.
+     - Arrival by region at the tree and at global route (run T8), sign-off's clock checks (port skew 30.6 ps at SS,
+       clock slew 42.0 ps at TT, run T11) and flat timing (met at SS and FF in both modes, run T11).
    * - F2
      - The stacked candidate buffers stood across the south partitions' crossbar pins, squeezing their buses,
        capture registers and clocks into two 22 um strips (congestion, late clocks, slews and slow routing at T7).
@@ -234,7 +235,7 @@ These rows come from reading the routed top of run T7 against the requirements. 
        ``u_part_ne`` and ends each chain at ``scan_out``, with the lockup latch where the ``axi_clk`` flops join
        chain 0.
      - The stitch stage's own check, the floorplan check ``chains``, the scan shift simulation and sign-off's equiv
-       and rtl items.
+       and rtl checks, which pass with no open item at run T11.
    * - F4
      - grid_ready was decided in batch control, away from the north-edge port, in the same cycle as the beat's
        last flag, and missed setup by 61 ps.
@@ -250,8 +251,10 @@ These rows come from reading the routed top of run T7 against the requirements. 
    * - F6
      - The top had no ECO stage for its last violations.
      - minor
-     - A scripted ECO stage on the routed top that make rebuilds.
-     - The stage's before and after figures in the run record.
+     - A scripted ECO stage on the routed top that make rebuilds. It removes balance delay buffers ahead of late
+       clock branches on the routed extraction, repairs slew, setup and hold, and routes the top again.
+     - The stage's before and after figures in the record of run T11 (setup -0.2 to +3.6 ps, hold at FF -8.7 to
+       +1.1 ps in sign-off).
    * - F7
      - Global route took 54 minutes and detailed route 2.4 hours at T7.
      - minor

@@ -20,12 +20,9 @@ the committed files' call to the sign-off's helper. OpenSTA writes the 5% derate
 delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
 of its own, so the SoC times it from its netlist and SPEF.
 
-The block is not signed off. The partition passes every sign-off check (runs P4 and P5). The top of run T10, on the
-floorplan given here, routes with no marker, and sign-off's routing and LVS checks pass on it, but the ECO stage's
-reroute failed, so sign-off ran by check on the database before it: setup misses by 0.2 ps, hold at FF by 8.7 ps,
-four pins exceed the slew limit and the port skew is 56.8 ps against 50 ps; the deck's DRC run on T10 has no
-verdict yet. Power (129.4 mW) and drop (1.43% on VDD, 0.92% on VSS) are those of run T9d, whose grid differs from
-T10's only by 34 trimmed strap ends and their vias at the spine's east edge. Every figure below names its run, and (est.) marks an estimate.
+Both levels pass sign-off on run T11 (the partition's own run and the top's, on the same GDS), and so do the flat
+timing, the scan shift simulation, the targets script and the four-state reset check. T11 was built by make stage by
+stage, and the block counts as signed off only once one clean build and sign-off gives the same. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -107,17 +104,15 @@ delay below, and any difference comes off the budget. A register on a port path 
 Clock arrival at SS                            Value                   Run
 =============================================  ======================  ===============================
 partition registers after the partition's pin  281.9 ps, mean          P4, routed view
-top ``clk`` registers after ``clk``            441 to 528 ps (est.)    T8, global route
-top ``axi_clk`` registers after ``axi_clk``    483 to 521 ps (est.)    T8, global route
-candidate buffers after ``clk``                405 ps (est.)           T8, global route
-top port registers after ``clk``               513 ps, mean            T7, sign-off, extracted
-top ``clk`` registers after ``clk``            212.8 to 791.3 ps       T7, flat timing, extracted
-top port register skew                         180 ps (limit 50)       T7, sign-off, extracted
+``clk`` port registers after ``clk``           467.6 ps, mean          T11, sign-off, extracted
+``axi_clk`` port registers after ``axi_clk``   449.0 ps, mean          T11, sign-off, extracted
+``clk`` port register skew                     30.6 ps (limit 50)      T11, sign-off, extracted
+``axi_clk`` port register skew                 18.7 ps (limit 100)     T11, sign-off, extracted
 =============================================  ======================  ===============================
 
-At run T8 the clock balance aimed every top register at the partitions' mean pin arrival plus their own 281.9 ps,
-which was 495.2 ps on global route before it delayed each partition's pin by one more buffer. The mean after that
-balance was not recorded, and the extracted insertion delay of run T8 is not yet measured.
+The clock balance aims every top register at the partitions' mean pin arrival plus their own 281.9 ps, and the ECO
+stage removes delay buffers ahead of branches that come out late on the routed wires (run T11). At TT the ``clk``
+port registers' mean is 335.4 ps and at FF 258.3 ps.
 
 Resets
 ------
@@ -186,10 +181,10 @@ levels share it, because their drops add.
 =============================  =====  ==========  =================================================  ==========
 Level                          Share  Limit (mV)  Measured (VDD / VSS)                               Run
 =============================  =====  ==========  =================================================  ==========
-``tci_part`` grid              0.5%   3.15        0.38%                                              P4
-``tci_top`` grid above the     2.5%   15.75       6.48% / 5.15% on the old grid                      T7
-partition pins                                    0.65% / 0.76% (est., macros' power on abstracts)   T8, early
-total                          3%     18.9        not yet measured with the new grid
+``tci_part`` grid              0.5%   3.15        0.38% / 0.37% (2.40 mV / 2.33 mV)                  P4, T11
+``tci_top`` grid above the     2.5%   15.75       1.23% / 0.92% (7.76 mV / 5.81 mV)                  T11
+partition pins
+total                          3%     18.9        1.61% / 1.29% (sum of both levels' worst)          T11
 =============================  =====  ==========  =================================================  ==========
 
 Drop ahead of the bumps, in the package and the SoC's own supply, is outside this budget.
@@ -207,19 +202,17 @@ partition's own run, not at its activity inside the top. Each grid SRAM is count
 Part                       Power (mW)   Of it SRAMs  Area (um2)    W/cm2        Runs
 =========================  ===========  ===========  ============  ===========  =========================
 ``tci_part``               28.29        16.0         9,185.7       308          power P5, outline P3
-spine                      16.07        4.0          15,887.5      101          T7 and P4
-``tci_top``, whole die     129.23       68.0         52,630.3      246          T7
+spine                      16.32        4.0          17,503        93           T11 and P5
+``tci_top``, whole die     129.48       68.0         54,246        239          T11
 =========================  ===========  ===========  ============  ===========  =========================
 
 The partition's density is its 28.29 mW over its die area, 28.29e-3 W / 9,185.7e-8 cm2 = 308 W/cm2. Its logic alone,
-12.29 mW over the 3,567.8 um2 beside the four SRAM footprints (4 x 16.72 x 84.0 um), comes to 344 W/cm2. The top's
-power is from run T7's sign-off, on the older floorplan with a 279.7 um die, and T7 used the partitions of run P4 at
-28.29 mW each. The spine's power is therefore 129.23 - 4 x 28.29 = 16.07 mW, and its area is T7's die less the four
-partition outlines, 52,630.3 - 4 x 9,185.7 = 15,887.5 um2, for 101 W/cm2. Run T8's power is not yet measured. The same
-16.07 mW over run T8's spine area, 54,246 - 36,743 = 17,503 um2, would average 92 W/cm2 (est.).
+12.29 mW over the 3,567.8 um2 beside the four SRAM footprints (4 x 16.72 x 84.0 um), comes to 344 W/cm2. The top's power is from run T11's sign-off, which counts each partition at
+its own run's 28.29 mW. The spine's power is therefore 129.48 - 4 x 28.29 = 16.32 mW, and its area is the die less
+the four partition outlines, 54,246 - 4 x 9,185.7 = 17,503 um2, for 93 W/cm2.
 
 The article on thermal effects in CMOS VLSI circuits (its copy carries no title line; section 1, Introduction) gives 10 to 15 W/cm2 as the heat flux of the microprocessors of its time, already at the limit of air
-cooling. The partitions run at 20 to 30 times that, the spine at 7 to 10 times and the whole block at 16 to 25 times.
+cooling. The partitions run at 20 to 30 times that, the spine at 6 to 9 times and the whole block at 16 to 24 times.
 That figure is a whole-die average, while the block covers 0.054 mm2 of an SoC (run T8). The document *Chip Thermal
 Management, Hotspot Spreading, and Cooling Architectures* (section 2, Silicon conduction and hotspot spreading) notes
 that a small source does not conduct through the whole die's area, that sources at an edge or a corner spread worse and
@@ -242,16 +235,14 @@ Estimates and open figures
 
 These figures are estimates, because they rest on views or on unextracted parasitics:
 
-- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T7, T8
-  and T9d), uses the SRAMs' typical-only views with a 10% derate.
-- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.23 mW, is the specification's figure.
-- The top's sign-off timing (runs T7 and T9d) and the flow's timing of runs T8 and T9 use the partition's Liberty
-  views, and the top's power (129.4 mW at run T9d) takes each partition from its own run.
+- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T8
+  and T11), uses the SRAMs' typical-only views with a 10% derate.
+- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.48 mW, is the specification's figure.
+- The top's sign-off timing (run T11) and the flow's timing of every top run use the partition's Liberty views, and
+  the top's power (129.48 mW at run T11) takes each partition from its own run.
 - The early drop of run T8 uses the partition's LEF abstract, with its supply pins in pieces of at most 5.4 um, and
   the macros' power only.
 - Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
 
-Runs T9d and T10 are routed but not through the ECO stage, so their timing, slew and flat timing figures are those
-before the last repair. Its scan chains shift clean (8 chains, the
-simulation of ``make scan-shift-top`` on its netlist). The power and drop of the spine on its outline, a phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the
+The power and drop of the spine on its outline, a phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the
 power at any corner but SS have not been analysed.

@@ -1,5 +1,4 @@
 HANDOFF := $(BUILD)/handoff
-HANDOFF_MODES := func shift
 
 PART_HANDOFF := $(addprefix $(BUILD)/tci_part/views/,tci_part.lef tci_part_ss.lib tci_part_tt.lib tci_part_ff.lib) \
   $(addprefix $(PART_FINAL)/,tci_part.v tci_part.spef tci_part.gds tci_part.odb)
@@ -42,13 +41,13 @@ handoff: $(PART_HANDOFF) $(TOP_HANDOFF) flow/scripts/partition_pin_table.py flow
 	cp $(BUILD)/tci_part/views/tci_part.lef $(BUILD)/tci_part/views/tci_part_*.lib $(PART_FINAL)/tci_part.v \
 	  $(PART_FINAL)/tci_part.gds $(HANDOFF)/tci_part/
 	for corner in ss ff; do cp $(PART_FINAL)/tci_part.spef $(HANDOFF)/tci_part/tci_part_$$corner.spef; done
-	$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,tci_part,$(PART_FINAL)/tci_part.odb,$(PART_FINAL)/tci_part.spef,$(mode),$(HANDOFF)/tci_part/tci_part_$(mode).sdc)
-	)
+	$(call mode_sdc,tci_part,$(PART_FINAL)/tci_part.odb,$(PART_FINAL)/tci_part.spef,func,$(HANDOFF)/tci_part/tci_part_func.sdc)
+	$(call mode_sdc,tci_part,$(PART_FINAL)/tci_part.odb,$(PART_FINAL)/tci_part.spef,shift,$(HANDOFF)/tci_part/tci_part_shift.sdc)
 	python3 flow/scripts/partition_pin_table.py $(HANDOFF)/tci_part/tci_part.lef $(HANDOFF)/tci_part/partition_pins.rst
 	cp $(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.gds $(HANDOFF)/tci_top/
 	for corner in ss ff; do cp $(TOP_FINAL)/tci_top.spef $(HANDOFF)/tci_top/tci_top_$$corner.spef; done
-	$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,tci_top,$(TOP_FINAL)/tci_top.odb,$(TOP_FINAL)/tci_top.spef,$(mode),$(HANDOFF)/tci_top/tci_top_$(mode).sdc)
-	)
+	$(call mode_sdc,tci_top,$(TOP_FINAL)/tci_top.odb,$(TOP_FINAL)/tci_top.spef,func,$(HANDOFF)/tci_top/tci_top_func.sdc)
+	$(call mode_sdc,tci_top,$(TOP_FINAL)/tci_top.odb,$(TOP_FINAL)/tci_top.spef,shift,$(HANDOFF)/tci_top/tci_top_shift.sdc)
 	STAGE_IN=$(TOP_FINAL)/tci_top.odb LEF_OUT=$(HANDOFF)/tci_top/tci_top.lef \
 	  openroad -no_init -exit flow/scripts/write_top_lef.tcl > $(HANDOFF)/logs/tci_top_lef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/logs/tci_top_lef.log; exit 1; }

@@ -16,21 +16,21 @@ tci_part,setup_slack_ns,0.016263
 tci_part,synth_cells,11255
 tci_part,timed_endpoints,7044
 tci_part,wire_length_um,88444.1
-tci_top,batch_cycles_at_8_lanes,733
+tci_top,batch_cycles_at_8_lanes,735
 tci_top,bench_bank_latency_max,11
 tci_top,bench_bank_latency_spread,0
-tci_top,bench_batch_cycles,733
-tci_top,bench_identical_batch_cycles,1052
+tci_top,bench_batch_cycles,735
+tci_top,bench_identical_batch_cycles,1054
 tci_top,bench_lanes,8
-tci_top,cell_area_um2,6395.2
-tci_top,core_area_um2,51624.4
-tci_top,die_area_um2,52630.3
+tci_top,cell_area_um2,6304.54
+tci_top,core_area_um2,53221.7
+tci_top,die_area_um2,54246.1
 tci_top,excepted_endpoints,0
 tci_top,exceptions,2
-tci_top,hold_slack_ns,-0.077258
+tci_top,hold_slack_ns,0.001087
 tci_top,period_ns,1
-tci_top,power_mw,129.231
-tci_top,setup_slack_ns,-0.090467
-tci_top,synth_cells,35567
-tci_top,timed_endpoints,31772
-tci_top,wire_length_um,442347
+tci_top,power_mw,129.481
+tci_top,setup_slack_ns,0.003559
+tci_top,synth_cells,36152
+tci_top,timed_endpoints,32322
+tci_top,wire_length_um,332453

@@ -7,17 +7,19 @@ partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, 
 crossbars, the result merge, two candidate buffers and the AXI4-Lite registers in a spine between the two columns of
 partitions.
 
-![Routed top of run T10, no router markers, without the ECO stage](runs/t10_top_routed.png)
+![Routed top of run T11](runs/t11_top_routed.png)
 
-The design is not signed off. The partition is routed to GDS on its frozen outline and passes every sign-off check
-(run P4, signed off again as P5). The top of run T10 has the candidate buffers side by side at the north end of the
-spine, a designed clock trunk with balanced regions, the supply grid with its spine straps held back from the
-partitions, the partitions' scan chains threaded in the RTL, registered port handshakes, transition limits on the
-partition's input pins and a buffer at each candidate buffer's clock pin. It routes with no marker (run T10), and
-sign-off's routing and LVS checks pass on it. The ECO stage repaired its timing on the flow's extraction, but its
-routing of the changed nets stopped at 271 markers, so sign-off ran by check on the database before it: setup misses
-by 0.2 ps at SS, hold by 8.7 ps at FF on 38 input-port paths, four pins exceed the slew limit, and the port skew
-is 56.8 ps against 50 ps on four grid port registers.
+Both levels pass sign-off on run T11 (SIGNOFF PASS for `tci_part` and for `tci_top`), and the project's own checks
+pass on it: flat timing of the four placed partitions with the top at SS and FF in both modes, the scan shift
+simulation, the targets script and the four-state reset check. T11's databases were built by make stage by stage over
+several sessions, from the scripts of commit f02b05f, and every T11 figure below comes from that build. The design counts as signed off only once one `make signoff` from
+a clean checkout gives the same, and that run has not yet completed, so no release is named.
+
+The partition is routed to GDS on its frozen outline (run P4, signed off again as P5 and with T11). The top has the
+candidate buffers side by side at the north end of the spine, a designed clock trunk with balanced regions, a supply
+grid fed from M9 straps over the bumps, the partitions' scan chains threaded in the RTL and registered port
+handshakes. Its ECO stage removes balance delay buffers ahead of clock branches that come out late on the routed
+wires, repairs slew, setup and hold, and routes the whole top again (record "T11: the ECO stage on the routed top").
 
 ## Targets and measured figures
 
@@ -26,23 +28,23 @@ is 56.8 ps against 50 ps on four grid port registers.
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4 and P5, sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4 and P5, sign-off |
-| Top setup at SS, extracted | 0 ps | -0.2 ps at SS in func, 1 endpoint (run T10, routed, no ECO stage; sign-off's slack check); -10.3 ps at run T9d | run T10 by check |
-| Top hold at SS / FF, extracted | 0 ps | met at SS and TT, -8.7 ps at FF, 38 endpoints from grid_data ports (run T10, no ECO stage; the ECO stage's repair read +0.6 ps at FF but its routing failed) | run T10 by check |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T10 |
-| Top detailed routing | 0 markers | 0 after the seventh iteration (run T10, sign-off `routing` passes); the ECO stage's reroute of 180 nets stopped at 271 | sign-off `routing`, run T10 |
-| Top max slew | 320 ps | 4 pins over at SS, worst 396 ps at a candidate port register's data pin (run T10) | sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | port skew 56.8 ps at SS, 4 of 344 port registers over (grid port registers, run T10); clock slew met. 26.8 ps / 40.3 ps and every item met at run T9d | sign-off `clocks` |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4, P5 and T11's partition run, sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4, P5 and T11's partition run, sign-off |
+| Top setup at SS, extracted | 0 ps | +3.6 ps in func (a lane's `head_valid` to another lane's `step_x`); -0.2 ps at run T10 before the ECO stage | run T11, sign-off `slack` |
+| Top hold at SS / FF, extracted | 0 ps | +14.6 ps / +1.1 ps, +8.0 ps at TT; -8.7 ps at FF at run T10 before the ECO stage | run T11, sign-off `slack` |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T11 |
+| Top detailed routing | 0 markers | 0 after the seventh iteration of the ECO stage's route | run T11, sign-off `routing` |
+| Top max slew | 320 ps | 308.7 ps at SS, no pin over | run T11, sign-off `electrical` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 30.6 ps at SS (25.5 ps at TT) / 42.0 ps; 56.8 ps port skew at run T10 before the ECO stage | run T11, sign-off `clocks` |
 | Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
 | SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
 | Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.43% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW (run T9d; 6.48% and 5.15% on the old grid at T7) | sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5); top of run T10: LVS passes, the deck's run not finished; run T9d had 2 M6 bends (M6.AUX.3) at its router markers, which T10 no longer has; clean at runs T6 and T7 on the older grid (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | setup -0.2 ps at SS, hold -8.0 ps at FF, all in the top's own logic; every partition boundary met (run T10, no ECO stage); -13.3 / -14.7 ps at T9d | `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops pass (run P4); top 12,901 scan flops all on a chain, 8 chains through all four partitions and 906 to 907 of the top's flops pass on the routed netlist (run T9d) | `make scan-shift` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.23% on VDD and 0.92% on VSS at SS with the workload's 129.5 mW | run T11, sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, T11's partition run); top of run T11 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
+| Flat timing of all four partitions with the top | 0 ps | met: setup +3.6 ps at SS, hold +1.0 ps at FF, in func and shift | run T11, `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | run T11, `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -90,20 +92,19 @@ stage is rebuilt when the content of its inputs changes. `build/` may be a link 
 (one extraction, given under an SS and an FF name), LEF abstract, the constraints of both modes written by OpenSTA so
 that they stand alone, and the static drop report with its worst node; for the partition also its Liberty at SS, TT
 and FF and its pin order table; and the flat timing reports. It checks that the top GDS holds four placements of the
-partition, 16 grid SRAMs and 2 candidate buffers. It has not yet run on a routed top that passed through every stage.
+partition, 16 grid SRAMs and 2 candidate buffers. On run T11 it wrote every view, the check found 4 partitions, 16 grid
+SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
 `make partition-pin-table` writes the pin order table (`doc/partition_pins.rst`) from the partition's abstract.
 
 ## Open items
 
-Open items are listed in `signoff/pending` with their figures, and the run records give their causes. The main ones:
+`signoff/pending` is empty: nothing fails on run T11 at either level. What is still open:
 
-- ECO stage: on run T10 it repaired setup (+5.1 ps at SS) and hold (+0.6 ps at FF) on the flow's extraction, but
-  detailed routing of the 180 changed nets stopped at 271 markers from its fourth iteration on, and the stage wrote
-  no database. The cause is not yet found (record "T10: spine strap ends held back from the partitions").
-- Timing: without the ECO stage, -0.2 ps of setup and -8.7 ps of hold at FF on the routed top, and four pins over
-  the slew limit, all in the top's own logic.
-- Flat timing meets every partition boundary but misses by the same kind of paths as the top's own timing (run T10: -0.2 ps setup, -8.0 ps hold at FF).
-- equiv and rtl: the RTL threads the scan chains through the partitions, so the netlist's partition pins should match
-  it; this waits for a full sign-off run of a routed top.
+- One `make signoff` from a clean checkout, which alone signs the design off, has not yet completed. Until it has,
+  no release is named, and T11's figures stand for databases that make built stage by stage.
+- The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
+  and in the flat run.
 - Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
   router stalled at 83 markers (run T9b).
+- The mutant check leaves one survivor, which no port or register can show (record of run T11).
+- The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
