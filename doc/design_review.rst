@@ -247,7 +247,8 @@ These rows come from reading the routed top of run T7 against the requirements. 
      - The routed top still had the old supply grid (6.48% drop on VDD at T7).
      - serious
      - The new grid and bumps, with M9 straps that follow the bump columns of the wider die.
-     - Early drop run (0.65% VDD, 0.76% VSS, an estimate on abstracts) and sign-off's drop analysis of the routed top.
+     - Early drop run (0.65% VDD, 0.76% VSS, an estimate on abstracts) and sign-off's drop analysis of the routed top
+       (1.23% VDD, 0.92% VSS at 129.5 mW, run T11).
    * - F6
      - The top had no ECO stage for its last violations.
      - minor
