@@ -20,9 +20,10 @@ the committed files' call to the sign-off's helper. OpenSTA writes the 5% derate
 delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
 of its own, so the SoC times it from its netlist and SPEF.
 
-Both levels pass sign-off on run T11 (the partition's own run and the top's, on the same GDS), and so do the flat
-timing, the scan shift simulation, the targets script and the four-state reset check. T11 was built by make stage by
-stage, and the block counts as signed off only once one clean build and sign-off gives the same. Every figure below names its run, and (est.) marks an estimate.
+Release 1.0 (commit 1ffe34c) is signed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both levels,
+the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the targets script
+and the four-state reset check (run R1). R1's databases and figures equal those of run T11, which make had built
+stage by stage, so the figures below that name T11 hold for the release. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -155,7 +156,8 @@ Order  Segment of chain ``k``                               Flip-flops          
 A whole chain therefore held between 1,578 and 1,598 flip-flops (4 x 173 + 886 and 4 x 177 + 890) at run T7, whose flow
 stitched the partitions into the chains itself. Run T8 stitches the top's flip-flops after the partitions, in the order
 above, with chain 0 taking as many fewer ``clk`` flip-flops as it has ``axi_clk`` ones, so that the top's parts differ
-by at most one. Its chain lengths and its scan shift simulation are not yet measured. The lockup latch
+by at most one. At run R1 (as at T11) the chains hold 1,598 to 1,615 flip-flops, 12,901 scan flip-flops in all,
+and the scan shift simulation passes every chain on the routed netlists. The lockup latch
 ``scan_lockup_clk_to_axi`` is clocked by ``clk`` and open while ``clk`` is low, so the first ``axi_clk`` flip-flop sees
 a new bit only half a cycle after the ``clk`` edge, which covers the skew between the two trees.
 

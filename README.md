@@ -9,11 +9,12 @@ partitions.
 
 ![Routed top of run T11](runs/t11_top_routed.png)
 
-Both levels pass sign-off on run T11 (SIGNOFF PASS for `tci_part` and for `tci_top`), and the project's own checks
-pass on it: flat timing of the four placed partitions with the top at SS and FF in both modes, the scan shift
-simulation, the targets script and the four-state reset check. T11's databases were built by make stage by stage over
-several sessions, from the scripts of commit f02b05f, and every T11 figure below comes from that build. The design counts as signed off only once one `make signoff` from
-a clean checkout gives the same, and that run has not yet completed, so no release is named.
+Release 1.0 is built from commit 1ffe34c. One `make signoff` on a clean clone of that commit, with `build/` an empty
+link, built both levels and gave SIGNOFF PASS for `tci_part` and for `tci_top`, and the project's own checks passed on
+it: flat timing of the four placed partitions with the top at SS and FF in both modes, the scan shift simulation, the
+targets script and the four-state reset check. `signoff run signoff/NAME.toml --release` then passed at both levels
+(record "R1: release 1.0, one make signoff from a clean checkout"). Its figures equal those of run T11, which make
+had built stage by stage from the same scripts, and the table below names the run that each figure comes from.
 
 The partition is routed to GDS on its frozen outline (run P4, signed off again as P5 and with T11). The top has the
 candidate buffers side by side at the north end of the spine, a designed clock trunk with balanced regions, a supply
@@ -28,23 +29,23 @@ wires, repairs slew, setup and hold, and routes the whole top again (record "T11
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | runs P4, P5 and T11's partition run, sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +8.6 ps / +1.0 ps | runs P4, P5 and T11's partition run, sign-off |
-| Top setup at SS, extracted | 0 ps | +3.6 ps in func (a lane's `head_valid` to another lane's `step_x`); -0.2 ps at run T10 before the ECO stage | run T11, sign-off `slack` |
-| Top hold at SS / FF, extracted | 0 ps | +14.6 ps / +1.1 ps, +8.0 ps at TT; -8.7 ps at FF at run T10 before the ECO stage | run T11, sign-off `slack` |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T11 |
-| Top detailed routing | 0 markers | 0 after the seventh iteration of the ECO stage's route | run T11, sign-off `routing` |
-| Top max slew | 320 ps | 308.7 ps at SS, no pin over | run T11, sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 30.6 ps at SS (25.5 ps at TT) / 42.0 ps; 56.8 ps port skew at run T10 before the ECO stage | run T11, sign-off `clocks` |
-| Partition utilization | 56% | 57.6% routed | runs P3 and P4, `make targets` |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R1 (as P4, P5 and T11), sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R1 (as P5 and T11), sign-off |
+| Top setup at SS, extracted | 0 ps | +3.6 ps in func (a lane's `head_valid` to another lane's `step_x`); -0.2 ps at run T10 before the ECO stage | run R1 (as T11), sign-off `slack` |
+| Top hold at SS / FF, extracted | 0 ps | +14.6 ps / +1.1 ps, +8.0 ps at TT; -8.7 ps at FF at run T10 before the ECO stage | run R1 (as T11), sign-off `slack` |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T11, R1 |
+| Top detailed routing | 0 markers | 0 after the seventh iteration of the ECO stage's route | run R1 (as T11), sign-off `routing` |
+| Top max slew | 320 ps | 308.7 ps at SS, no pin over | run R1 (as T11), sign-off `electrical` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 30.6 ps at SS (25.5 ps at TT) / 42.0 ps; 56.8 ps port skew at run T10 before the ECO stage | run R1 (as T11), sign-off `clocks` |
+| Partition utilization | 56% | 57.6% routed | runs P3, P4 and R1, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
-| SLVT share | 32% | 1.4% partition, 1.9% top | runs P3 and T6, `make targets` |
-| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | run T6, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5); top 1.23% on VDD and 0.92% on VSS at SS with the workload's 129.5 mW | run T11, sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, T11's partition run); top of run T11 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | met: setup +3.6 ps at SS, hold +1.0 ps at FF, in func and shift | run T11, `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | run T11, `make scan-shift` |
+| SLVT share | 32% | 1.4% partition, 2.6% top | run R1, `make targets` |
+| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs T6 and R1, `make targets` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1); top 1.23% on VDD and 0.92% on VSS at SS with the workload's 129.5 mW | run R1 (as T11), sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1); top of runs T11 and R1 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
+| Flat timing of all four partitions with the top | 0 ps | met: setup +3.6 ps at SS, hold +1.0 ps at FF, in func and shift | run R1 (as T11), `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | run R1 (as T11), `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -98,13 +99,13 @@ SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails on run T11 at either level. What is still open:
+`signoff/pending` is empty: nothing fails on release run R1 at either level. What is still open:
 
-- One `make signoff` from a clean checkout, which alone signs the design off, has not yet completed. Until it has,
-  no release is named, and T11's figures stand for databases that make built stage by stage.
+- A clean build and sign-off takes 4 h 46 min at 8 threads (run R1), over half of it the top's detailed route and
+  ECO stage, whose full reroute alone takes 72 minutes.
 - The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
   and in the flat run.
 - Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
   router stalled at 83 markers (run T9b).
-- The mutant check leaves one survivor, which no port or register can show (record of run T11).
+- The mutant check leaves one survivor, which no port or register can show (records of runs T11 and R1).
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
