@@ -14,7 +14,10 @@ link, built both levels and gave SIGNOFF PASS for `tci_part` and for `tci_top`, 
 it: flat timing of the four placed partitions with the top at SS and FF in both modes, the scan shift simulation, the
 targets script and the four-state reset check. `signoff run signoff/NAME.toml --release` then passed at both levels
 (record "R1: release 1.0, one make signoff from a clean checkout"). Its figures equal those of run T11, which make
-had built stage by stage from the same scripts, and the table below names the run that each figure comes from.
+had built stage by stage from the same scripts, and the table below names the run that each figure comes from. Run
+R2 repeated the whole release on a new machine from an empty build folder, from a later commit whose flow and design
+files equal 1ffe34c's, and gave the same verdicts and figures (record "R2: release 1.0 rebuilt from a clean checkout
+on a replaced machine").
 
 The partition is routed to GDS on its frozen outline (run P4, signed off again as P5 and with T11). The top has the
 candidate buffers side by side at the north end of the spine, a designed clock trunk with balanced regions, a supply
@@ -99,10 +102,10 @@ SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails on release run R1 at either level. What is still open:
+`signoff/pending` is empty: nothing fails on release runs R1 and R2 at either level. What is still open:
 
-- A clean build and sign-off takes 4 h 46 min at 8 threads (run R1), over half of it the top's detailed route and
-  ECO stage, whose full reroute alone takes 72 minutes.
+- A clean build and sign-off takes 4 h 46 min at 8 threads on run R1's machine and 2 h 5 min on run R2's, over half
+  of it the top's detailed route and ECO stage, whose full reroute alone takes 72 minutes (R1) or 32 minutes (R2).
 - The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
   and in the flat run.
 - Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
