@@ -246,5 +246,19 @@ These figures are estimates, because they rest on views or on unextracted parasi
   the macros' power only.
 - Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
 
-The power and drop of the spine on its outline, a phase offset between ``clk`` and ``axi_clk`` at the pins, the transient drop and the
-power at any corner but SS have not been analysed.
+Not analysed
+------------
+
+Sign-off and the project's own checks leave the following out, and the SoC must cover them or accept them.
+
+- Crosstalk and noise. None of the installed timers has signal integrity, so no delay or glitch includes coupling.
+- Electromigration. No current-density check runs on signal, clock or supply wires.
+- Dynamic drop. Only the static drop at SS is analysed, so the step in current when a batch starts after idle is not.
+- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows.
+- Extraction corners. The kit's extraction rules have one corner, and it serves both SS and FF.
+- SRAM timing. The SRAMs have typical-only views, used with a 10% derate.
+- The partition's timing inside the top. The top's sign-off and flow time the partitions from their Liberty views.
+  Only the flat run uses their netlists and SPEF.
+- The power and drop of the spine on its own outline, and power at any corner but SS.
+- A phase offset between ``clk`` and ``axi_clk`` at the pins.
+- Orientations of the block other than R0.

@@ -247,8 +247,8 @@ has a mean clock arrival of 282 ps at SS at its registers, which its views state
 
 The top's clock is a designed distribution rather than the tree builder's default. A root buffer (BUFx16f) at the
 ``clk`` port drives one trunk buffer (BUFx24) at the middle of the spine's crossbar region, and its net, the trunk,
-runs up the centre of the spine from the south edge to the candidate buffers. Both trunk nets carry a non-default
-rule of twice the width and spacing on M5 to M7. The trunk has these taps, each a BUFx12 on the spine's centre line:
+runs up the centre of the spine from the south edge to the candidate buffers. The trunk has these taps, each a BUFx12
+on the spine's centre line:
 
 - one for each partition, level with the partition's ``clk`` pin, whose buffer drives that pin alone
 - one for each band of the spine south of the candidate buffers (six bands of 22.8 um at run T8), and one for the
@@ -257,6 +257,16 @@ rule of twice the width and spacing on M5 to M7. The trunk has these taps, each 
 - one for the two candidate buffers, which feeds a BUFx12 beside each macro's ``clk`` pin. The pins stand at the
   macros' north corners, 47 um north of the tap, and take 25 fF each; fed by the tap alone, run T8b's global route
   read 123 ps of clock slew on them at TT.
+
+Both trunk nets are routed on M6 and M7 only, under a non-default rule of 0.16 um width and 0.072 um spacing. The
+layers' width table allows 0.032 um and then 0.16 um, so twice the default width (0.064 um) cannot be drawn there, and
+0.072 um is the kit's spacing for any wire wider than the default, more than twice the default 0.032 um. M5 is left
+out because its shapes must be rectangles, which the wide wires broke where they met the taps' vias. The trunk is
+routed alone, in its own stage after the repair that follows the tree, and is then held as fixed shapes while every
+other net is routed, in global route, in detailed route and in the ECO stage's reroute. Its buffers and their loads
+are fixed and kept from repair from that stage on. The extracted trunk is reduced to a pi model at each driver and an
+Elmore delay to each load, which the balance on global route applies over the estimates of the other nets. The local
+trees are routed at the default rule.
 
 Every clock gate is placed at the centre of the registers that it gates before the tree is built, so that its branch
 stays inside its region. The tree builder then builds only local trees, below each region buffer, each tap and each
@@ -282,7 +292,9 @@ meets the fetch registers' hold. The ``axi_clk`` registers are brought to the sa
 registers are level.
 
 The balance is made by delay buffers (BUFx4), one a round, placed by the pin that they delay. A tap whose branches
-are all early is delayed as a whole, and otherwise each early gate or region buffer is delayed alone. If some branch
+are all early is delayed as a whole, and otherwise each early gate or region buffer is delayed alone. Once the trunk
+is routed its loads keep their pins, so a delay for a tap, a partition or the candidate buffers then goes after the
+trunk's load, on its output, instead of ahead of it. If some branch
 is later than the target by more than 10 ps, the partitions' pins are delayed first, by at most three buffers. The
 same balance runs again on global route's parasitics before the last repair, because the routed clock nets differ from
 the tree's wire estimate. Each run reports the arrival by region at both points. The balance only adds delay, so the

@@ -80,20 +80,24 @@ TOP_STAGES := \
   3_4_place:top_detail_place:3_3_repair \
   4_1_cts:top_clock_tree:3_4_place \
   4_2_repair:top_clock_repair:4_1_cts \
-  5_1_grt:top_route_global:4_2_repair \
+  4_3_trunk:top_route_trunk:4_2_repair \
+  5_1_grt:top_route_global:4_3_trunk \
   5_2_route:top_route_detail:5_1_grt \
   5_3_fill:fill:5_2_route
 
 # stages after the clock tree repair and report at SS and FF together
 top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 M2_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.15 \
-  $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
+  $(if $(filter 4_2% 4_3% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss) \
+  TRUNK_MODEL=$(TOP_DIR)/4_3_trunk_model.tcl
 
 TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
 
 # scripts that only some stages source
 TOP_CLOCK_SCRIPTS := flow/scripts/top_clock_regions.tcl flow/scripts/top_clock_balance.tcl
 TOP_EXTRA_4_1_cts := $(TOP_CLOCK_SCRIPTS)
-TOP_EXTRA_5_1_grt := $(TOP_CLOCK_SCRIPTS)
+TOP_EXTRA_4_3_trunk := flow/scripts/top_trunk.tcl flow/scripts/top_clock_regions.tcl
+TOP_EXTRA_5_1_grt := $(TOP_CLOCK_SCRIPTS) flow/scripts/top_trunk.tcl
+TOP_EXTRA_5_2_route := flow/scripts/top_trunk.tcl
 
 # the first stage reads the netlist, the others the previous database
 top_input = $(if $(filter 1_synth,$(1)),$(TOP_DIR)/1_synth.v,$(TOP_DIR)/$(1).odb)
@@ -134,7 +138,8 @@ TOP_FINAL := $(TOP_DIR)/final
 # and incremental routing. The database is removed when the second session fails, since that session writes it
 # before its last extraction.
 $(TOP_DIR)/5_4_eco.sha256: $(TOP_DIR)/5_3_fill.sha256 $(PART_VIEW_FILES) FORCE
-	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/top_eco.tcl $(TOP_COMMON))
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/top_eco.tcl \
+	  flow/scripts/top_trunk.tcl $(TOP_COMMON))
 
 top_eco_env = TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,5_4_eco)
 

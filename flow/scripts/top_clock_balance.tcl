@@ -9,6 +9,9 @@ set sram_lead 100.0
 proc clock_parasitics {} {
   if {[info exists ::env(BALANCE_ON_ROUTES)]} {
     estimate_parasitics -global_routing
+    if {[info exists ::held_trunk] && [llength $::held_trunk]} {
+      trunk_parasitics
+    }
   } else {
     estimate_parasitics -placement
   }
@@ -63,7 +66,17 @@ proc legalize {} {
     set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
     lassign [$iterm getAvgXY] found x y
     set name [regsub -all {[^A-Za-z0-9_]+} ${inst}_$label _]
-    insert_buffer -buffer_cell $::delay_master_name -load_pins [get_pins $inst/$pin] \
+    set loads [get_pins $inst/$pin]
+    # Once the trunk is routed and held, its loads keep their pins, so the delay goes after such a load instead.
+    if {[[$iterm getNet] isSpecial]} {
+      set loads {}
+      foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+    }
+    insert_buffer -buffer_cell $::delay_master_name -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
       -net_name $name
   }

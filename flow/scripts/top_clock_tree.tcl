@@ -146,15 +146,7 @@ foreach gate [concat [dict get $core_sinks gate] [dict get $axi_sinks gate]] {
   lappend tree_nets [[[$gate getInst] findITerm GCLK] getNet]
 }
 
-# The trunk nets are twice the width and spacing on every routing layer, to hold their delay and keep coupling off
-# them. With a rule on M5 to M7 only, global route of run T8 read one gcell beside a tap at a usage of 2,970
-# against a capacity of 23. The cause was not traced.
-create_ndr -name clock_trunk \
-  -width {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-foreach net [list $root_net $trunk_net] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk nets get their wide rule in the trunk's own routing stage, after the repair that follows the tree.
 detailed_placement
 
 clock_tree_synthesis \

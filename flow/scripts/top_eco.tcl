@@ -1,4 +1,5 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
+source [file dirname [info script]]/top_trunk.tcl
 
 set block [ord::get_db_block]
 
@@ -252,6 +253,9 @@ dict for {name nets} $connected {
 puts "eco: $swapped threshold-voltage swaps, $resized resized, $inserted inserted ($delays delay cells,\
   $mended of them at leftover endpoints), $removed removed"
 
+# The clock trunk keeps the wires of its own stage while the rest is routed again.
+hold_trunk $block
+
 # The whole top is routed again, globally and in detail, as the routing stages do. Rerouting only the changed nets
 # stalled at run T10: the detailed router held 271 markers from its fourth iteration to its 64th, on the new cells'
 # nets and beside the supply straps nearest the partitions. Incremental global routing also stopped with GRT-0703
@@ -284,6 +288,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
   incr rounds
 }
+release_trunk
 set antennas [check_antennas -report_file $::env(STAGE_REPORT).antenna]
 
 if {![file exists $drc_report]} {

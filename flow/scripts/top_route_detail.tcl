@@ -1,19 +1,22 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
+source [file dirname [info script]]/top_trunk.tcl
 
-# The clock trunk's double-width rule serves the tree's wire estimate and global route, but detailed routing does not
-# converge with it: at run T9b the router's seventh iteration left 83 markers as its sixth had, 53 of them on the two
-# trunk nets (M5 shapes that must be rectangles where the wide wires meet the taps, and M6 shorts beside the supply
-# straps), and 3 more on a delay buffer's net with the tree builder's double-spacing rule. Every clock net with a
-# rule, the trunk and 225 of the tree builder's nets at run T9c, is routed in detail at the default width and
-# spacing, inside global route's guides.
+# The clock trunk keeps the wires of its own stage.
+hold_trunk [ord::get_db_block]
+
+# The tree builder's rule (double spacing) stays off the other clock nets in detailed routing: at run T9b the router's
+# seventh iteration left 83 markers as its sixth had, 53 of them on the trunk nets, then on their double-width rule,
+# and 3 on a delay buffer's net with the tree builder's rule. Those nets are routed at the default width and spacing
+# inside global route's guides.
 set relaxed {}
 foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     lappend relaxed [$net getName]
   }
 }
-puts "non-default rule taken off for detailed routing: [join $relaxed {, }]"
+puts "non-default rule taken off for detailed routing: [llength $relaxed] nets"
 
 set drc_report $::env(STAGE_REPORT).drc
 # The markers of every iteration, to see where a run stalls. Run T9c reached 25 markers at its sixth iteration and
@@ -30,6 +33,7 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(STAGE_REPORT).antenna
 
+release_trunk
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

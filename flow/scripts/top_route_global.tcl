@@ -1,6 +1,10 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
 source [file dirname [info script]]/top_clock_regions.tcl
+source [file dirname [info script]]/top_trunk.tcl
 source $::env(PART_VIEWS)/tci_part_latency.tcl
+
+set block [ord::get_db_block]
+hold_trunk $block
 
 # The spine's hold cells crowd M2 more than the partition's logic does, so the top holds it back less (runs T4 and T5).
 set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
@@ -11,12 +15,12 @@ pin_access
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(STAGE_REPORT).congestion -verbose
 
 estimate_parasitics -global_routing
+trunk_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
 # The clock nets' routes differ from the tree's wire estimate, so the taps are balanced again on global route's
-# parasitics before the last repair.
-set block [ord::get_db_block]
+# parasitics and the trunk's extracted ones before the last repair.
 set geometry [spine_geometry $block]
 report_clock_regions $block $geometry "global route"
 set ::env(BALANCE_ON_ROUTES) 1
@@ -42,6 +46,7 @@ global_route -end_incremental -allow_congestion
 # Legalization and rerouting after the first round took setup from +3 to -66 ps at run T6b, so a second round
 # repairs on the rerouted nets (-0.7 ps after it).
 estimate_parasitics -global_routing
+trunk_parasitics
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
@@ -56,9 +61,11 @@ check_placement -verbose
 check_antennas -report_file $::env(STAGE_REPORT).antenna
 
 estimate_parasitics -global_routing
+trunk_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
+release_trunk
 write_db $::env(STAGE_OUT)

@@ -1,0 +1,140 @@
+# The clock trunk's two nets are routed alone in their own stage and then held as they are. The detailed router
+# rips up and moves any regular net, whatever its wire type or dont_touch, so while other nets are routed the trunk
+# nets are made special, with their wires copied into special wires that the routers treat as fixed shapes. The
+# regular wire is detached meanwhile and attached again afterwards, so that extraction and the views see it.
+proc trunk_nets {block} {
+  set nets {}
+  foreach name {clk_root clk_trunk} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock trunk buffer $name not found"
+    }
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+  return $nets
+}
+
+# drawn width on a layer, under a path's non-default rule if it has one
+proc wire_width {rule layer} {
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      return [$layer_rule getWidth]
+    }
+  }
+  return [$layer getWidth]
+}
+
+# A via's other metal layer, which the path continues on.
+proc via_exit {via layer} {
+  set bottom [$via getBottomLayer]
+  if {[$bottom getName] eq [$layer getName]} {
+    return [$via getTopLayer]
+  }
+  return $bottom
+}
+
+# Copies a net's regular wire into one special wire, shape for shape. Segments carry half their width past each end
+# unless a point gives its own extension, as in DEF.
+proc copy_to_special {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set opcodes [dict create]
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT RULE END_DECODE} {
+    dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+  }
+  set layer ""
+  set rule NULL
+  set previous {}
+  set shapes 0
+  while {1} {
+    set opcode [$decoder next]
+    set name [expr {[dict exists $opcodes $opcode] ? [dict get $opcodes $opcode] : "OTHER"}]
+    switch -- $name {
+      END_DECODE {
+        break
+      }
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [$decoder getLayer]
+        set rule NULL
+        set previous {}
+      }
+      RULE {
+        set rule [[$decoder getRule] getNonDefaultRule]
+      }
+      POINT - POINT_EXT {
+        set half [expr {[wire_width $rule $layer] / 2}]
+        if {$name eq "POINT"} {
+          lassign [$decoder getPoint] x y
+          set extension $half
+        } else {
+          lassign [$decoder getPoint_ext] x y extension
+        }
+        if {[llength $previous]} {
+          lassign $previous px py pext
+          if {$px == $x} {
+            set low_ext [expr {$py < $y ? $pext : $extension}]
+            set high_ext [expr {$py < $y ? $extension : $pext}]
+            odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {min($py, $y) - $low_ext}] \
+              [expr {$x + $half}] [expr {max($py, $y) + $high_ext}] NONE
+          } else {
+            set low_ext [expr {$px < $x ? $pext : $extension}]
+            set high_ext [expr {$px < $x ? $extension : $pext}]
+            odb::dbSBox_create $swire $layer [expr {min($px, $x) - $low_ext}] [expr {$y - $half}] \
+              [expr {max($px, $x) + $high_ext}] [expr {$y + $half}] NONE
+          }
+          incr shapes
+        }
+        set previous [list $x $y $extension]
+      }
+      VIA - TECH_VIA {
+        set via [expr {$name eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $previous x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        set layer [via_exit $via $layer]
+        set previous [list $x $y [expr {[wire_width $rule $layer] / 2}]]
+        incr shapes
+      }
+      RECT {
+        lassign [$decoder getRect] x0 y0 x1 y1
+        lassign $previous x y
+        odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        incr shapes
+      }
+    }
+  }
+  return $shapes
+}
+
+set held_trunk {}
+
+proc hold_trunk {block} {
+  foreach net [trunk_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "clock trunk net [$net getName] has no wire, so the trunk stage has not run"
+    }
+    set shapes [copy_to_special $net]
+    $wire detach
+    $net setSpecial
+    lappend ::held_trunk [list $net $wire]
+    puts "clock trunk [$net getName] held as $shapes special shapes"
+  }
+}
+
+proc release_trunk {} {
+  foreach pair $::held_trunk {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  set ::held_trunk {}
+}
+
+# The trunk's parasitics from its own stage, applied after every estimate, which has no route for it.
+proc trunk_parasitics {} {
+  source $::env(TRUNK_MODEL)
+}

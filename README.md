@@ -100,6 +100,19 @@ partition, 16 grid SRAMs and 2 candidate buffers. On run T11 it wrote every view
 SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
 `make partition-pin-table` writes the pin order table (`doc/partition_pins.rst`) from the partition's abstract.
 
+## Not analysed
+
+Sign-off and the project's own checks leave the following out, and the SoC must cover them or accept them.
+
+- Crosstalk and noise. None of the installed timers has signal integrity, so no delay or glitch includes coupling.
+- Electromigration. No current-density check runs on signal, clock or supply wires.
+- Dynamic drop. Only the static drop at SS is analysed.
+- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows.
+- Extraction corners. The kit's extraction rules have one corner, and it serves both SS and FF.
+- SRAM timing. The SRAMs have typical-only views, used with a 10% derate.
+- The partition's timing inside the top. The top's sign-off and flow time the partitions from their Liberty views.
+  Only the flat run uses their netlists and SPEF.
+
 ## Open items
 
 `signoff/pending` is empty: nothing fails on release runs R1 and R2 at either level. What is still open:
