@@ -59,7 +59,7 @@ the top rests on its abstract views, so those figures are estimates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level and partition testbenches, and the overwrite models of both SRAMs |
-| `tests/` | workload candidates (`cases/`), the four-state reset check and the scan shift simulation |
+| `tests/` | workload candidates (`cases/`), the four-state reset check, the scan shift simulation and the batch control mutant proof |
 | `model/` | reference model in Python, Murphi models of the lane protocol |
 | `constraints/` | SDC of both levels, with the sign-off mode files |
 | `flow/` | synthesis settings, the OpenROAD stages of both levels, floorplan, flat timing and targets checks |
@@ -70,8 +70,8 @@ the top rests on its abstract views, so those figures are estimates.
 ## Building and testing
 
 Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys,
-KLayout, Verilator, Icarus Verilog, Python 3, Tcl (`tclsh`), and for `make model` the Debian package `rumur`. The
-ASAP7 platform of the flow is used as installed.
+KLayout, Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3, Tcl (`tclsh`), and for `make model` the Debian
+package `rumur`. The ASAP7 platform of the flow is used as installed.
 
 The test command, which CI runs on every landing:
 
@@ -79,9 +79,10 @@ The test command, which CI runs on every landing:
 
 It runs the sign-off tool's lock, design, bench, mutant and coverage checks at both levels, a comparison of the
 per-bank latency table (`doc/bank_latency.rst`) with the top-level bench's workload run, a four-state Icarus
-simulation in which every control output must be known after the resets, the partition's flow through detailed
-placement and the top's on views of that placed partition, the floorplan and scan checks of both placed databases, and
-the early constraint sign-off on each.
+simulation in which every control output must be known after the resets, the proof of the batch control mutant that
+the bench cannot catch (`make mutant-proof`), the partition's flow through detailed placement and the top's on views
+of that placed partition, the floorplan and scan checks of both placed databases, and the early constraint sign-off on
+each.
 
 `make` builds both levels to GDS with the hand-off views: the partition's LEF abstract and Liberty at SS, TT and FF
 (`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). `make signoff`
