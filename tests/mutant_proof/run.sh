@@ -7,7 +7,7 @@ out=${1:-$root/build/mutant_proof}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-for tool in python3 sby yosys yosys-smtbmc yices-smt2; do
+for tool in python3 sby yosys yosys-abc yosys-smtbmc yices-smt2; do
   command -v "$tool" >/dev/null || { echo "mutant_proof: $tool not found" >&2; exit 1; }
 done
 

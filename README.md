@@ -112,4 +112,5 @@ SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
 - Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
   router stalled at 83 markers (run T9b).
 - The mutant check leaves one survivor, which no port or register can show (records of runs T11 and R1).
+  `make mutant-proof` proves that its outputs equal the design's from reset, with the engine giving the done pulse.
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
