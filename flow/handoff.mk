@@ -4,6 +4,86 @@ PART_HANDOFF := $(addprefix $(BUILD)/tci_part/views/,tci_part.lef tci_part_ss.li
   $(addprefix $(PART_FINAL)/,tci_part.v tci_part.spef tci_part.gds tci_part.odb)
 TOP_HANDOFF := $(addprefix $(TOP_FINAL)/,tci_top.v tci_top.spef tci_top.gds tci_top.odb)
 
+# Liberty model of the top, one session a corner, with the partition's views inside
+TOP_MODEL_DIR := $(TOP_DIR)/model
+TOP_MODEL := $(addprefix $(TOP_MODEL_DIR)/,tci_top_ss.lib tci_top_tt.lib tci_top_ff.lib)
+
+$(TOP_DIR)/model.sha256: $(TOP_DIR)/6_final.sha256 $(PART_VIEW_FILES) FORCE
+	$(call top_stamp,$(TOP_DIR)/6_final.sha256 flow/scripts/top_model.tcl $(TOP_SDC) $(PART_VIEW_FILES))
+
+$(TOP_MODEL_DIR)/tci_top_%.lib: $(TOP_DIR)/model.sha256 $(TOP_FINAL)/tci_top.odb
+	@mkdir -p $(TOP_DIR)/logs
+	MODEL_CORNER=$* STAGE_IN=$(TOP_FINAL)/tci_top.odb SPEF=$(TOP_FINAL)/tci_top.spef PART_VIEWS=$(PART_VIEWS) \
+	  TOP_SDC=$(TOP_SDC) MODEL_DIR=$(@D) THREADS=$(THREADS) \
+	  /usr/bin/time -f 'model_$* %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/top_model.tcl > $(TOP_DIR)/logs/model_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/model_$*.log; exit 1; }
+	grep -E '^tci_top $*:' $(TOP_DIR)/logs/model_$*.log
+
+$(TOP_MODEL_DIR)/tci_top_%_reference.tcl: $(TOP_MODEL_DIR)/tci_top_%.lib ;
+
+.PHONY: top-model
+top-model: $(TOP_MODEL)
+
+# The top's Liberty model timed with the top's constraints against the flat run, group by group of ports, at SS and
+# FF in func, for scan also in shift, and at TT against a flat func session of its own. The negative control raises
+# one input's setup in the SS model and must fail on that input's group.
+TOP_MODEL_CHECK := $(BUILD)/top_model
+TOP_MODEL_GROUPS := grid candidates results axi resets scan
+
+# The model's slack less the flat slack, in ps, may lie from the first figure below zero to the second above it. The
+# model's values leave out the 5% derate that the flat run puts on the clock insertion and on the data path inside
+# the block, which is at most about as long as the insertion, so the model reads up to 10% of the late insertion
+# optimistic (50, 36 and 28 ps at SS, TT and FF). The flat run also counts the budgets from a register chosen among
+# the partitions' as well, up to 17 ps later than the top's own, which moves a group either way. Partition views in
+# place of netlists and the ideal edges behind the model's values leave a few ps more.
+TOP_MODEL_TOLERANCES := ss {25 70} tt {25 55} ff {25 45}
+
+# grid_data[96] sets the grid group's worst setup in the SS model, and 100 ps more puts it below the flat figure by
+# more than the 25 ps allowed
+TOP_MODEL_RAISED_PIN := grid_data[96]
+TOP_MODEL_RAISE := 100
+
+# mode, corner, model, report
+define top_model_timing
+	MODEL=$(3) MODEL_REFERENCE=$(TOP_MODEL_DIR)/tci_top_$(2)_reference.tcl MODEL_SDC=$(FLAT_SDC_$(1)) MODEL_MODE=$(1) \
+	  MODEL_CORNER=$(2) MODEL_REPORT=$(4) THREADS=1 \
+	  sta -no_init -no_splash -exit flow/scripts/top_model_timing.tcl > $(basename $(4)).log 2>&1 \
+	  || { tail -n 20 $(basename $(4)).log; exit 1; }
+endef
+
+# mode, corner, model report, flat report, groups
+top_model_comparison = '$(1) $(2) $(3) $(4) {$(5)}'
+
+.PHONY: top-model-check
+top-model-check: $(TOP_MODEL) $(TOP_MODEL:.lib=_reference.tcl)
+	rm -rf $(TOP_MODEL_CHECK)
+	mkdir -p $(TOP_MODEL_CHECK)/raised
+	-$(MAKE) --no-print-directory flat-timing
+	-$(MAKE) --no-print-directory FLAT_DIR=$(TOP_MODEL_CHECK)/flat FLAT_SESSIONS=func_tt $(TOP_MODEL_CHECK)/flat/func_tt.line
+	-cat $(TOP_MODEL_CHECK)/flat/func_tt.line
+	$(call top_model_timing,func,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(TOP_MODEL_CHECK)/func_ss.rpt)
+	$(call top_model_timing,func,tt,$(TOP_MODEL_DIR)/tci_top_tt.lib,$(TOP_MODEL_CHECK)/func_tt.rpt)
+	$(call top_model_timing,func,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(TOP_MODEL_CHECK)/func_ff.rpt)
+	$(call top_model_timing,shift,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(TOP_MODEL_CHECK)/shift_ss.rpt)
+	$(call top_model_timing,shift,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(TOP_MODEL_CHECK)/shift_ff.rpt)
+	tclsh flow/scripts/top_model_compare.tcl '$(TOP_MODEL_TOLERANCES)' \
+	  $(call top_model_comparison,func,ss,$(TOP_MODEL_CHECK)/func_ss.rpt,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_GROUPS)) \
+	  $(call top_model_comparison,func,tt,$(TOP_MODEL_CHECK)/func_tt.rpt,$(TOP_MODEL_CHECK)/flat/func_tt_ports.rpt,$(TOP_MODEL_GROUPS)) \
+	  $(call top_model_comparison,func,ff,$(TOP_MODEL_CHECK)/func_ff.rpt,$(FLAT_DIR)/func_ff_ports.rpt,$(TOP_MODEL_GROUPS)) \
+	  $(call top_model_comparison,shift,ss,$(TOP_MODEL_CHECK)/shift_ss.rpt,$(FLAT_DIR)/shift_ss_ports.rpt,scan) \
+	  $(call top_model_comparison,shift,ff,$(TOP_MODEL_CHECK)/shift_ff.rpt,$(FLAT_DIR)/shift_ff_ports.rpt,scan) \
+	  > $(TOP_MODEL_CHECK)/top_model_check.rpt; \
+	status=$$?; cat $(TOP_MODEL_CHECK)/top_model_check.rpt; exit $$status
+	tclsh flow/scripts/liberty_raise_setup.tcl $(TOP_MODEL_DIR)/tci_top_ss.lib $(TOP_MODEL_CHECK)/raised/tci_top_ss.lib \
+	  '$(TOP_MODEL_RAISED_PIN)' $(TOP_MODEL_RAISE)
+	$(call top_model_timing,func,ss,$(TOP_MODEL_CHECK)/raised/tci_top_ss.lib,$(TOP_MODEL_CHECK)/raised/func_ss.rpt)
+	! tclsh flow/scripts/top_model_compare.tcl '$(TOP_MODEL_TOLERANCES)' \
+	  $(call top_model_comparison,func,ss,$(TOP_MODEL_CHECK)/raised/func_ss.rpt,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_GROUPS)) \
+	  > $(TOP_MODEL_CHECK)/raised/top_model_check.rpt
+	grep -E '^ss func  grid .* setup .* FAIL ' $(TOP_MODEL_CHECK)/raised/top_model_check.rpt
+	@echo "top-model-check: the SS model with $(TOP_MODEL_RAISED_PIN) raised by $(TOP_MODEL_RAISE) ps fails as it must"
+
 # The placed partition's views have ideal clocks and are for CI only, so they are refused before anything is built.
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(PART_VIEW_STAGE),final)
@@ -34,7 +114,7 @@ endef
 
 # The flat timing reports are handed off as they are, met or not: their summary line says which.
 .PHONY: handoff
-handoff: $(PART_HANDOFF) $(TOP_HANDOFF) flow/scripts/partition_pin_table.py flow/check_top_gds.py \
+handoff: $(PART_HANDOFF) $(TOP_HANDOFF) $(TOP_MODEL) flow/scripts/partition_pin_table.py flow/check_top_gds.py \
   flow/scripts/write_mode_sdc.tcl flow/scripts/write_top_lef.tcl flow/scripts/handoff_drop.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tci_part $(HANDOFF)/tci_top $(HANDOFF)/flat_timing $(HANDOFF)/logs
@@ -44,7 +124,7 @@ handoff: $(PART_HANDOFF) $(TOP_HANDOFF) flow/scripts/partition_pin_table.py flow
 	$(call mode_sdc,tci_part,$(PART_FINAL)/tci_part.odb,$(PART_FINAL)/tci_part.spef,func,$(HANDOFF)/tci_part/tci_part_func.sdc)
 	$(call mode_sdc,tci_part,$(PART_FINAL)/tci_part.odb,$(PART_FINAL)/tci_part.spef,shift,$(HANDOFF)/tci_part/tci_part_shift.sdc)
 	python3 flow/scripts/partition_pin_table.py $(HANDOFF)/tci_part/tci_part.lef $(HANDOFF)/tci_part/partition_pins.rst
-	cp $(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.gds $(HANDOFF)/tci_top/
+	cp $(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.gds $(TOP_MODEL) $(HANDOFF)/tci_top/
 	for corner in ss ff; do cp $(TOP_FINAL)/tci_top.spef $(HANDOFF)/tci_top/tci_top_$$corner.spef; done
 	$(call mode_sdc,tci_top,$(TOP_FINAL)/tci_top.odb,$(TOP_FINAL)/tci_top.spef,func,$(HANDOFF)/tci_top/tci_top_func.sdc)
 	$(call mode_sdc,tci_top,$(TOP_FINAL)/tci_top.odb,$(TOP_FINAL)/tci_top.spef,shift,$(HANDOFF)/tci_top/tci_top_shift.sdc)

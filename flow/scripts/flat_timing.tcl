@@ -7,12 +7,14 @@ set corner $::env(FLAT_CORNER)
 set session ${mode}_$corner
 set report [file join $::env(FLAT_DIR) $session.rpt]
 set paths [file join $::env(FLAT_DIR) ${session}_paths.rpt]
-set checks [expr {$corner eq "ss" ? {max min} : {min}}]
+set ports_report [file join $::env(FLAT_DIR) ${session}_ports.rpt]
+file delete $ports_report
+set checks [expr {$corner eq "ff" ? {min} : {max min}}]
 set check_name {max setup min hold}
 
 # Every library file is named by its release, because the kit holds two releases of SIMPLE RVT FF.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set kit_corner [dict get {ss SS ff FF} $corner]
+set kit_corner [dict get {ss SS tt TT ff FF} $corner]
 set libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
@@ -235,6 +237,19 @@ foreach check $checks {
   }
 }
 puts $out ""
+
+# top ports by interface, and the registers that their budgets count from
+source [file join [file dirname [info script]] port_groups.tcl]
+report_port_groups $ports_report "Top ports, flat, $mode mode, [string toupper $corner] corner (ps)" $checks
+set ports_out [open $ports_report a]
+foreach clock {clk axi_clk} {
+  foreach key [lsort [array names ::clock_arrival::chosen $clock,*]] {
+    set pin $::clock_arrival::chosen($key)
+    puts $ports_out [format "  reference %-8s %9.1f %9.1f  %s" $clock [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+close $ports_out
 
 # clock arrival, late and rising, at the registers on each side of the request and response ports
 proc clock_pins {pins} {
