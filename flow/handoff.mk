@@ -20,53 +20,61 @@ $(TOP_MODEL_DIR)/tci_top_%.lib: $(TOP_DIR)/model.sha256 $(TOP_FINAL)/tci_top.odb
 	  || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/model_$*.log; exit 1; }
 	grep -E '^tci_top $*:' $(TOP_DIR)/logs/model_$*.log
 
-$(TOP_MODEL_DIR)/tci_top_%_reference.tcl: $(TOP_MODEL_DIR)/tci_top_%.lib ;
-
 .PHONY: top-model
 top-model: $(TOP_MODEL)
 
-# The top's Liberty model timed with the top's constraints against the flat run, group by group of ports, at SS and
-# FF in func, for scan also in shift, and at TT against a flat func session of its own. The negative control raises
-# one input's setup in the SS model and must fail on that input's group.
+# The top's Liberty model timed with the flat run's constraints, driver, derates and uncertainty, and compared with
+# the flat run group by group of ports, at SS and FF in func, for scan also in shift, and at TT against a flat func
+# session of its own. top-model-compare takes the flat reports as they stand, so that the hand-off, which has just
+# run flat-timing, does not run it twice.
 TOP_MODEL_CHECK := $(BUILD)/top_model
 TOP_MODEL_GROUPS := grid candidates results axi resets scan
 
-# The model's slack less the flat slack, in ps, may lie from the first figure below zero to the second above it. The
-# model's values leave out the 5% derate that the flat run puts on the clock insertion and on the data path inside
-# the block, which is at most about as long as the insertion, so the model reads up to 10% of the late insertion
-# optimistic (50, 36 and 28 ps at SS, TT and FF). The flat run also counts the budgets from a register chosen among
-# the partitions' as well, up to 17 ps later than the top's own, which moves a group either way. Partition views in
-# place of netlists and the ideal edges behind the model's values leave a few ps more.
-TOP_MODEL_TOLERANCES := ss {25 70} tt {25 55} ff {25 45}
+# The model's slack less the flat slack, in ps, may lie from the first figure below zero to the second above it.
+# Both analyses count from the same reference arrival and carry the same driver, derates and uncertainty, and the
+# model's setup and hold values hold the top's own derates, so what is left comes from the ideal edges behind the
+# model. It is written with an ideal edge at clk, while the BUFx2 driver gives the flat clk_root a 23 ps edge, which
+# makes it 8 ps slower late and 6 ps early at SS. A hold check therefore reads up to 8 ps high, and a setup check
+# reads up to 6 ps low, less the up to 7 ps that the driver's 39 ps edge adds to the first cell behind an input.
+# The figures scale with the corner's delays, by about 0.7 at TT and 0.5 at FF.
+#
+# The scan group has two limits of its own. The model holds one clock-to-output delay an edge, the late one, so the
+# hold at scan_out[0] reads the spread between its longest and shortest path (33, 21 and 15 ps at SS, TT and FF).
+# scan_in enters the partitions directly, and the partition views' own setup values hold no derate for the clock
+# and data paths inside the partition (16 and 10 ps at SS and TT).
+TOP_MODEL_TOLERANCES := ss {8 10} tt {6 7} ff {5 6} {ss scan setup} {8 19} {tt scan setup} {6 12} \
+  {ss scan hold} {8 36} {tt scan hold} {6 23} {ff scan hold} {5 17}
 
-# grid_data[96] sets the grid group's worst setup in the SS model, and 100 ps more puts it below the flat figure by
-# more than the 25 ps allowed
+# grid_data[96] sets the grid group's worst setup at SS, and 15 ps more setup there puts the group just below the
+# band.
 TOP_MODEL_RAISED_PIN := grid_data[96]
-TOP_MODEL_RAISE := 100
+TOP_MODEL_RAISE := 15
 
-# mode, corner, model, report
+# mode, corner, model, flat ports report for the reference arrival, report
 define top_model_timing
-	MODEL=$(3) MODEL_REFERENCE=$(TOP_MODEL_DIR)/tci_top_$(2)_reference.tcl MODEL_SDC=$(FLAT_SDC_$(1)) MODEL_MODE=$(1) \
-	  MODEL_CORNER=$(2) MODEL_REPORT=$(4) THREADS=1 \
-	  sta -no_init -no_splash -exit flow/scripts/top_model_timing.tcl > $(basename $(4)).log 2>&1 \
-	  || { tail -n 20 $(basename $(4)).log; exit 1; }
+	MODEL=$(3) MODEL_REFERENCE=$(4) MODEL_SDC=$(FLAT_SDC_$(1)) MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_REPORT=$(5) \
+	  THREADS=1 sta -no_init -no_splash -exit flow/scripts/top_model_timing.tcl > $(basename $(5)).log 2>&1 \
+	  || { tail -n 20 $(basename $(5)).log; exit 1; }
 endef
 
 # mode, corner, model report, flat report, groups
 top_model_comparison = '$(1) $(2) $(3) $(4) {$(5)}'
 
-.PHONY: top-model-check
-top-model-check: $(TOP_MODEL) $(TOP_MODEL:.lib=_reference.tcl)
+.PHONY: top-model-check top-model-compare
+top-model-check:
+	-$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory top-model-compare
+
+top-model-compare: $(TOP_MODEL)
 	rm -rf $(TOP_MODEL_CHECK)
 	mkdir -p $(TOP_MODEL_CHECK)/raised
-	-$(MAKE) --no-print-directory flat-timing
 	-$(MAKE) --no-print-directory FLAT_DIR=$(TOP_MODEL_CHECK)/flat FLAT_SESSIONS=func_tt $(TOP_MODEL_CHECK)/flat/func_tt.line
 	-cat $(TOP_MODEL_CHECK)/flat/func_tt.line
-	$(call top_model_timing,func,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(TOP_MODEL_CHECK)/func_ss.rpt)
-	$(call top_model_timing,func,tt,$(TOP_MODEL_DIR)/tci_top_tt.lib,$(TOP_MODEL_CHECK)/func_tt.rpt)
-	$(call top_model_timing,func,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(TOP_MODEL_CHECK)/func_ff.rpt)
-	$(call top_model_timing,shift,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(TOP_MODEL_CHECK)/shift_ss.rpt)
-	$(call top_model_timing,shift,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(TOP_MODEL_CHECK)/shift_ff.rpt)
+	$(call top_model_timing,func,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_CHECK)/func_ss.rpt)
+	$(call top_model_timing,func,tt,$(TOP_MODEL_DIR)/tci_top_tt.lib,$(TOP_MODEL_CHECK)/flat/func_tt_ports.rpt,$(TOP_MODEL_CHECK)/func_tt.rpt)
+	$(call top_model_timing,func,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(FLAT_DIR)/func_ff_ports.rpt,$(TOP_MODEL_CHECK)/func_ff.rpt)
+	$(call top_model_timing,shift,ss,$(TOP_MODEL_DIR)/tci_top_ss.lib,$(FLAT_DIR)/shift_ss_ports.rpt,$(TOP_MODEL_CHECK)/shift_ss.rpt)
+	$(call top_model_timing,shift,ff,$(TOP_MODEL_DIR)/tci_top_ff.lib,$(FLAT_DIR)/shift_ff_ports.rpt,$(TOP_MODEL_CHECK)/shift_ff.rpt)
 	tclsh flow/scripts/top_model_compare.tcl '$(TOP_MODEL_TOLERANCES)' \
 	  $(call top_model_comparison,func,ss,$(TOP_MODEL_CHECK)/func_ss.rpt,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_GROUPS)) \
 	  $(call top_model_comparison,func,tt,$(TOP_MODEL_CHECK)/func_tt.rpt,$(TOP_MODEL_CHECK)/flat/func_tt_ports.rpt,$(TOP_MODEL_GROUPS)) \
@@ -77,7 +85,7 @@ top-model-check: $(TOP_MODEL) $(TOP_MODEL:.lib=_reference.tcl)
 	status=$$?; cat $(TOP_MODEL_CHECK)/top_model_check.rpt; exit $$status
 	tclsh flow/scripts/liberty_raise_setup.tcl $(TOP_MODEL_DIR)/tci_top_ss.lib $(TOP_MODEL_CHECK)/raised/tci_top_ss.lib \
 	  '$(TOP_MODEL_RAISED_PIN)' $(TOP_MODEL_RAISE)
-	$(call top_model_timing,func,ss,$(TOP_MODEL_CHECK)/raised/tci_top_ss.lib,$(TOP_MODEL_CHECK)/raised/func_ss.rpt)
+	$(call top_model_timing,func,ss,$(TOP_MODEL_CHECK)/raised/tci_top_ss.lib,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_CHECK)/raised/func_ss.rpt)
 	! tclsh flow/scripts/top_model_compare.tcl '$(TOP_MODEL_TOLERANCES)' \
 	  $(call top_model_comparison,func,ss,$(TOP_MODEL_CHECK)/raised/func_ss.rpt,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_GROUPS)) \
 	  > $(TOP_MODEL_CHECK)/raised/top_model_check.rpt
@@ -136,4 +144,6 @@ handoff: $(PART_HANDOFF) $(TOP_HANDOFF) $(TOP_MODEL) flow/scripts/partition_pin_
 	cp $(FLAT_DIR)/*.rpt $(HANDOFF)/flat_timing/
 	$(call drop_report,tci_part)
 	$(call drop_report,tci_top)
+	$(MAKE) --no-print-directory top-model-compare
+	cp $(TOP_MODEL_CHECK)/top_model_check.rpt $(HANDOFF)/tci_top/tci_top_model_check.rpt
 	@echo "handoff: $(HANDOFF)"; tail -n 1 $(HANDOFF)/flat_timing/flat_timing.rpt

@@ -1,5 +1,6 @@
 # usage: tclsh top_model_compare.tcl TOLERANCES COMPARISON...
-# TOLERANCES is a dict of corner to {below above}, the model's slack less the flat slack allowed on each side.
+# TOLERANCES is a dict of corner, or of corner, group and check, to {below above}, the model's slack less the flat
+# slack allowed on each side. The more particular entry wins.
 # Each COMPARISON is a list: mode, corner, model report, flat report, groups.
 
 lassign $argv tolerances
@@ -56,7 +57,6 @@ set failures 0
 foreach comparison $comparisons {
   lassign $comparison mode corner model_report flat_report groups
   set checks [expr {$corner eq "ff" ? {hold} : {setup hold}}]
-  lassign [dict get $tolerances $corner] below above
   set reports {}
   set problem ""
   foreach {side path} [list model $model_report flat $flat_report] {
@@ -70,6 +70,8 @@ foreach comparison $comparisons {
     foreach group $groups {
       incr rows
       set line [format "%-2s %-5s %-10s %-5s" $corner $mode $group $check]
+      set key [expr {[dict exists $tolerances "$corner $group $check"] ? "$corner $group $check" : $corner}]
+      lassign [dict get $tolerances $key] below above
       if {$problem ne ""} {
         puts "$line   FAIL ($problem)"
         incr failures

@@ -73,16 +73,27 @@ foreach line [split $messages \n] {
   }
 }
 set_propagated_clock [all_clocks]
-source $::env(MODEL_REFERENCE)
+
+# The port budgets count from the clock arrival at a reference register, late for setup and early for hold, and the
+# model holds no register. The arrivals are taken from the flat run's report, so that both analyses count from the
+# same register and the same time. Each path's slack is moved by the arrival of the clock of the port's delay,
+# because a port path can be launched or captured in the other clock.
+set file [open $::env(MODEL_REFERENCE)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^  reference +(\S+) +(-?\d+\.\d) +(-?\d+\.\d) +(\S+)$} $line -> clock early late register]} {
+    if {[info exists model_reference($clock)]} {
+      error "$::env(MODEL_REFERENCE) gives two reference registers for $clock"
+    }
+    set model_reference($clock) [list $register $early $late]
+  }
+}
+close $file
 foreach clock {clk axi_clk} {
   if {![info exists model_reference($clock)]} {
     error "$::env(MODEL_REFERENCE) gives no reference arrival for $clock"
   }
 }
 
-# The port budgets of the top count from the arrival at its reference register of the port's clock, late for setup
-# and early for hold, and the model holds no such register. Each path's slack is therefore moved by that arrival,
-# taken by the clock of the port's delay, because a port path can be launched or captured in the other clock.
 proc reference_correction {direction check end} {
   set clock [get_property $end [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
   lassign $::model_reference([get_name $clock]) register early late
