@@ -1,7 +1,11 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
 source [file dirname [info script]]/top_trunk.tcl
 
-# The clock trunk keeps the wires of its own stage.
+# The clock trunk keeps the wires of its own stage. Its guides from that stage go, since the router reads the guides
+# of special nets too and stops on them (DRT-0218).
+foreach net [trunk_nets [ord::get_db_block]] {
+  $net clearGuides
+}
 hold_trunk [ord::get_db_block]
 
 # The tree builder's rule (double spacing) stays off the other clock nets in detailed routing: at run T9b the router's
