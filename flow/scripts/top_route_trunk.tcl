@@ -63,6 +63,9 @@ if {$markers > 0} {
   error "the trunk's detailed route left $markers markers, see $drc_report"
 }
 
+# written ahead of extraction, which drops the router's patches
+write_db $::env(STAGE_OUT)
+
 # The trunk's own parasitics, extracted while it is the only routed net, as a pi model at each driver and an Elmore
 # delay to each load. Later stages apply the model after every estimate, since reading a SPEF for two nets drops the
 # estimates of all the others.
@@ -105,5 +108,3 @@ foreach net $trunk {
       [get_property $pin slew_max]]
   }
 }
-
-write_db $::env(STAGE_OUT)
