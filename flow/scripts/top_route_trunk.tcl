@@ -45,6 +45,9 @@ foreach net $aside {
   $net clearSpecial
 }
 
+# The database keeps the layers of the last set_routing_layers, and the local trees are routed on M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 if {![file exists $drc_report]} {
   error "the router wrote no marker report"
 }
