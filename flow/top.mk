@@ -156,12 +156,30 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.sha256 $(TOP_DIR)/5_3_fill.odb
 	  || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
 	grep -E '^(before|after|eco)' $(TOP_DIR)/logs/5_4_eco.log
 
-$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+# The ECO stage's reroute moves setup by up to 15 ps either way (T11: +5.1 to +3.6 ps, T12: +6.7 to -7.9 ps), so
+# threshold-voltage swaps on the rerouted extraction follow, as in the partition's ECO. A swap keeps the cell's
+# footprint and pins, so no wire changes.
+$(TOP_DIR)/5_5_swap.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/part_eco.tcl flow/scripts/part_eco_apply.tcl $(TOP_COMMON))
 
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_4_eco.odb
+$(TOP_DIR)/5_5_swap.odb: $(TOP_DIR)/5_5_swap.sha256 $(TOP_DIR)/5_4_eco.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_4_eco.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SPEF_IN=$(TOP_DIR)/5_4_eco.spef SWAPS_OUT=$(TOP_DIR)/5_5_swap.swaps \
+	  $(top_eco_env) /usr/bin/time -f '5_5_swap %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/part_eco.tcl > $(TOP_DIR)/logs/5_5_swap.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/5_5_swap.log; exit 1; }
+	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SWAPS_IN=$(TOP_DIR)/5_5_swap.swaps STAGE_OUT=$@ $(top_eco_env) \
+	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(TOP_DIR)/logs/5_5_apply.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/5_5_apply.log; exit 1; }
+	grep -E '^(before|after|hold)' $(TOP_DIR)/logs/5_5_swap.log
+	grep -E 'cells swapped' $(TOP_DIR)/logs/5_5_apply.log
+
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_5_swap.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_5_swap.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_5_swap.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	STAGE_IN=$(TOP_DIR)/5_5_swap.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
 	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
 	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \

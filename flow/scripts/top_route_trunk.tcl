@@ -6,6 +6,10 @@ source $::env(PART_VIEWS)/tci_part_latency.tcl
 set block [ord::get_db_block]
 set trunk [trunk_nets $block]
 
+# Supply pins first, since later stages' global_connect skips dont_touch cells, and the balance's delay buffers on
+# the trunk were added after the tree stage's connection.
+global_connect
+
 # The trunk's buffers and their loads stay where they are from here on, and no repair resizes or buffers them, since
 # their wires are drawn to those pins.
 foreach net $trunk {

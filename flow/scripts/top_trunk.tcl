@@ -45,6 +45,15 @@ proc copy_to_special {net} {
   foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT RULE END_DECODE} {
     dict set opcodes [set ::odb::dbWireDecoder_$name] $name
   }
+  # The decoder returns a patch's offsets only through output arguments, which Tcl cannot pass, so they are read
+  # from the wire's own words, where a rectangle (opcode 14) is followed by three operands.
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set rect_index 0
   set layer ""
   set rule NULL
   set previous {}
@@ -98,12 +107,16 @@ proc copy_to_special {net} {
         incr shapes
       }
       RECT {
-        lassign [$decoder getRect] x0 y0 x1 y1
+        lassign [lindex $rects $rect_index] x0 y0 x1 y1
+        incr rect_index
         lassign $previous x y
         odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
         incr shapes
       }
     }
+  }
+  if {$rect_index != [llength $rects]} {
+    error "[$net getName]: $rect_index patches decoded against [llength $rects] in the wire"
   }
   return $shapes
 }
