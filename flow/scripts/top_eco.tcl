@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_IN)
 }
+
+# The port budgets count from a register at the mean clock arrival, chosen when the constraints are read. Read ahead
+# of the parasitics they take a register that is at the mean only on ideal wires: at run T12 the flow read -0.0 ps of
+# hold at FF where sign-off read -8.6 ps (cand_data[96]). They are read again on the routed extraction.
+read_sdc $::env(TOP_SDC)
 require_constrained
 
 proc report_slack {label} {
