@@ -297,3 +297,49 @@ The changed floorplan section was given with the requirements to a reviewer who 
      - minor
      - Text corrected.
      - Setup of the candidate write path in run T8.
+
+Review of release 1.0 for hand-off
+----------------------------------
+
+These rows come from reading release 1.0 as the chip team that receives it would, without running its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The specification gave both clock trunk nets a rule of twice the width and spacing, but the released top routed
+       every clock net at the default rule. Run T9c had taken the rules off after the router stalled on the trunk (M5
+       shapes that must be rectangles, M6 shorts beside the supply straps).
+     - serious
+     - The trunk is routed alone on M6 and M7 in a stage of its own, at 0.16 um width and 0.072 um spacing (0.064 um
+       is not a legal width on those layers), and held as fixed shapes while every other net is routed. The balance
+       on global route uses the trunk's extracted parasitics.
+     - The trunk stage's own route and report (0 markers, arrival and slew at each trunk load, run T12), then the
+       full route, the ECO stage and sign-off of runs T12 and R3.
+   * - H2
+     - Integration had no timing model of the top and had to time a 44,000-cell block from its netlist and SPEF.
+     - minor
+     - A Liberty model of ``tci_top`` at SS, TT and FF, written from the routed top with the partitions' views inside
+       and handed off by ``make handoff``.
+     - ``make top-model-check`` (run by the hand-off): every port group's worst setup and hold slack on the model
+       against the flat run, within a stated band, and a model with one input's setup raised by 15 ps fails.
+   * - H3
+     - What sign-off does not analyse was spread over several documents.
+     - minor
+     - One list in the README and one in the integration notes.
+     - Not applicable.
+   * - H4
+     - The one surviving mutant (``state == BATCH`` stuck at 1 in the batch control's cycle counter) was only argued
+       unobservable. The argument has a gap at the unit's own ports, since a done pulse outside a batch changes the
+       count.
+     - minor
+     - None in the design. The mutant is proved equal to the design from reset, with the done pulse produced by the
+       real engine.
+     - ``make mutant-proof`` in CI: k-induction proves every output equal, and the stuck-at-0 control and a free
+       done pulse each give a counterexample.

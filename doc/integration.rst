@@ -8,8 +8,8 @@ integration receives into ``build/handoff``:
 - ``tci_part``: LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF, GDS, the constraints of each mode, the pin
   order table and the static drop report.
 - ``tci_top``: netlist, SPEF, GDS with the four partitions and all 18 SRAMs merged (checked by a KLayout script for
-  four placements of ``tci_part``, 16 grid SRAMs and 2 candidate buffers), LEF abstract, the constraints of each mode
-  and the static drop report.
+  four placements of ``tci_part``, 16 grid SRAMs and 2 candidate buffers), LEF abstract, Liberty model at SS, TT and
+  FF with its check against the flat run, the constraints of each mode and the static drop report.
 - ``flat_timing``: the flat timing of the top with all four placed partitions at SS and FF in both modes: a summary,
   the partition boundary slacks, the clock arrival at the crossing registers and by level, and the worst paths.
 
@@ -17,8 +17,18 @@ The kit's extraction rules have one corner, so the SPEF is one file, given under
 of each mode are written by OpenSTA from the routed database with the committed mode file read: they stand alone,
 with the port budgets as delays against a named register clock pin at the registers' mean arrival (SS), in place of
 the committed files' call to the sign-off's helper. OpenSTA writes the 5% derates as one setting for every kind of
-delay, and the written files have not been compared with the committed ones path by path. The top has no Liberty view
-of its own, so the SoC times it from its netlist and SPEF.
+delay, and the written files have not been compared with the committed ones path by path.
+
+The top's Liberty model is written by OpenSTA from the routed top with the partitions' views inside, one corner a
+session, without a driving cell, derates or uncertainty, so the SoC applies its own. OpenSTA derates delay arcs only,
+so the model's setup and hold values already hold the top's 5% on-chip variation, measured path by path, and the SoC
+should derate only its clock-to-output arcs. Each output has one clock-to-output delay an edge, the late one, so a
+hold check at an output reads optimistic (by 33 ps at ``scan_out[0]`` at SS). The scan inputs enter the partitions
+directly, and the partition views' setup values hold no derate, so the model reads up to 16 ps more setup slack there
+at SS than the flat run. ``make top-model-check``, which the hand-off runs, times the model with the flat run's
+constraints and compares the worst setup and hold slack of each port group with the flat run at SS, TT and FF. The
+model must lie within 8 ps below and 10 ps above the flat slack at SS (6 and 7 at TT, 5 and 6 at FF), with wider
+allowances for the two scan limits above, and a model with 15 ps more setup on one grid input must fail.
 
 Release 1.0 (commit 1ffe34c) is signed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both levels,
 the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the targets script

@@ -505,3 +505,9 @@ The routed partition's last setup and hold misses are closed by an ECO on its fi
 threshold voltage of cells. A cell keeps its footprint and pins in every flavour, so no wire moves. Setup takes faster
 flavours on the failing paths. Hold takes a faster flavour on the last clock buffer ahead of the capturing register,
 as long as setup stays met, because the flip-flops are RVT already and faster flip-flops need more hold.
+
+The top's ECO stage repairs setup and hold and then routes the whole top again, which moves setup by up to 15 ps
+either way. The same threshold-voltage swaps then follow on the rerouted extraction, with the hold delay cells kept
+as they are, since the resizer counts a delay cell and a buffer of the same size as flavours of one cell. Both
+stages read the constraints again once the extraction is loaded, because the port budgets count from the register
+nearest the mean clock arrival, and that register is chosen when the constraints are read.
