@@ -161,13 +161,13 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.sha256 $(TOP_DIR)/5_3_fill.odb
 # footprint and pins, so no wire changes.
 $(TOP_DIR)/5_5_swap.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
 	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/part_eco.tcl flow/scripts/part_eco_apply.tcl \
-	  flow/scripts/top_swap_open.tcl flow/scripts/check_swaps.tcl $(TOP_COMMON))
+	  flow/scripts/top_swap.tcl flow/scripts/top_swap_open.tcl flow/scripts/check_swaps.tcl $(TOP_COMMON))
 
 $(TOP_DIR)/5_5_swap.odb: $(TOP_DIR)/5_5_swap.sha256 $(TOP_DIR)/5_4_eco.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SPEF_IN=$(TOP_DIR)/5_4_eco.spef SWAPS_OUT=$(TOP_DIR)/5_5_swap.swaps \
 	  $(top_eco_env) OPEN_SCRIPT=top_swap_open.tcl /usr/bin/time -f '5_5_swap %e s' -a -o $(TOP_DIR)/runtime.txt \
-	  openroad -no_init -exit flow/scripts/part_eco.tcl > $(TOP_DIR)/logs/5_5_swap.log 2>&1 \
+	  openroad -no_init -exit flow/scripts/top_swap.tcl > $(TOP_DIR)/logs/5_5_swap.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/5_5_swap.log; exit 1; }
 	tclsh flow/scripts/check_swaps.tcl $(TOP_DIR)/logs/5_5_swap.log
 	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SWAPS_IN=$(TOP_DIR)/5_5_swap.swaps STAGE_OUT=$@ $(top_eco_env) \
