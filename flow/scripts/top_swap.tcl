@@ -57,6 +57,56 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
+# The reroute can lengthen a net past what the ECO stage repaired: at run R3 a BUFx2 at the south edge drove
+# cand_data[17] some 135 um north to its register at 350 ps of slew at SS, over the 320 ps limit. The driver of each
+# pin over the limit takes a faster flavour, kept only while setup and hold stay met.
+proc slew_violators {} {
+  set report [file rootname $::env(SWAPS_OUT)]_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+for {set round 0} {$round < 10} {incr round} {
+  set violators [slew_violators]
+  if {![llength $violators]} break
+  set changed 0
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set swap [faster $master]
+    if {$swap eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      puts "slew at $name: no swap left on [get_full_name $cell] ($master)"
+      continue
+    }
+    set setup [worst max]
+    set hold [worst min]
+    set slew [get_property $pin slew_max]
+    replace_cell $cell $swap
+    if {[worst max] < min(0.0, $setup) || [worst min] < min(0.0, $hold) || [get_property $pin slew_max] >= $slew} {
+      replace_cell $cell $master
+      puts "slew at $name: [get_full_name $cell] to $swap undone"
+      continue
+    }
+    puts [format "slew at %s: %s %s to %s, %.1f to %.1f ps" $name [get_full_name $cell] $master $swap $slew \
+      [get_property $pin slew_max]]
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "slew: [llength [slew_violators]] pins over the limit"
+
 set swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
