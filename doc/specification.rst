@@ -263,7 +263,9 @@ layers' width table allows 0.032 um and then 0.16 um, so twice the default width
 0.072 um is the kit's spacing for any wire wider than the default, more than twice the default 0.032 um. M5 is left
 out because its shapes must be rectangles, which the wide wires broke where they met the taps' vias. The trunk is
 routed alone, in its own stage after the repair that follows the tree, and is then held as fixed shapes while every
-other net is routed, in global route, in detailed route and in the ECO stage's reroute. Its buffers and their loads
+other net is routed, in global route, in detailed route and in the ECO stage's reroute. The held copies on M3 and M4
+are grown by M3's corner spacing, 0.02 um, because the router left a neighbour's corner that close to the trunk's via
+stack in runs T12 and R3. Its buffers and their loads
 are fixed and kept from repair from that stage on. The extracted trunk is reduced to a pi model at each driver and an
 Elmore delay to each load, which the balance on global route applies over the estimates of the other nets. The local
 trees are routed at the default rule.

@@ -83,16 +83,17 @@ proc copy_to_special {net} {
         }
         if {[llength $previous]} {
           lassign $previous px py pext
+          set grow [dict get $::trunk_keepout [$layer getName]]
           if {$px == $x} {
             set low_ext [expr {$py < $y ? $pext : $extension}]
             set high_ext [expr {$py < $y ? $extension : $pext}]
-            odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {min($py, $y) - $low_ext}] \
-              [expr {$x + $half}] [expr {max($py, $y) + $high_ext}] NONE
+            odb::dbSBox_create $swire $layer [expr {$x - $half - $grow}] [expr {min($py, $y) - $low_ext - $grow}] \
+              [expr {$x + $half + $grow}] [expr {max($py, $y) + $high_ext + $grow}] NONE
           } else {
             set low_ext [expr {$px < $x ? $pext : $extension}]
             set high_ext [expr {$px < $x ? $extension : $pext}]
-            odb::dbSBox_create $swire $layer [expr {min($px, $x) - $low_ext}] [expr {$y - $half}] \
-              [expr {max($px, $x) + $high_ext}] [expr {$y + $half}] NONE
+            odb::dbSBox_create $swire $layer [expr {min($px, $x) - $low_ext - $grow}] [expr {$y - $half - $grow}] \
+              [expr {max($px, $x) + $high_ext + $grow}] [expr {$y + $half + $grow}] NONE
           }
           incr shapes
         }
@@ -120,6 +121,12 @@ proc copy_to_special {net} {
   }
   return $shapes
 }
+
+# Runs T12 and R3 each left one M3 corner closer than M3's corner spacing, at 144.171, 41.946 um, between the held
+# trunk's via stack and the net beside it, which the router had not reported. The copies on M3 and M4,
+# where no pin or strap lies near the trunk, are grown by M3's corner spacing (0.02 um) to keep such nets off. The
+# trunk's own wire is unchanged.
+set trunk_keepout [dict create M1 0 M2 0 M3 20 M4 20 M5 0 M6 0 M7 0]
 
 set held_trunk {}
 

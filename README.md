@@ -19,6 +19,17 @@ R2 repeated the whole release on a new machine from an empty build folder, from 
 files equal 1ffe34c's, and gave the same verdicts and figures (record "R2: release 1.0 rebuilt from a clean checkout
 on a replaced machine").
 
+Release 1.1 is not yet signed off. Its candidate, run R3 (commit 696f213, record "R3: release 1.1 candidate, the clock
+trunk on its own rule"), gave SIGNOFF PASS for `tci_part` and every project check passed, but `tci_top` failed
+sign-off on one M3 corner between the clock trunk and a neighbouring net. R3 also began on a clean clone and was
+carried forward through four fixes in the same build folder, so it is not a clean release run. Against release 1.0
+the candidate carries the clock trunk on a wide rule, routed alone in its own stage on M6 and M7 and held through
+every later route, a threshold-voltage swap stage after the ECO stage's reroute, the port budgets counted from the
+routed clock arrival in the ECO stages, a Liberty model of the top in the hand-off with its check against the flat
+run, a proof of the surviving mutant in CI and one list of what sign-off does not analyse. Either release is rebuilt
+by checking out its commit, linking `build/` to an empty folder and running `make signoff`, then
+`signoff run signoff/NAME.toml --release` for both levels and `make handoff`. The table below is release 1.0's.
+
 The partition is routed to GDS on its frozen outline (run P4, signed off again as P5 and with T11). The top has the
 candidate buffers side by side at the north end of the spine, a designed clock trunk with balanced regions, a supply
 grid fed from M9 straps over the bumps, the partitions' scan chains threaded in the RTL and registered port
@@ -118,12 +129,17 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 `signoff/pending` is empty: nothing fails on release runs R1 and R2 at either level. What is still open:
 
+- Release 1.1. Its candidate R3 fails the top's routing and DRC checks on one M3 corner (144.17, 41.95 um) between
+  the held clock trunk's via stack and the net beside it, which the router did not report. The held copies of the
+  trunk on M3 and M4 are now grown by M3's corner spacing. No routed run has been signed off with that change, and
+  the release still needs one `make signoff` from a clean clone.
 - A clean build and sign-off takes 4 h 46 min at 8 threads on run R1's machine and 2 h 5 min on run R2's, over half
   of it the top's detailed route and ECO stage, whose full reroute alone takes 72 minutes (R1) or 32 minutes (R2).
 - The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
-  and in the flat run.
-- Detailed routing routes the clock nets at the default width and spacing: with the trunk's double-width rule the
-  router stalled at 83 markers (run T9b).
-- The mutant check leaves one survivor, which no port or register can show (records of runs T11 and R1).
-  `make mutant-proof` proves that its outputs equal the design's from reset, with the engine giving the done pulse.
+  and in the flat run (release 1.0). Candidate R3 reads +11.0 ps of setup and +3.0 ps of hold at FF at the top, and
+  +0.8 ps of hold at FF in the flat run.
+- Release 1.0 routes the clock nets at the default width and spacing (the trunk's rule stalled the router at run
+  T9b). The trunk's wide rule is in the flow since run T12.
+- The mutant check leaves one survivor (records of runs T11 and R1). `make mutant-proof` proves that its outputs
+  equal the design's from reset, with the engine giving the done pulse.
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
