@@ -329,7 +329,8 @@ These rows come from reading release 1.0 as the chip team that receives it would
      - A Liberty model of ``tci_top`` at SS, TT and FF, written from the routed top with the partitions' views inside
        and handed off by ``make handoff``.
      - ``make top-model-check`` (run by the hand-off): every port group's worst setup and hold slack on the model
-       against the flat run, within a stated band, and a model with one input's setup raised by 15 ps fails.
+       against the flat run, within a stated band, and a model with the worst grid input's setup raised by 20 ps
+       fails (runs R2 and R3).
    * - H3
      - What sign-off does not analyse was spread over several documents.
      - minor

@@ -28,7 +28,7 @@ directly, and the partition views' setup values hold no derate, so the model rea
 at SS than the flat run. ``make top-model-check``, which the hand-off runs, times the model with the flat run's
 constraints and compares the worst setup and hold slack of each port group with the flat run at SS, TT and FF. The
 model must lie within 8 ps below and 10 ps above the flat slack at SS (6 and 7 at TT, 5 and 6 at FF), with wider
-allowances for the two scan limits above, and a model with 15 ps more setup on one grid input must fail.
+allowances for the two scan limits above, and a model with 20 ps more setup on the worst grid input must fail.
 
 Release 1.0 (commit 1ffe34c) is signed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both levels,
 the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the targets script

@@ -45,10 +45,10 @@ TOP_MODEL_GROUPS := grid candidates results axi resets scan
 TOP_MODEL_TOLERANCES := ss {8 10} tt {6 7} ff {5 6} {ss scan setup} {8 19} {tt scan setup} {6 12} \
   {ss scan hold} {8 36} {tt scan hold} {6 23} {ff scan hold} {5 17}
 
-# grid_data[96] sets the grid group's worst setup at SS, and 15 ps more setup there puts the group just below the
-# band.
-TOP_MODEL_RAISED_PIN := grid_data[96]
-TOP_MODEL_RAISE := 15
+# The grid input that sets the group's worst setup at SS on the model takes 20 ps more setup, which puts the group
+# below the band from anywhere inside it. The pin is read from the model's own report, since it differs from build to build (grid_data[96]
+# on run R2's top, grid_last on run R3's).
+TOP_MODEL_RAISE := 20
 
 # mode, corner, model, flat ports report for the reference arrival, report
 define top_model_timing
@@ -83,14 +83,16 @@ top-model-compare: $(TOP_MODEL)
 	  $(call top_model_comparison,shift,ff,$(TOP_MODEL_CHECK)/shift_ff.rpt,$(FLAT_DIR)/shift_ff_ports.rpt,scan) \
 	  > $(TOP_MODEL_CHECK)/top_model_check.rpt; \
 	status=$$?; cat $(TOP_MODEL_CHECK)/top_model_check.rpt; exit $$status
+	pin=$$(awk '$$1 == "grid" && $$2 == "in" && $$3 == "setup" {print $$6}' $(TOP_MODEL_CHECK)/func_ss.rpt); \
+	test -n "$$pin" || { echo "top-model-check: no grid setup row in $(TOP_MODEL_CHECK)/func_ss.rpt"; exit 1; }; \
 	tclsh flow/scripts/liberty_raise_setup.tcl $(TOP_MODEL_DIR)/tci_top_ss.lib $(TOP_MODEL_CHECK)/raised/tci_top_ss.lib \
-	  '$(TOP_MODEL_RAISED_PIN)' $(TOP_MODEL_RAISE)
+	  "$$pin" $(TOP_MODEL_RAISE)
 	$(call top_model_timing,func,ss,$(TOP_MODEL_CHECK)/raised/tci_top_ss.lib,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_CHECK)/raised/func_ss.rpt)
 	! tclsh flow/scripts/top_model_compare.tcl '$(TOP_MODEL_TOLERANCES)' \
 	  $(call top_model_comparison,func,ss,$(TOP_MODEL_CHECK)/raised/func_ss.rpt,$(FLAT_DIR)/func_ss_ports.rpt,$(TOP_MODEL_GROUPS)) \
 	  > $(TOP_MODEL_CHECK)/raised/top_model_check.rpt
 	grep -E '^ss func  grid .* setup .* FAIL ' $(TOP_MODEL_CHECK)/raised/top_model_check.rpt
-	@echo "top-model-check: the SS model with $(TOP_MODEL_RAISED_PIN) raised by $(TOP_MODEL_RAISE) ps fails as it must"
+	@echo "top-model-check: the SS model with the worst grid input's setup raised by $(TOP_MODEL_RAISE) ps fails as it must"
 
 # The placed partition's views have ideal clocks and are for CI only, so they are refused before anything is built.
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)

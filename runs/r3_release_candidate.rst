@@ -75,3 +75,11 @@ The flat run's hold at FF is 0.2 ps below release 1.0's and the port skew 9.4 ps
 ``u_grid_loader/held_data[59]``, 40 ps after the port registers' mean). Their causes were not traced. The scan shift
 simulation passed on all 8 chains (12,901 scan flops, every one on a chain), the targets script passed 7 items and the
 four-state reset check 11 outputs.
+
+``make handoff`` on R3 wrote every view, found four partitions, 16 grid SRAMs and 2 candidate buffers in the GDS, and
+the model check passed all 33 rows: the model lay within -1.3 to +6.6 ps of the flat slack outside the scan group
+(+33.1 ps at ``scan_out[0]`` hold, the listed limit). Its negative control did not fail, because the raised pin,
+``grid_data[96]``, no longer set the grid group's worst setup (``grid_last`` did), so the hand-off stopped there. The
+control now raises the worst grid input, read from the model's report, by 20 ps. Run by hand on R3's files with a
+15 ps raise, it failed as it must (-9.3 ps against the band's -8). Sign-off's ``--record`` wrote R3's top figures into
+the clone's ``runs/signoff.csv``, which is not committed, since the top is not signed off.
