@@ -322,7 +322,8 @@ These rows come from reading release 1.0 as the chip team that receives it would
        on global route uses the trunk's extracted parasitics.
      - The trunk stage's own route and report (0 markers, arrival and slew at each trunk load, run T12), then the
        full route, the ECO stage and sign-off of runs T12 and R3. R3 met every timing, clock, slew and drop check
-       but left one M3 corner between the trunk and a neighbouring net, so this row is still open.
+       but left one M3 corner between the trunk and a neighbouring net. Run T13, with the held trunk grown by M3's
+       corner spacing, passed the routing and DRC checks. The row stays open until a release run signs it off.
    * - H2
      - Integration had no timing model of the top and had to time a 44,000-cell block from its netlist and SPEF.
      - minor

@@ -53,8 +53,10 @@ Both failures are one shape::
 It lies between the trunk's via stack at ``u_part_se_clock`` and the net from that buffer to the partition delay
 buffer placed beside it by the balance. Run T12 had the same corner at the same place, and the router reported no
 marker there in either run. The held trunk's copies on M3 and M4 are now grown by M3's corner spacing, so that the
-router keeps other nets off them (commit after 696f213). That change has not yet been through a routed run and
-sign-off.
+router keeps other nets off them (commit 7068349). Run T13 rebuilt the top from the trunk stage with that change, at
+7 threads: detailed routing and the ECO stage's reroute ended with no marker, the swap stage left setup at +10.1 ps
+and hold at +3.2 ps on the flow's extraction, and sign-off's routing check (6 of 6) and DRC check (3 of 3, on 111 of
+551 windows) passed on its final files. The rest of sign-off has not run on T13.
 
 Every other check passed. Against release 1.0 (run R1):
 

@@ -131,8 +131,8 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 - Release 1.1. Its candidate R3 fails the top's routing and DRC checks on one M3 corner (144.17, 41.95 um) between
   the held clock trunk's via stack and the net beside it, which the router did not report. The held copies of the
-  trunk on M3 and M4 are now grown by M3's corner spacing. No routed run has been signed off with that change, and
-  the release still needs one `make signoff` from a clean clone.
+  trunk on M3 and M4 are now grown by M3's corner spacing, and run T13 with that change passed sign-off's routing and
+  DRC checks (the rest of sign-off has not run on it). The release still needs one `make signoff` from a clean clone.
 - A clean build and sign-off takes 4 h 46 min at 8 threads on run R1's machine and 2 h 5 min on run R2's, over half
   of it the top's detailed route and ECO stage, whose full reroute alone takes 72 minutes (R1) or 32 minutes (R2).
 - The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
