@@ -320,10 +320,10 @@ These rows come from reading release 1.0 as the chip team that receives it would
      - The trunk is routed alone on M6 and M7 in a stage of its own, at 0.16 um width and 0.072 um spacing (0.064 um
        is not a legal width on those layers), and held as fixed shapes while every other net is routed. The balance
        on global route uses the trunk's extracted parasitics.
-     - The trunk stage's own route and report (0 markers, arrival and slew at each trunk load, run T12), then the
-       full route, the ECO stage and sign-off of runs T12 and R3. R3 met every timing, clock, slew and drop check
-       but left one M3 corner between the trunk and a neighbouring net. Run T13, with the held trunk grown by M3's
-       corner spacing, passed the routing and DRC checks. The row stays open until a release run signs it off.
+     - The trunk stage's own route and report (0 markers, arrival and slew at each trunk load, runs T12 and R4), then
+       the full route, the ECO stage and sign-off. Run R3 left one M3 corner between the trunk and a neighbouring
+       net; the held trunk is now grown by M3's corner spacing (run T13). Release run R4 gave SIGNOFF PASS at both
+       levels with the trunk on its rule in the final DEF (0.16 um on M6 and M7, no taper).
    * - H2
      - Integration had no timing model of the top and had to time a 44,000-cell block from its netlist and SPEF.
      - minor
@@ -331,12 +331,14 @@ These rows come from reading release 1.0 as the chip team that receives it would
        and handed off by ``make handoff``.
      - ``make top-model-check`` (run by the hand-off): every port group's worst setup and hold slack on the model
        against the flat run, within a stated band, and a model with the worst grid input's setup raised by 20 ps
-       fails (runs R2 and R3).
+       fails (release run R4: 33 of 33 rows, the raised model at -14.4 ps against -8; on run R3's files the
+       control was run by hand with 15 ps).
    * - H3
      - What sign-off does not analyse was spread over several documents.
      - minor
      - One list in the README and one in the integration notes.
-     - Not applicable.
+     - The two lists hold the same items in the same words, and every note of sign-off's runs of release run R4
+       that leaves something out has an item in them. No test covers a list.
    * - H4
      - The one surviving mutant (``state == BATCH`` stuck at 1 in the batch control's cycle counter) was only argued
        unobservable. The argument has a gap at the unit's own ports, since a done pulse outside a batch changes the

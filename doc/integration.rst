@@ -30,10 +30,12 @@ constraints and compares the worst setup and hold slack of each port group with 
 model must lie within 8 ps below and 10 ps above the flat slack at SS (6 and 7 at TT, 5 and 6 at FF), with wider
 allowances for the two scan limits above, and a model with 20 ps more setup on the worst grid input must fail.
 
-Release 1.0 (commit 1ffe34c) is signed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both levels,
-the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the targets script
-and the four-state reset check (run R1). R1's databases and figures equal those of run T11, which make had built
-stage by stage, so the figures below that name T11 hold for the release. Every figure below names its run, and (est.) marks an estimate.
+Release 1.1 (commit accdd68) is the one handed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both
+levels, the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the
+targets script, the four-state reset check and ``make handoff`` with its model check (run R4). Release 1.0 (commit
+1ffe34c, run R1) stays buildable from its commit. Its top figures equal those of run T11, which make had built stage
+by stage, and figures below that name T11 or R1 are release 1.0's where R4 gives another. Every figure below names
+its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -115,15 +117,17 @@ delay below, and any difference comes off the budget. A register on a port path 
 Clock arrival at SS                            Value                   Run
 =============================================  ======================  ===============================
 partition registers after the partition's pin  281.9 ps, mean          P4, routed view
-``clk`` port registers after ``clk``           467.6 ps, mean          T11, sign-off, extracted
-``axi_clk`` port registers after ``axi_clk``   449.0 ps, mean          T11, sign-off, extracted
-``clk`` port register skew                     30.6 ps (limit 50)      T11, sign-off, extracted
-``axi_clk`` port register skew                 18.7 ps (limit 100)     T11, sign-off, extracted
+``clk`` port registers after ``clk``           468.8 ps, mean          R4, sign-off, extracted
+``axi_clk`` port registers after ``axi_clk``   450.9 ps, mean          R4, sign-off, extracted
+``clk`` port register skew                     39.5 ps (limit 50)      R4, sign-off, extracted
+``axi_clk`` port register skew                 18.7 ps (limit 100)     R4, sign-off, extracted
 =============================================  ======================  ===============================
 
 The clock balance aims every top register at the partitions' mean pin arrival plus their own 281.9 ps, and the ECO
 stage removes delay buffers ahead of branches that come out late on the routed wires (run T11). At TT the ``clk``
-port registers' mean is 335.4 ps and at FF 258.3 ps.
+port registers' mean is 333.2 ps and at FF 255.1 ps (run R4). The ``clk`` skew was 30.6 ps in release 1.0; in 1.1 the
+latest port register is the same, the grid loader's ``held_data[59]``, on a gated subtree whose gate the balance now
+reaches 8 ps later (record of R4).
 
 Resets
 ------
@@ -166,7 +170,7 @@ Order  Segment of chain ``k``                               Flip-flops          
 A whole chain therefore held between 1,578 and 1,598 flip-flops (4 x 173 + 886 and 4 x 177 + 890) at run T7, whose flow
 stitched the partitions into the chains itself. Run T8 stitches the top's flip-flops after the partitions, in the order
 above, with chain 0 taking as many fewer ``clk`` flip-flops as it has ``axi_clk`` ones, so that the top's parts differ
-by at most one. At run R1 (as at T11) the chains hold 1,598 to 1,615 flip-flops, 12,901 scan flip-flops in all,
+by at most one. At runs R1 and R4 the chains hold 1,598 to 1,615 flip-flops, 12,901 scan flip-flops in all,
 and the scan shift simulation passes every chain on the routed netlists. The lockup latch
 ``scan_lockup_clk_to_axi`` is clocked by ``clk`` and open while ``clk`` is low, so the first ``axi_clk`` flip-flop sees
 a new bit only half a cycle after the ``clk`` edge, which covers the skew between the two trees.
@@ -193,10 +197,10 @@ levels share it, because their drops add.
 =============================  =====  ==========  =================================================  ==========
 Level                          Share  Limit (mV)  Measured (VDD / VSS)                               Run
 =============================  =====  ==========  =================================================  ==========
-``tci_part`` grid              0.5%   3.15        0.38% / 0.37% (2.40 mV / 2.33 mV)                  P4, T11
-``tci_top`` grid above the     2.5%   15.75       1.23% / 0.92% (7.76 mV / 5.81 mV)                  T11
+``tci_part`` grid              0.5%   3.15        0.38% / 0.37% (2.40 mV / 2.33 mV)                  P4, R4
+``tci_top`` grid above the     2.5%   15.75       1.28% / 0.92% (8.04 mV / 5.81 mV)                  R4
 partition pins
-total                          3%     18.9        1.61% / 1.29% (sum of both levels' worst)          T11
+total                          3%     18.9        1.66% / 1.29% (sum of both levels' worst)          R4
 =============================  =====  ==========  =================================================  ==========
 
 Drop ahead of the bumps, in the package and the SoC's own supply, is outside this budget.
@@ -214,13 +218,13 @@ partition's own run, not at its activity inside the top. Each grid SRAM is count
 Part                       Power (mW)   Of it SRAMs  Area (um2)    W/cm2        Runs
 =========================  ===========  ===========  ============  ===========  =========================
 ``tci_part``               28.29        16.0         9,185.7       308          power P5, outline P3
-spine                      16.32        4.0          17,503        93           T11 and P5
-``tci_top``, whole die     129.48       68.0         54,246        239          T11
+spine                      16.28        4.0          17,503        93           R4 and P5
+``tci_top``, whole die     129.44       68.0         54,246        239          R4
 =========================  ===========  ===========  ============  ===========  =========================
 
 The partition's density is its 28.29 mW over its die area, 28.29e-3 W / 9,185.7e-8 cm2 = 308 W/cm2. Its logic alone,
-12.29 mW over the 3,567.8 um2 beside the four SRAM footprints (4 x 16.72 x 84.0 um), comes to 344 W/cm2. The top's power is from run T11's sign-off, which counts each partition at
-its own run's 28.29 mW. The spine's power is therefore 129.48 - 4 x 28.29 = 16.32 mW, and its area is the die less
+12.29 mW over the 3,567.8 um2 beside the four SRAM footprints (4 x 16.72 x 84.0 um), comes to 344 W/cm2. The top's power is from run R4's sign-off, which counts each partition at
+its own run's 28.29 mW. The spine's power is therefore 129.44 - 4 x 28.29 = 16.28 mW, and its area is the die less
 the four partition outlines, 54,246 - 4 x 9,185.7 = 17,503 um2, for 93 W/cm2.
 
 The article on thermal effects in CMOS VLSI circuits (its copy carries no title line; section 1, Introduction) gives 10 to 15 W/cm2 as the heat flux of the microprocessors of its time, already at the limit of air
@@ -247,11 +251,11 @@ Estimates and open figures
 
 These figures are estimates, because they rest on views or on unextracted parasitics:
 
-- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T8
+- Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T8,
   and T11), uses the SRAMs' typical-only views with a 10% derate.
-- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.48 mW, is the specification's figure.
-- The top's sign-off timing (run T11) and the flow's timing of every top run use the partition's Liberty views, and
-  the top's power (129.48 mW at run T11) takes each partition from its own run.
+- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.44 mW, is the specification's figure.
+- The top's sign-off timing (runs T11 and R4) and the flow's timing of every top run use the partition's Liberty
+  views, and the top's power (129.44 mW at run R4) takes each partition from its own run.
 - The early drop of run T8 uses the partition's LEF abstract, with its supply pins in pieces of at most 5.4 um, and
   the macros' power only.
 - Run T8's timing and clock arrivals are on global route's parasitics, not extracted.
@@ -264,11 +268,19 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 - Crosstalk and noise. None of the installed timers has signal integrity, so no delay or glitch includes coupling.
 - Electromigration. No current-density check runs on signal, clock or supply wires.
 - Dynamic drop. Only the static drop at SS is analysed, so the step in current when a batch starts after idle is not.
-- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows.
+- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows and on 36 of the
+  partition's 110. The SRAMs have no layout in the kit and are checked as their LEF pins only.
+- Device-level LVS. The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts
+  no device. At the top the partitions are traced to their pins (the partition's own run traces inside it), and the
+  SRAMs are taken as their LEF pins.
+- The trunk's spacing rule. Sign-off's routing check holds the two trunk nets to the LEF's spacing, not to their
+  rule's 0.072 um; the router kept the rule, and no check reads it back.
 - Extraction corners. The kit's extraction rules have one corner, and it serves both SS and FF.
-- SRAM timing. The SRAMs have typical-only views, used with a 10% derate.
+- SRAM timing and power. The SRAMs have typical-only views, used with a 10% derate, and their power is the
+  specification's figure, not a view's.
 - The partition's timing inside the top. The top's sign-off and flow time the partitions from their Liberty views.
   Only the flat run uses their netlists and SPEF.
+- Glitch power. The activity comes from a simulation without cell delays.
 - The power and drop of the spine on its own outline, and power at any corner but SS.
 - A phase offset between ``clk`` and ``axi_clk`` at the pins.
 - Orientations of the block other than R0.

@@ -7,34 +7,54 @@ partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, 
 crossbars, the result merge, two candidate buffers and the AXI4-Lite registers in a spine between the two columns of
 partitions.
 
-![Routed top of run T11](runs/t11_top_routed.png)
+![Routed top of run R4, release 1.1](runs/r4_top_routed.png)
 
-Release 1.0 is built from commit 1ffe34c. One `make signoff` on a clean clone of that commit, with `build/` an empty
-link, built both levels and gave SIGNOFF PASS for `tci_part` and for `tci_top`, and the project's own checks passed on
-it: flat timing of the four placed partitions with the top at SS and FF in both modes, the scan shift simulation, the
-targets script and the four-state reset check. `signoff run signoff/NAME.toml --release` then passed at both levels
-(record "R1: release 1.0, one make signoff from a clean checkout"). Its figures equal those of run T11, which make
-had built stage by stage from the same scripts, and the table below names the run that each figure comes from. Run
-R2 repeated the whole release on a new machine from an empty build folder, from a later commit whose flow and design
-files equal 1ffe34c's, and gave the same verdicts and figures (record "R2: release 1.0 rebuilt from a clean checkout
-on a replaced machine").
+Two releases are signed off. Each was built by one `make signoff` on a clean clone of its commit, with `build/` an
+empty link, which gave SIGNOFF PASS for `tci_part` and for `tci_top`; `signoff run signoff/NAME.toml --release` then
+passed at both levels, and the project's own checks passed: flat timing of the four placed partitions with the top at
+SS and FF in both modes, the scan shift simulation, the targets script and the four-state reset check.
 
-Release 1.1 is not yet signed off. Its candidate, run R3 (commit 696f213, record "R3: release 1.1 candidate, the clock
-trunk on its own rule"), gave SIGNOFF PASS for `tci_part` and every project check passed, but `tci_top` failed
-sign-off on one M3 corner between the clock trunk and a neighbouring net. R3 also began on a clean clone and was
-carried forward through four fixes in the same build folder, so it is not a clean release run. Against release 1.0
-the candidate carries the clock trunk on a wide rule, routed alone in its own stage on M6 and M7 and held through
-every later route, a threshold-voltage swap stage after the ECO stage's reroute, the port budgets counted from the
-routed clock arrival in the ECO stages, a Liberty model of the top in the hand-off with its check against the flat
-run, a proof of the surviving mutant in CI and one list of what sign-off does not analyse. Either release is rebuilt
-by checking out its commit, linking `build/` to an empty folder and running `make signoff`, then
-`signoff run signoff/NAME.toml --release` for both levels and `make handoff`. The table below is release 1.0's.
+| Release | Commit | Release run | Record |
+|---|---|---|---|
+| 1.1 (current) | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
+| 1.0 | 1ffe34c | R1, rebuilt as R2 on a replaced machine | "R1: release 1.0, one make signoff from a clean checkout" |
 
-The partition is routed to GDS on its frozen outline (run P4, signed off again as P5 and with T11). The top has the
-candidate buffers side by side at the north end of the spine, a designed clock trunk with balanced regions, a supply
-grid fed from M9 straps over the bumps, the partitions' scan chains threaded in the RTL and registered port
-handshakes. Its ECO stage removes balance delay buffers ahead of clock branches that come out late on the routed
-wires, repairs slew, setup and hold, and routes the whole top again (record "T11: the ECO stage on the routed top").
+What release 1.1 changes against 1.0:
+
+- The clock trunk is routed alone, in a stage of its own before global route, on M6 and M7 at 0.16 um width and
+  0.072 um spacing, and held as fixed shapes (with M3 and M4 copies grown by M3's corner spacing at its via stacks)
+  while every other net is routed. The balance on global route uses the trunk's extracted parasitics. Release 1.0
+  routed every clock net at the default rule.
+- After the ECO stage's reroute, a swap stage changes threshold voltage or drive flavour in place, cell by cell, on
+  the extracted database, for setup, hold and slew. The ECO stages count the port budgets from the routed clock
+  arrival.
+- `make handoff` writes a Liberty model of `tci_top` at SS, TT and FF from the routed top, with the partitions' views
+  inside, and checks it against the flat run (`make top-model-check`), with a negative control that must fail.
+- `make mutant-proof` proves, in CI, that the one surviving mutant of the batch control gives the same outputs as the
+  design from reset.
+- What sign-off does not analyse is listed in one place, below and in the integration notes.
+
+Release 1.1 leaves the partition as it was: its netlist, layout and figures are those of release 1.0. Its top reads
++10.1 ps of setup at SS (1.0: +3.6 ps) and +2.7 ps of hold at FF (1.0: +1.1 ps). Two figures moved the other way and
+still meet their limits: hold at FF in the flat run is +0.6 ps (1.0: +1.0 ps) and the clk port skew 39.5 ps (1.0:
+30.6 ps); the record of R4 gives the cause of each.
+
+Either release is rebuilt the same way: clone the repository, check out its commit (`git checkout accdd68` for 1.1,
+`git checkout 1ffe34c` for 1.0), link `build/` to an empty folder, and run
+
+    make signoff THREADS=8 SIGNOFF_CORES=10
+    signoff run signoff/tci_part.toml --release --out build/signoff/release_tci_part
+    signoff run signoff/tci_top.toml --release --out build/signoff/release_tci_top
+    make handoff
+
+The flow's results repeat exactly only at a fixed thread count; both releases were built at 8 threads. Release 1.0's
+commit predates the top's Liberty model, so its `make handoff` writes no model.
+
+The partition is routed to GDS on its frozen outline. The top has the candidate buffers side by side at the north end
+of the spine, a designed clock trunk with balanced regions, a supply grid fed from M9 straps over the bumps, the
+partitions' scan chains threaded in the RTL and registered port handshakes. Its ECO stage removes balance delay
+buffers ahead of clock branches that come out late on the routed wires, repairs slew, setup and hold, and routes the
+whole top again (record "T11: the ECO stage on the routed top").
 
 ## Targets and measured figures
 
@@ -43,23 +63,23 @@ wires, repairs slew, setup and hold, and routes the whole top again (record "T11
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R1 (as P4, P5 and T11), sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R1 (as P5 and T11), sign-off |
-| Top setup at SS, extracted | 0 ps | +3.6 ps in func (a lane's `head_valid` to another lane's `step_x`); -0.2 ps at run T10 before the ECO stage | run R1 (as T11), sign-off `slack` |
-| Top hold at SS / FF, extracted | 0 ps | +14.6 ps / +1.1 ps, +8.0 ps at TT; -8.7 ps at FF at run T10 before the ECO stage | run R1 (as T11), sign-off `slack` |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T11, R1 |
-| Top detailed routing | 0 markers | 0 after the seventh iteration of the ECO stage's route | run R1 (as T11), sign-off `routing` |
-| Top max slew | 320 ps | 308.7 ps at SS, no pin over | run R1 (as T11), sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 30.6 ps at SS (25.5 ps at TT) / 42.0 ps; 56.8 ps port skew at run T10 before the ECO stage | run R1 (as T11), sign-off `clocks` |
-| Partition utilization | 56% | 57.6% routed | runs P3, P4 and R1, `make targets` |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R4 (as R1, P4 and P5), sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R4 (as R1 and P5), sign-off |
+| Top setup at SS, extracted | 0 ps | +10.1 ps in func (a lane's `release_slot` to the result merge's `output_beat[22]`); +3.6 ps in release 1.0 (run R1) | run R4, sign-off `slack` |
+| Top hold at SS / FF, extracted | 0 ps | +20.5 ps / +2.7 ps, +11.3 ps at TT (candidate inputs into the candidate buffer's held register); +1.1 ps at FF in release 1.0 | run R4, sign-off `slack` |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T13, R1 to R4 |
+| Top detailed routing | 0 markers | 0 after detailed routing and after the ECO stage's reroute, trunk held on its rule | run R4, sign-off `routing` |
+| Top max slew | 320 ps | 313.0 ps at SS, no pin over | run R4, sign-off `electrical` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 39.5 ps at SS (29.3 ps at TT) / 41.3 ps; 30.6 ps port skew in release 1.0 (run R1) | run R4, sign-off `clocks` |
+| Partition utilization | 56% | 57.6% routed | runs P3, P4, R1 and R4, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
-| SLVT share | 32% | 1.4% partition, 2.6% top | run R1, `make targets` |
-| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs T6 and R1, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1); top 1.23% on VDD and 0.92% on VSS at SS with the workload's 129.5 mW | run R1 (as T11), sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1); top of runs T11 and R1 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | met: setup +3.6 ps at SS, hold +1.0 ps at FF, in func and shift | run R1 (as T11), `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | run R1 (as T11), `make scan-shift` |
+| SLVT share | 32% | 1.4% partition, 2.7% top | run R4, `make targets` |
+| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs R1 and R4, `make targets` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1, R4); top 1.28% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW | run R4, sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1, R4); top of runs R1 and R4 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
+| Flat timing of all four partitions with the top | 0 ps | met: setup +10.1 ps at SS, hold +0.6 ps at FF (release 1.0: +1.0 ps), in func and shift | run R4, `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | runs R1 and R4, `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -107,9 +127,14 @@ stage is rebuilt when the content of its inputs changes. `build/` may be a link 
 `make handoff` gathers what chip integration receives into `build/handoff/`: for each level its GDS, netlist, SPEF
 (one extraction, given under an SS and an FF name), LEF abstract, the constraints of both modes written by OpenSTA so
 that they stand alone, and the static drop report with its worst node; for the partition also its Liberty at SS, TT
-and FF and its pin order table; and the flat timing reports. It checks that the top GDS holds four placements of the
-partition, 16 grid SRAMs and 2 candidate buffers. On run T11 it wrote every view, the check found 4 partitions, 16 grid
-SRAMs and 2 candidate buffers, and the flat timing it hands off passes.
+and FF and its pin order table; for the top a Liberty model at SS, TT and FF, written from the routed top with the
+partitions' views inside; and the flat timing reports. It checks that the top GDS holds four placements of the
+partition, 16 grid SRAMs and 2 candidate buffers, and `make top-model-check` compares each port group's worst setup
+and hold slack on the model with the flat run at SS, TT and FF (within -8/+10 ps at SS, -6/+7 at TT and -5/+6 at FF,
+wider for the scan group, as the integration notes explain), then raises the worst grid input's setup by 20 ps and
+must see the comparison fail. On release run R4 it wrote every view, the GDS check found 4 partitions, 16 grid SRAMs
+and 2 candidate buffers, the model check passed 33 of 33 rows (the model within -1.3 to +6.7 ps of the flat slack
+outside the scan group) and the raised model failed (-14.4 ps against -8).
 `make partition-pin-table` writes the pin order table (`doc/partition_pins.rst`) from the partition's abstract.
 
 ## Not analysed
@@ -118,28 +143,36 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 - Crosstalk and noise. None of the installed timers has signal integrity, so no delay or glitch includes coupling.
 - Electromigration. No current-density check runs on signal, clock or supply wires.
-- Dynamic drop. Only the static drop at SS is analysed.
-- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows.
+- Dynamic drop. Only the static drop at SS is analysed, so the step in current when a batch starts after idle is not.
+- DRC outside the windows that sign-off draws. The rule deck runs on 111 of the top's 551 windows and on 36 of the
+  partition's 110. The SRAMs have no layout in the kit and are checked as their LEF pins only.
+- Device-level LVS. The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts
+  no device. At the top the partitions are traced to their pins (the partition's own run traces inside it), and the
+  SRAMs are taken as their LEF pins.
+- The trunk's spacing rule. Sign-off's routing check holds the two trunk nets to the LEF's spacing, not to their
+  rule's 0.072 um; the router kept the rule, and no check reads it back.
 - Extraction corners. The kit's extraction rules have one corner, and it serves both SS and FF.
-- SRAM timing. The SRAMs have typical-only views, used with a 10% derate.
+- SRAM timing and power. The SRAMs have typical-only views, used with a 10% derate, and their power is the
+  specification's figure, not a view's.
 - The partition's timing inside the top. The top's sign-off and flow time the partitions from their Liberty views.
   Only the flat run uses their netlists and SPEF.
+- Glitch power. The activity comes from a simulation without cell delays.
+- The power and drop of the spine on its own outline, and power at any corner but SS.
+- A phase offset between `clk` and `axi_clk` at the pins.
+- Orientations of the block other than R0.
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails on release runs R1 and R2 at either level. What is still open:
+`signoff/pending` is empty: nothing fails on release runs R1, R2 and R4 at either level. What is still open:
 
-- Release 1.1. Its candidate R3 fails the top's routing and DRC checks on one M3 corner (144.17, 41.95 um) between
-  the held clock trunk's via stack and the net beside it, which the router did not report. The held copies of the
-  trunk on M3 and M4 are now grown by M3's corner spacing, and run T13 with that change passed sign-off's routing and
-  DRC checks (the rest of sign-off has not run on it). The release still needs one `make signoff` from a clean clone.
-- A clean build and sign-off takes 4 h 46 min at 8 threads on run R1's machine and 2 h 5 min on run R2's, over half
-  of it the top's detailed route and ECO stage, whose full reroute alone takes 72 minutes (R1) or 32 minutes (R2).
-- The margins are small: setup +3.6 ps at SS and hold +1.1 ps at FF at the top, hold +1.0 ps at FF in the partition
-  and in the flat run (release 1.0). Candidate R3 reads +11.0 ps of setup and +3.0 ps of hold at FF at the top, and
-  +0.8 ps of hold at FF in the flat run.
-- Release 1.0 routes the clock nets at the default width and spacing (the trunk's rule stalled the router at run
-  T9b). The trunk's wide rule is in the flow since run T12.
-- The mutant check leaves one survivor (records of runs T11 and R1). `make mutant-proof` proves that its outputs
-  equal the design's from reset, with the engine giving the done pulse.
+- The margins are small. In release 1.1 hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
+  and +2.7 ps at the top; setup at SS has +10.1 ps at the top. The flat run's worst hold path is a scan shift path
+  inside a partition, and it lost 0.4 ps against release 1.0 to the slew at the partition's clock pin, which a
+  BUFx4 delay buffer now drives at 25 ps (record of R4). A stronger buffer there is not yet in the flow.
+- The clk port skew is 39.5 ps against a limit of 50 ps (30.6 ps in release 1.0), set by the grid loader's gated
+  held-data subtree (record of R4).
+- A clean build and sign-off takes 2 h 19 min at 8 threads on run R4's machine (4 h 46 min on R1's, 2 h 5 min on
+  R2's), over half of it the top's detailed route and ECO stage, whose full reroute takes 30 minutes at R4.
+- The mutant check leaves one survivor. `make mutant-proof` proves that its outputs equal the design's from reset,
+  with the engine giving the done pulse.
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
