@@ -70,6 +70,7 @@
       "+test=order",
       "+test=stall",
       "+test=axi",
+      "+test=axi_errors",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both"

@@ -92,6 +92,14 @@ Every functional port and both resets are met by a register beside the pin. The 
 where setup missed by 61.0 ps from ``grid_last`` to the ``grid_ready`` register and by 90.5 ps at ``scan_out[6]``.
 Run T8 has no port timing on extracted parasitics yet.
 
+The AXI4-Lite slave answers a wrong address with SLVERR, so software can tell it from a right one. Every word that the register table lists is defined. ERROR, COMMIT, EGO and LAYER[0] to LAYER[7] are writable. ID,
+STATUS, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and LATENCY[0] to LATENCY[15] are read-only. Every other word from
+0x000 to 0xFFC is undefined: 0x014 to 0x01C, 0x04C to 0x07C and 0x0C0 to 0xFFC. A read of a defined word and a write
+to a writable word complete with OKAY. A read of an undefined word completes with SLVERR and zero data. A write to an
+undefined or read-only word completes with SLVERR and changes no register and no output.
+Release 1.1 completed every access with OKAY, so a driver written for it that checks the response sees SLVERR only
+where it used an address that the register table does not give or wrote a read-only word.
+
 Clocks
 ------
 

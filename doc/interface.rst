@@ -36,16 +36,16 @@ s_axi_wvalid        in     1       axi_clk    S     AXI4-Lite write data
 s_axi_wready        out    1       axi_clk    S
 s_axi_wdata         in     32      axi_clk    S
 s_axi_wstrb         in     4       axi_clk    S
-s_axi_bvalid        out    1       axi_clk    S     AXI4-Lite write response, always OKAY
+s_axi_bvalid        out    1       axi_clk    S     AXI4-Lite write response
 s_axi_bready        in     1       axi_clk    S
-s_axi_bresp         out    2       axi_clk    S
+s_axi_bresp         out    2       axi_clk    S     OKAY (0) or SLVERR (2)
 s_axi_arvalid       in     1       axi_clk    S     AXI4-Lite read address
 s_axi_arready       out    1       axi_clk    S
 s_axi_araddr        in     12      axi_clk    S
-s_axi_rvalid        out    1       axi_clk    S     AXI4-Lite read data, always OKAY
+s_axi_rvalid        out    1       axi_clk    S     AXI4-Lite read data
 s_axi_rready        in     1       axi_clk    S
 s_axi_rdata         out    32      axi_clk    S
-s_axi_rresp         out    2       axi_clk    S
+s_axi_rresp         out    2       axi_clk    S     OKAY (0) or SLVERR (2)
 scan_en             in     1       clk        S     scan shift enable, 0 in functional mode
 scan_in             in     8       clk        S     scan chain inputs
 scan_out            out    8       clk        S     scan chain outputs
@@ -71,7 +71,7 @@ results     ``res_valid``, ``res_data``     all 64 data bits from the output reg
                                             output register and its skid register
 ==========  ==============================  ===========================================================================
 
-``s_axi_bresp`` and ``s_axi_rresp`` are always 0 (OKAY). The AXI protection signals are not present. ``scan_out`` is
+The AXI protection signals are not present. ``scan_out`` is
 low in the RTL and is driven by the chains after scan insertion.
 
 Result beat
@@ -115,8 +115,8 @@ staging writes after a commit                    do not change the committed set
 misframed grid                                   grid invalid, ERROR bit 0 set, framing as in the specification
 misframed batch                                  batch discarded, ERROR bit 1 set
 AXI write and read in one cycle, same address    the read returns the value before the write
-AXI write to a read-only or unmapped address     ignored, response OKAY
-AXI read of an unmapped address                  returns 0, response OKAY
+AXI write to a read-only or undefined word       ignored, response SLVERR
+AXI read of an undefined word                    returns 0, response SLVERR
 AXI write and read at the same time              both proceed; each channel is served in the order of its requests
 ===============================================  ===================================================================
 
@@ -129,6 +129,26 @@ no write response is pending. It raises ``s_axi_awready`` and ``s_axi_wready`` t
 ``s_axi_rready``. The readies are registered, so each transfer takes at least three ``axi_clk`` cycles. The address is
 a byte address, and bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written in read-write registers, and the
 COMMIT and ERROR actions need byte 0 enabled.
+
+Every word that the register table lists is defined. ERROR, COMMIT, EGO and LAYER[0] to LAYER[7] are writable. ID,
+STATUS, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and LATENCY[0] to LATENCY[15] are read-only. Every other word from
+0x000 to 0xFFC is undefined: 0x014 to 0x01C, 0x04C to 0x07C and 0x0C0 to 0xFFC. A read of a defined word and a write
+to a writable word complete with OKAY. A read of an undefined word completes with SLVERR and zero data. A write to an
+undefined or read-only word completes with SLVERR and changes no register and no output.
+
+==========================================  ========  ==========================================================
+Access                                      Response  Effect
+==========================================  ========  ==========================================================
+read of a defined word                      OKAY      the register's value; COMMIT reads 0
+write to a writable word                    OKAY      as the register table gives, under ``s_axi_wstrb``
+read of an undefined word                   SLVERR    ``s_axi_rdata`` is 0
+write to a read-only word                   SLVERR    none
+write to an undefined word                  SLVERR    none
+==========================================  ========  ==========================================================
+
+The response depends only on the word and the direction, not on ``s_axi_wstrb`` or the data, so a write to a writable
+word with no byte enabled completes with OKAY and changes nothing. ``s_axi_bresp`` is valid with ``s_axi_bvalid`` and
+``s_axi_rresp`` with ``s_axi_rvalid``. Each reads OKAY while its valid is low, and both are OKAY after an AXI reset.
 
 Registers
 ---------

@@ -9,7 +9,8 @@ result port, and counts the batch cycles and grants. It uses the Python 3.11 sta
 Functional model
 ----------------
 
-The functions follow the specification's sections on the grid, walking a segment, cell cost and results:
+The functions follow the specification's sections on the grid, walking a segment, cell cost, results and register
+access:
 
 =====================  ==============================================================================
 Function               Behaviour
@@ -23,13 +24,15 @@ Function               Behaviour
 ``batch_results``      every result of a batch and its best result
 ``Result.beat``        the 64-bit result beat as laid out in the interface description
 ``grid_beats``         the 4096 grid load beats of a grid
+``register_response``  OKAY or SLVERR for a read or write, from the word's kind (``register_word``)
 =====================  ==============================================================================
 
 A waypoint coordinate is taken as a 16-bit unsigned value, so a coordinate read as negative is also off the grid.
 ``python3 model/tci_model.py --self-test`` checks these functions against hand-worked cases, among them a 504-cell
 candidate that saturates, an empty and an off-grid candidate, a rotated walk order, a tie for the best beat and the
-address of cell (22, 13) on layer 3 (bank 15, word 101, cell 6). It also checks the round-robin grant order and the
-timing of a batch of one-cell candidates on a single lane.
+address of cell (22, 13) on layer 3 (bank 15, word 101, cell 6). It also checks the round-robin grant order, the
+timing of a batch of one-cell candidates on a single lane, and the kind and response of every word of the register
+map.
 
 Batch timing model
 ------------------

@@ -161,6 +161,17 @@ W_clr = 1, D_safe = 0, OCC_max = 255 for every layer, ego at (0, 0), sequence bi
 commit uses defined weights. Each batch copies the committed set into the shadow at its start. A commit during a batch
 therefore takes effect at the next batch.
 
+Register access
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave serves the register table of the interface description. Every word that the register table lists is defined. ERROR, COMMIT, EGO and LAYER[0] to LAYER[7] are writable. ID,
+STATUS, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and LATENCY[0] to LATENCY[15] are read-only. Every other word from
+0x000 to 0xFFC is undefined: 0x014 to 0x01C, 0x04C to 0x07C and 0x0C0 to 0xFFC. A read of a defined word and a write
+to a writable word complete with OKAY. A read of an undefined word completes with SLVERR and zero data. A write to an
+undefined or read-only word completes with SLVERR and changes no register and no output.
+The response is decided from the address alone, in the cycle that the address is accepted, and is registered with
+``s_axi_bvalid`` or ``s_axi_rvalid``. Release 1.1 completed every access with OKAY.
+
 Lanes and scheduler
 -------------------
 

@@ -348,6 +348,40 @@ def check_hash(bank_hash):
     return adjacent, neighbour_layers_distinct, layers_distinct, bijective
 
 
+# register map
+OKAY = 0
+SLVERR = 2
+WRITABLE = "writable"
+READ_ONLY = "read-only"
+UNDEFINED = "undefined"
+
+REGISTER_WORDS = {
+    0x000: ("ID", READ_ONLY),
+    0x004: ("STATUS", READ_ONLY),
+    0x008: ("ERROR", WRITABLE),
+    0x00C: ("COMMIT", WRITABLE),
+    0x010: ("EGO", WRITABLE),
+    0x040: ("BATCH_COUNT", READ_ONLY),
+    0x044: ("BATCH_CYCLES", READ_ONLY),
+    0x048: ("BATCH_GRANTS", READ_ONLY),
+}
+REGISTER_WORDS.update({0x020 + 4 * layer: (f"LAYER[{layer}]", WRITABLE) for layer in range(LAYERS)})
+REGISTER_WORDS.update({0x080 + 4 * bank: (f"LATENCY[{bank}]", READ_ONLY) for bank in range(BANKS)})
+
+
+def register_word(address):
+    if not 0 <= address <= 0xFFF:
+        raise ValueError(f"address 0x{address:x} is wider than 12 bits")
+    return REGISTER_WORDS.get(address & 0xFFC, (None, UNDEFINED))
+
+
+def register_response(address, write):
+    kind = register_word(address)[1]
+    if write:
+        return OKAY if kind == WRITABLE else SLVERR
+    return SLVERR if kind == UNDEFINED else OKAY
+
+
 # files
 def read_hex(path):
     values = []
@@ -444,6 +478,34 @@ def self_test():
     assert schedule({3: [0, 2]}, pointers, 8) == {3: 2}
     assert schedule({3: [0, 2], 5: [4, 5]}, pointers, 8) == {3: 0, 5: 5}
     assert pointers[3] == 1 and pointers[5] == 6
+
+    # register map
+    assert register_word(0x000) == ("ID", READ_ONLY)
+    assert register_word(0x008) == ("ERROR", WRITABLE)
+    assert register_word(0x00C) == ("COMMIT", WRITABLE)
+    assert register_word(0x03C) == ("LAYER[7]", WRITABLE)
+    assert register_word(0x048) == ("BATCH_GRANTS", READ_ONLY)
+    assert register_word(0x0BC) == ("LATENCY[15]", READ_ONLY)
+    assert register_word(0x0C0) == (None, UNDEFINED)
+    for address, write, response in [(0x004, False, OKAY), (0x004, True, SLVERR), (0x010, False, OKAY),
+                                     (0x010, True, OKAY), (0x014, False, SLVERR), (0x014, True, SLVERR),
+                                     (0x00C, False, OKAY), (0x080, True, SLVERR), (0xFFC, True, SLVERR)]:
+        assert register_response(address, write) == response
+    for address in range(0x1000):
+        for write in (False, True):
+            assert register_response(address, write) == register_response(address & 0xFFC, write)
+    gaps = set(range(0x014, 0x020, 4)) | set(range(0x04C, 0x080, 4)) | set(range(0x0C0, 0x1000, 4))
+    kinds = {word: register_word(word)[1] for word in range(0, 0x1000, 4)}
+    assert {word for word, kind in kinds.items() if kind == UNDEFINED} == gaps
+    assert list(kinds.values()).count(WRITABLE) == 11 and list(kinds.values()).count(READ_ONLY) == 21
+    for word in gaps:
+        assert register_response(word, False) == SLVERR and register_response(word, True) == SLVERR
+    try:
+        register_word(0x1000)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a 13-bit address was taken")
 
     print("self-test passed")
 

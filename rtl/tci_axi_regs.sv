@@ -11,12 +11,14 @@ module tci_axi_regs (
   input  logic [3:0]   s_axi_wstrb,
   output logic         s_axi_bvalid,
   input  logic         s_axi_bready,
+  output logic [1:0]   s_axi_bresp,
   input  logic         s_axi_arvalid,
   output logic         s_axi_arready,
   input  logic [11:0]  s_axi_araddr,
   output logic         s_axi_rvalid,
   input  logic         s_axi_rready,
   output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
   input  logic         grid_loaded,
   input  logic         grid_seq,
   input  logic         batch_active,
@@ -48,12 +50,18 @@ module tci_axi_regs (
   localparam logic [5:0] LATENCY_BLOCK     = 6'h02;
 
   localparam logic [31:0] ID_VALUE = 32'h54434901;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
 
   logic         write_ready;
   logic         write_fire;
   logic [9:0]   write_word;
+  logic         write_allowed;
+  logic         write_error;
   logic         read_fire;
   logic [9:0]   read_word;
+  logic         read_defined;
+  logic         read_error;
   logic [31:0]  read_value;
   logic         read_clk;
   logic         commit;
@@ -69,37 +77,64 @@ module tci_axi_regs (
   assign write_fire = write_ready & s_axi_awvalid & s_axi_wvalid;
   assign write_word = s_axi_awaddr[11:2];
 
+  // writable words
+  always_comb begin
+    case (write_word)
+      ERROR_WORD, COMMIT_WORD, EGO_WORD: write_allowed = 1'b1;
+      default: write_allowed = write_word[9:3] == LAYER_BLOCK;
+    endcase
+  end
+
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
+      write_error <= 1'b0;
     end else begin
       write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_ready & ~s_axi_bvalid;
       if (write_fire) begin
         s_axi_bvalid <= 1'b1;
+        write_error <= ~write_allowed;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
+        write_error <= 1'b0;
       end
     end
   end
+
+  assign s_axi_bresp = write_error ? SLVERR : OKAY;
 
   // read channel
   assign read_fire = s_axi_arready & s_axi_arvalid;
   assign read_word = s_axi_araddr[11:2];
 
+  // defined words
+  always_comb begin
+    case (read_word)
+      ID_WORD, STATUS_WORD, ERROR_WORD, COMMIT_WORD, EGO_WORD: read_defined = 1'b1;
+      BATCH_COUNT_WORD, BATCH_CYCLES_WORD, BATCH_GRANTS_WORD: read_defined = 1'b1;
+      default: read_defined = read_word[9:3] == LAYER_BLOCK || read_word[9:4] == LATENCY_BLOCK;
+    endcase
+  end
+
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
+      read_error <= 1'b0;
     end else begin
       s_axi_arready <= s_axi_arvalid & ~s_axi_arready & ~s_axi_rvalid;
       if (read_fire) begin
         s_axi_rvalid <= 1'b1;
+        read_error <= ~read_defined;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
+        read_error <= 1'b0;
       end
     end
   end
+
+  assign s_axi_rresp = read_error ? SLVERR : OKAY;
 
   // core-domain fields are timed over one clk period, since axi_clk is clk divided by two with aligned edges
   always_comb begin

@@ -103,10 +103,6 @@ module tci_top (
 
   assign scan_out = '0;
 
-  // every response is OKAY
-  assign s_axi_bresp = 2'b00;
-  assign s_axi_rresp = 2'b00;
-
   // partition resets leave two registers from the port, and each partition adds the third
   tci_reset_stage #(
     .BRANCHES(4),
@@ -210,12 +206,14 @@ module tci_top (
     .s_axi_wstrb(s_axi_wstrb),
     .s_axi_bvalid(s_axi_bvalid),
     .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
     .s_axi_arvalid(s_axi_arvalid),
     .s_axi_arready(s_axi_arready),
     .s_axi_araddr(s_axi_araddr),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
     .grid_loaded(grid_loaded),
     .grid_seq(grid_seq),
     .batch_active(batch_active),

@@ -16,6 +16,8 @@ module tci_tb;
   localparam logic [11:0] REG_LATENCY = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h54434901;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
   localparam int LATENCY_CYCLES = 11;
 
   // The probe's result beat trails the empty candidate's by the bank's grant-to-cost latency plus 4 cycles of fetch
@@ -92,6 +94,8 @@ module tci_tb;
   bit       write_response_hold = 1'b0;
   bit       read_response_hold = 1'b0;
   logic [31:0] read_hold_data = '0;
+  logic [1:0]  write_hold_response = '0;
+  logic [1:0]  read_hold_response = '0;
 
   // model of the register side
   weights_t staged;
@@ -232,21 +236,85 @@ module tci_tb;
     end
   end
 
-  // AXI protocol checks
+  // register map by word
+  typedef enum int {WORD_UNDEFINED, WORD_READ_ONLY, WORD_WRITABLE} word_kind_t;
+
+  function automatic word_kind_t word_kind(logic [11:0] address);
+    /* verilator no_inline_task */
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word == REG_ERROR || word == REG_COMMIT || word == REG_EGO) return WORD_WRITABLE;
+    if (word >= REG_LAYER && word < REG_LAYER + 12'h20) return WORD_WRITABLE;
+    if (word == REG_ID || word == REG_STATUS) return WORD_READ_ONLY;
+    if (word == REG_BATCH_COUNT || word == REG_BATCH_CYCLES || word == REG_BATCH_GRANTS) return WORD_READ_ONLY;
+    if (word >= REG_LATENCY && word < REG_LATENCY + 12'h40) return WORD_READ_ONLY;
+    return WORD_UNDEFINED;
+  endfunction
+
+  function automatic logic [1:0] expected_response(logic [11:0] address, bit write);
+    /* verilator no_inline_task */
+    if (write) return (word_kind(address) == WORD_WRITABLE) ? OKAY : SLVERR;
+    return (word_kind(address) == WORD_UNDEFINED) ? SLVERR : OKAY;
+  endfunction
+
+  // AXI protocol checks, with the response expected for each accepted address
+  logic [1:0] write_expected [$];
+  logic [1:0] read_expected [$];
+  int         write_errors_seen = 0;
+  int         read_errors_seen = 0;
+
   always @(posedge axi_clk) begin
+    if (monitor_on) begin
+      if (!s_axi_bvalid && s_axi_bresp !== OKAY) fail($sformatf("bresp %b while bvalid is low", s_axi_bresp));
+      if (!s_axi_rvalid && s_axi_rresp !== OKAY) fail($sformatf("rresp %b while rvalid is low", s_axi_rresp));
+    end
     if (monitor_on && !axi_quiet) begin
-      if (s_axi_bvalid && s_axi_bresp != 2'b00) fail("bresp is not OKAY");
-      if (s_axi_rvalid && s_axi_rresp != 2'b00) fail("rresp is not OKAY");
       if (s_axi_awready != s_axi_wready) fail("awready and wready differ");
       if (s_axi_awvalid && s_axi_awready && s_axi_bvalid) fail("write accepted while a response is pending");
-      if (write_response_hold && !s_axi_bvalid) fail("bvalid dropped before bready");
+      if (write_response_hold && (!s_axi_bvalid || s_axi_bresp !== write_hold_response)) begin
+        fail("bvalid or bresp changed before bready");
+      end
       if (read_response_hold && (!s_axi_rvalid || s_axi_rdata !== read_hold_data)) begin
         fail("rvalid or rdata changed before rready");
       end
+      if (read_response_hold && s_axi_rresp !== read_hold_response) fail("rresp changed before rready");
+      if (s_axi_rvalid && s_axi_rresp === SLVERR && s_axi_rdata !== 32'd0) begin
+        fail($sformatf("rdata %h with SLVERR", s_axi_rdata));
+      end
+
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (write_expected.size() == 0) begin
+          fail("write response with no write accepted");
+        end else begin
+          if (s_axi_bresp !== write_expected[0]) begin
+            fail($sformatf("bresp %b, expected %b", s_axi_bresp, write_expected[0]));
+          end
+          void'(write_expected.pop_front());
+        end
+        if (s_axi_bresp === SLVERR) write_errors_seen++;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (read_expected.size() == 0) begin
+          fail("read response with no read accepted");
+        end else begin
+          if (s_axi_rresp !== read_expected[0]) begin
+            fail($sformatf("rresp %b, expected %b", s_axi_rresp, read_expected[0]));
+          end
+          void'(read_expected.pop_front());
+        end
+        if (s_axi_rresp === SLVERR) read_errors_seen++;
+      end
+      if (s_axi_awvalid && s_axi_awready) write_expected.push_back(expected_response(s_axi_awaddr, 1'b1));
+      if (s_axi_arvalid && s_axi_arready) read_expected.push_back(expected_response(s_axi_araddr, 1'b0));
+    end else begin
+      write_expected.delete();
+      read_expected.delete();
     end
     write_response_hold = s_axi_bvalid && !s_axi_bready;
     read_response_hold = s_axi_rvalid && !s_axi_rready;
     read_hold_data = s_axi_rdata;
+    write_hold_response = s_axi_bresp;
+    read_hold_response = s_axi_rresp;
   end
 
   // result backpressure
@@ -288,6 +356,10 @@ module tci_tb;
   int           reads_requested = 0;
   int           reads_done = 0;
   logic [31:0]  read_results [int];
+  logic [1:0]   read_responses [int];
+  logic [1:0]   write_responses [int];
+  logic [1:0]   last_write_response = OKAY;
+  logic [1:0]   last_read_response = OKAY;
 
   initial begin
     axi_request_t request;
@@ -317,6 +389,7 @@ module tci_tb;
         for (int n = 0; n < request.delay && !axi_abort; n++) axi_tick();
         if (!axi_abort) begin
           s_axi_bready = 1'b1;
+          write_responses[writes_done + 1] = s_axi_bresp;
           axi_tick();
           s_axi_bready = 1'b0;
         end
@@ -345,6 +418,7 @@ module tci_tb;
         if (!axi_abort) begin
           s_axi_rready = 1'b1;
           read_results[reads_done + 1] = s_axi_rdata;
+          read_responses[reads_done + 1] = s_axi_rresp;
           axi_tick();
           s_axi_rready = 1'b0;
         end
@@ -353,23 +427,60 @@ module tci_tb;
     end
   end
 
-  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
-                           int bready_delay = 0);
-    int ticket;
+  // requests by ticket
+  // A response lost to an AXI reset reads as OKAY with data 0, because the aborted master never samples it.
+  function automatic int write_queue(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                     int bready_delay = 0);
     write_requests.push_back('{address, data, strobe, bready_delay});
     writes_requested++;
-    ticket = writes_requested;
+    return writes_requested;
+  endfunction
+
+  function automatic int read_queue(logic [11:0] address, int rready_delay = 0);
+    read_requests.push_back('{address, 32'd0, 4'd0, rready_delay});
+    reads_requested++;
+    return reads_requested;
+  endfunction
+
+  task automatic write_wait(int ticket, output logic [1:0] response);
     while (writes_done < ticket) tick();
+    response = write_responses.exists(ticket) ? write_responses[ticket] : OKAY;
+    write_responses.delete(ticket);
+  endtask
+
+  task automatic read_wait(int ticket, output logic [31:0] data, output logic [1:0] response);
+    while (reads_done < ticket) tick();
+    data = read_results.exists(ticket) ? read_results[ticket] : 32'd0;
+    response = read_responses.exists(ticket) ? read_responses[ticket] : OKAY;
+    read_results.delete(ticket);
+    read_responses.delete(ticket);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           int bready_delay = 0);
+    write_wait(write_queue(address, data, strobe, bready_delay), last_write_response);
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, input int rready_delay = 0);
-    int ticket;
-    read_requests.push_back('{address, 32'd0, 4'd0, rready_delay});
-    reads_requested++;
-    ticket = reads_requested;
-    while (reads_done < ticket) tick();
-    data = read_results.exists(ticket) ? read_results[ticket] : 32'd0;
-    read_results.delete(ticket);
+    read_wait(read_queue(address, rready_delay), data, last_read_response);
+  endtask
+
+  task automatic write_expecting(logic [1:0] response, logic [11:0] address, logic [31:0] data,
+                                 logic [3:0] strobe = 4'hF, int bready_delay = 0);
+    axi_write(address, data, strobe, bready_delay);
+    if (last_write_response !== response) begin
+      fail($sformatf("write of %h to 0x%03h (strobe %b) got bresp %b, expected %b", data, address, strobe,
+                     last_write_response, response));
+    end
+  endtask
+
+  task automatic expect_read_error(logic [11:0] address, string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (last_read_response !== SLVERR || data !== 32'd0) begin
+      fail($sformatf("%s (0x%03h) reads %h with rresp %b, expected 0 with SLVERR", name, address, data,
+                     last_read_response));
+    end
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] value, string name,
@@ -378,6 +489,9 @@ module tci_tb;
     axi_read(address, data);
     if ((data & mask) !== (value & mask)) begin
       fail($sformatf("%s (0x%03h) reads %h, expected %h (mask %h)", name, address, data, value, mask));
+    end
+    if (last_read_response !== OKAY) begin
+      fail($sformatf("%s (0x%03h) read with rresp %b", name, address, last_read_response));
     end
   endtask
 
@@ -641,6 +755,9 @@ module tci_tb;
     if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
       fail("AXI outputs not cleared after the AXI reset");
     end
+    if (s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) begin
+      fail($sformatf("bresp %b and rresp %b after the AXI reset", s_axi_bresp, s_axi_rresp));
+    end
     write_response_hold = 1'b0;
     read_response_hold = 1'b0;
     axi_quiet = 1'b0;
@@ -754,6 +871,7 @@ module tci_tb;
       "order":      test_order();
       "stall":      test_stall();
       "axi":        test_axi();
+      "axi_errors": test_axi_errors();
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
       "reset_both": test_reset_both();

@@ -626,18 +626,18 @@ task automatic test_axi();
   expect_register(REG_BATCH_GRANTS, 32'h0, "BATCH_GRANTS");
   for (int b = 0; b < 16; b++) expect_register(REG_LATENCY + 12'(4 * b), 32'h0, $sformatf("LATENCY[%0d]", b));
 
-  // unmapped and read-only addresses ignore writes
+  // unmapped and read-only addresses ignore writes and answer SLVERR
   foreach (unmapped[i]) begin
-    axi_write(unmapped[i], 32'hFFFFFFFF);
-    expect_register(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    write_expecting(SLVERR, unmapped[i], 32'hFFFFFFFF);
+    expect_read_error(unmapped[i], $sformatf("unmapped 0x%03h", unmapped[i]));
   end
-  axi_write(REG_ID, 32'h0);
-  axi_write(REG_STATUS, 32'hFFFFFFFF);
-  axi_write(REG_BATCH_COUNT, 32'hFFFFFFFF);
-  axi_write(REG_BATCH_CYCLES, 32'hFFFFFFFF);
-  axi_write(REG_BATCH_GRANTS, 32'hFFFFFFFF);
-  axi_write(REG_LATENCY + 12'h3C, 32'hFFFFFFFF);
-  axi_write(REG_ERROR, 32'hFFFFFFFF);
+  write_expecting(SLVERR, REG_ID, 32'h0);
+  write_expecting(SLVERR, REG_STATUS, 32'hFFFFFFFF);
+  write_expecting(SLVERR, REG_BATCH_COUNT, 32'hFFFFFFFF);
+  write_expecting(SLVERR, REG_BATCH_CYCLES, 32'hFFFFFFFF);
+  write_expecting(SLVERR, REG_BATCH_GRANTS, 32'hFFFFFFFF);
+  write_expecting(SLVERR, REG_LATENCY + 12'h3C, 32'hFFFFFFFF);
+  write_expecting(OKAY, REG_ERROR, 32'hFFFFFFFF);
   expect_register(REG_ID, ID_VALUE, "ID after a write");
   expect_register(REG_STATUS, 32'h0, "STATUS after a write");
   expect_register(REG_BATCH_COUNT, 32'h0, "BATCH_COUNT after a write");
@@ -739,6 +739,396 @@ task automatic test_axi();
   s_axi_bready = 1'b0;
   expect_register(REG_LAYER + 12'h1C, 32'hCAFE0001, "LAYER[7]");
   expect_register(REG_LAYER + 12'h18, 32'hCAFE0002, "LAYER[6]");
+endtask
+
+// staging registers and STATUS bit 2 against the bench copy
+task automatic check_staging(string note);
+  for (int l = 0; l < 8; l++) begin
+    expect_register(REG_LAYER + 12'(4 * l), staged.layer[l], $sformatf("LAYER[%0d] %s", l, note));
+  end
+  expect_register(REG_EGO, {18'd0, staged.ego_y, 2'd0, staged.ego_x}, $sformatf("EGO %s", note));
+  expect_register(REG_STATUS, {29'd0, committed_seq, 2'd0}, $sformatf("STATUS bit 2 %s", note), 32'h4);
+endtask
+
+// every defined word read again, each against the value that it held before
+task automatic check_defined(logic [31:0] held [int], string note);
+  logic [31:0] data;
+  foreach (held[word]) begin
+    axi_read(12'(4 * word), data);
+    if (last_read_response !== OKAY || data !== held[word]) begin
+      fail($sformatf("word 0x%03h %s reads %h with rresp %b, held %h", 4 * word, note, data, last_read_response,
+                     held[word]));
+    end
+  end
+endtask
+
+// error accesses of every kind, writes beside reads
+// Several addresses differ from a defined word only in bits 11:10, so a decode that drops those bits fails.
+task automatic error_burst(string note);
+  logic [11:0] writes [8] = '{12'h408, 12'h80C, 12'hC10, 12'h420, 12'h83C, REG_STATUS, REG_BATCH_COUNT, 12'h04C};
+  logic [11:0] reads [6] = '{12'h014, 12'h07C, 12'h0C0, 12'h488, 12'hFFC, 12'h8BC};
+  fork
+    foreach (writes[i]) write_expecting(SLVERR, writes[i], 32'hFFFFFFFF);
+    foreach (reads[i]) expect_read_error(reads[i], $sformatf("undefined word %s", note));
+  join
+endtask
+
+task automatic test_axi_errors();
+  logic [31:0] held [int];
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [1:0] response;
+  logic [11:0] address;
+  logic [11:0] write_addresses [8];
+  logic [1:0] write_responses_expected [8];
+  logic [11:0] read_addresses [8];
+  logic [1:0] read_responses_expected [8];
+  int write_tickets [$];
+  int read_tickets [$];
+  int counts [3];
+  int write_errors;
+  int read_errors;
+  int base;
+  int target;
+  bit ports_watched;
+  Batch batch;
+  watchdog_cycles = 150000;
+
+  // map check, 992 undefined words in three gaps
+  counts = '{0, 0, 0};
+  for (int w = 0; w < 1024; w++) begin
+    bit gap;
+    address = 12'(4 * w);
+    gap = (address >= 12'h014 && address <= 12'h01C) || (address >= 12'h04C && address <= 12'h07C) ||
+          address >= 12'h0C0;
+    counts[word_kind(address)]++;
+    if ((word_kind(address) == WORD_UNDEFINED) != gap) fail($sformatf("bench map wrong at 0x%03h", address));
+  end
+  if (counts[WORD_UNDEFINED] != 992 || counts[WORD_READ_ONLY] != 21 || counts[WORD_WRITABLE] != 11) begin
+    fail($sformatf("bench map has %0d undefined, %0d read-only and %0d writable words", counts[WORD_UNDEFINED],
+                   counts[WORD_READ_ONLY], counts[WORD_WRITABLE]));
+  end
+
+  // a batch for the counters, both ERROR bits set, and staging unlike the committed set
+  stage_and_commit(make_weights(2, 3, 24, 250, 20, 20));
+  load_grid(PATTERN_BASE);
+  run_batch(random_batch("before the errors", 20));
+  grid_send(PATTERN_INVERSE, 2000, 1999);
+  load_grid(PATTERN_BASE);
+  cand_send(random_batch("misframed", 20), 61, 60, 1'b0);
+  ticks(4);
+  stage(make_weights(5, 1, 40, 245, 40, 10));
+
+  // every defined word read with OKAY
+  held.delete();
+  for (int w = 0; w < 1024; w++) begin
+    if (word_kind(12'(4 * w)) != WORD_UNDEFINED) begin
+      axi_read(12'(4 * w), data);
+      if (last_read_response !== OKAY) fail($sformatf("read of 0x%03h got rresp %b", 4 * w, last_read_response));
+      held[w] = data;
+    end
+  end
+  if (held[REG_ID >> 2] !== ID_VALUE) fail("ID");
+  if (held[REG_STATUS >> 2] !== status_value(1'b1, grid_seq, committed_seq, 1'b0, 1'b0, 0)) fail("STATUS");
+  if (held[REG_ERROR >> 2] !== 32'h3) fail($sformatf("ERROR %h before the errors, expected 3", held[REG_ERROR >> 2]));
+  if (held[REG_COMMIT >> 2] !== 32'h0) fail("COMMIT does not read 0");
+  if (held[REG_BATCH_COUNT >> 2] !== 32'(batches_done)) fail("BATCH_COUNT");
+  if (held[REG_BATCH_GRANTS >> 2] == 32'h0) fail("BATCH_GRANTS is 0 after a batch");
+  check_staging("before the errors");
+
+  // read-only words answer SLVERR to any data and strobes, and keep their values
+  foreach (held[w]) begin
+    if (word_kind(12'(4 * w)) == WORD_READ_ONLY) begin
+      write_expecting(SLVERR, 12'(4 * w), 32'hFFFFFFFF);
+      write_expecting(SLVERR, 12'(4 * w + 3), ~held[w], 4'b0001);
+      write_expecting(SLVERR, 12'(4 * w), 32'h0, 4'b0000);
+    end
+  end
+  check_defined(held, "after writes to read-only words");
+
+  // writable words answer OKAY and take the write
+  for (int l = 0; l < 8; l++) begin
+    value = $urandom;
+    write_expecting(OKAY, REG_LAYER + 12'(4 * l), value);
+    staged.layer[l] = value;
+    held[(REG_LAYER >> 2) + l] = value;
+  end
+  value = 32'hABCD_D5E7;
+  write_expecting(OKAY, REG_EGO + 12'h2, value);
+  staged.ego_x = value[5:0];
+  staged.ego_y = value[13:8];
+  held[REG_EGO >> 2] = value & 32'h3F3F;
+  write_expecting(OKAY, REG_ERROR, 32'h0);
+  write_expecting(OKAY, REG_COMMIT, 32'h0);
+  write_expecting(OKAY, REG_COMMIT + 12'h1, 32'hFFFFFFFF, 4'b1110);
+
+  // writes with no byte enabled
+  foreach (held[w]) begin
+    if (word_kind(12'(4 * w)) == WORD_WRITABLE) write_expecting(OKAY, 12'(4 * w), 32'hFFFFFFFF, 4'b0000);
+  end
+  check_defined(held, "after writes to writable words");
+  check_staging("after writes to writable words");
+
+  // sweep of all 1024 words, reads beside writes, with address bits 1:0 varied
+  write_errors = write_errors_seen;
+  read_errors = read_errors_seen;
+  for (int w = 0; w < 1024; w++) begin
+    if (word_kind(12'(4 * w)) == WORD_WRITABLE) write_tickets.push_back(write_queue(12'(4 * w + w % 4), '1, 4'b0000));
+    else write_tickets.push_back(write_queue(12'(4 * w + w % 4), (w % 2 == 1) ? 32'hFFFFFFFF : 32'h5A5A5A5A));
+    read_tickets.push_back(read_queue(12'(4 * w + (w + 2) % 4)));
+  end
+  ports_watched = 1'b0;
+  fork
+    begin
+      for (int w = 0; w < 1024; w++) begin
+        write_wait(write_tickets[w], response);
+        if (response !== expected_response(12'(4 * w), 1'b1)) begin
+          fail($sformatf("sweep write to word 0x%03h got bresp %b", 4 * w, response));
+        end
+      end
+    end
+    begin
+      for (int w = 0; w < 1024; w++) begin
+        read_wait(read_tickets[w], data, response);
+        if (word_kind(12'(4 * w)) == WORD_UNDEFINED) begin
+          if (response !== SLVERR || data !== 32'd0) begin
+            fail($sformatf("sweep read of undefined word 0x%03h: %h with rresp %b", 4 * w, data, response));
+          end
+        end else if (response !== OKAY || data !== held[w]) begin
+          fail($sformatf("sweep read of word 0x%03h: %h with rresp %b, held %h", 4 * w, data, response, held[w]));
+        end
+      end
+    end
+    begin
+      while (writes_done < write_tickets[1023] || reads_done < read_tickets[1023]) begin
+        if (grid_ready !== 1'b1 || cand_ready !== 1'b1 || res_valid !== 1'b0) begin
+          fail("a streaming port moved during the register sweep");
+        end
+        ports_watched = 1'b1;
+        tick();
+      end
+    end
+  join
+  write_tickets.delete();
+  read_tickets.delete();
+  if (!ports_watched) fail("the ports were not watched during the sweep");
+  if (write_errors_seen - write_errors != 1013 || read_errors_seen - read_errors != 992) begin
+    fail($sformatf("the monitor saw %0d write and %0d read errors in the sweep, expected 1013 and 992",
+                   write_errors_seen - write_errors, read_errors_seen - read_errors));
+  end
+  check_defined(held, "after the sweep");
+  check_staging("after the sweep");
+
+  // errors and good accesses back to back, each response held for several cycles
+  write_addresses = '{12'h014, REG_LAYER, REG_STATUS, REG_LAYER + 12'h4, 12'h408, REG_EGO, 12'hC0C, REG_LATENCY};
+  write_responses_expected = '{SLVERR, OKAY, SLVERR, OKAY, SLVERR, OKAY, SLVERR, SLVERR};
+  read_addresses = '{12'h04C, REG_ID, 12'hFFC, REG_ERROR, 12'h41C, REG_LAYER + 12'h1C, 12'h018, REG_BATCH_COUNT};
+  read_responses_expected = '{SLVERR, OKAY, SLVERR, OKAY, SLVERR, OKAY, SLVERR, OKAY};
+  for (int i = 0; i < 8; i++) begin
+    write_tickets.push_back(write_queue(write_addresses[i], 32'h0000_0C0A + 32'(i), 4'hF, 3 + i % 4));
+    read_tickets.push_back(read_queue(read_addresses[i], 6 - i % 4));
+  end
+  for (int i = 0; i < 8; i++) begin
+    write_wait(write_tickets[i], response);
+    if (response !== write_responses_expected[i]) begin
+      fail($sformatf("back-to-back write %0d to 0x%03h got bresp %b", i, write_addresses[i], response));
+    end
+  end
+  for (int i = 0; i < 8; i++) begin
+    read_wait(read_tickets[i], data, response);
+    if (response !== read_responses_expected[i]) begin
+      fail($sformatf("back-to-back read %0d of 0x%03h got rresp %b", i, read_addresses[i], response));
+    end
+    if (data !== ((response === SLVERR) ? 32'd0 : held[read_addresses[i] >> 2])) begin
+      fail($sformatf("back-to-back read %0d of 0x%03h gave %h with rresp %b", i, read_addresses[i], data, response));
+    end
+  end
+  write_tickets.delete();
+  read_tickets.delete();
+  staged.layer[0] = 32'h0000_0C0B;
+  staged.layer[1] = 32'h0000_0C0D;
+  staged.ego_x = 6'h0F;
+  staged.ego_y = 6'h0C;
+  check_staging("after errors back to back");
+  expect_register(REG_ERROR, 32'h3, "ERROR after errors back to back");
+
+  // the next write waits on the bus while an error response is held
+  axi_tick();
+  s_axi_awvalid = 1'b1;
+  s_axi_awaddr = 12'h018;
+  s_axi_wvalid = 1'b1;
+  s_axi_wdata = 32'hFFFFFFFF;
+  s_axi_wstrb = 4'hF;
+  s_axi_bready = 1'b0;
+  while (!s_axi_awready) axi_tick();
+  axi_tick();
+  s_axi_awaddr = REG_LAYER + 12'h18;
+  s_axi_wdata = 32'h5A5A_0101;
+  while (!s_axi_bvalid) axi_tick();
+  repeat (4) begin
+    if (!s_axi_bvalid || s_axi_bresp !== SLVERR) begin
+      fail($sformatf("held write response is %b, expected SLVERR", s_axi_bresp));
+    end
+    if (s_axi_awready) fail("write accepted while an error response is held");
+    axi_tick();
+  end
+  s_axi_bready = 1'b1;
+  axi_tick();
+  s_axi_bready = 1'b0;
+  while (!s_axi_awready) axi_tick();
+  axi_tick();
+  s_axi_awvalid = 1'b0;
+  s_axi_wvalid = 1'b0;
+  while (!s_axi_bvalid) axi_tick();
+  if (s_axi_bresp !== OKAY) fail($sformatf("write after a held error got bresp %b", s_axi_bresp));
+  s_axi_bready = 1'b1;
+  axi_tick();
+  s_axi_bready = 1'b0;
+  staged.layer[6] = 32'h5A5A_0101;
+
+  // the same on the read channel
+  s_axi_arvalid = 1'b1;
+  s_axi_araddr = 12'h050;
+  s_axi_rready = 1'b0;
+  while (!s_axi_arready) axi_tick();
+  axi_tick();
+  s_axi_araddr = REG_LAYER + 12'h18;
+  while (!s_axi_rvalid) axi_tick();
+  repeat (4) begin
+    if (!s_axi_rvalid || s_axi_rresp !== SLVERR || s_axi_rdata !== 32'd0) begin
+      fail($sformatf("held read response is %h with rresp %b, expected 0 with SLVERR", s_axi_rdata, s_axi_rresp));
+    end
+    if (s_axi_arready) fail("read accepted while an error response is held");
+    axi_tick();
+  end
+  s_axi_rready = 1'b1;
+  axi_tick();
+  s_axi_rready = 1'b0;
+  while (!s_axi_arready) axi_tick();
+  axi_tick();
+  s_axi_arvalid = 1'b0;
+  while (!s_axi_rvalid) axi_tick();
+  if (s_axi_rresp !== OKAY || s_axi_rdata !== 32'h5A5A_0101) begin
+    fail($sformatf("read after a held error gave %h with rresp %b", s_axi_rdata, s_axi_rresp));
+  end
+  s_axi_rready = 1'b1;
+  axi_tick();
+  s_axi_rready = 1'b0;
+  check_staging("after held errors");
+
+  // a commit still works, and the batch uses the new set
+  commit();
+  run_batch(random_batch("after the register sweep", 25));
+
+  // errors while a batch runs, then a batch that must still use the committed set
+  stage(make_weights(9, 8, 50, 200, 5, 60));
+  batch = random_batch("errors during a batch", 40);
+  base = cand_accepted;
+  target = batches_done + 1;
+  fork
+    cand_send(batch);
+  join_none
+  while (cand_accepted < base + 128) tick();
+  error_burst("during a batch");
+  if (batch.best_cycle != 0) fail("batch ended before the errors, so the case was not tested");
+  wait_batches(target);
+  check_staging("after errors during a batch");
+  run_batch(random_batch("after errors during a batch", 25));
+
+  // errors while a grid loads, then a batch over the new grid
+  base = grid_sent;
+  fork
+    grid_send(PATTERN_INVERSE);
+  join_none
+  while (grid_sent < base + 500) tick();
+  error_burst("during a grid load");
+  if (grid_sent >= base + 4096) fail("grid load ended before the errors, so the case was not tested");
+  wait_senders();
+  grid_pattern = PATTERN_INVERSE;
+  grid_seq = !grid_seq;
+  ticks(4);
+  expect_register(REG_STATUS, status_value(1'b1, grid_seq, committed_seq, 1'b0, 1'b0, 0), "STATUS after a grid load");
+  expect_register(REG_ERROR, 32'h3, "ERROR after errors during a grid load");
+  run_batch(random_batch("after errors during a grid load", 30));
+  write_expecting(OKAY, REG_ERROR, 32'h3);
+  expect_register(REG_ERROR, 32'h0, "ERROR after clearing both bits");
+
+  // AXI reset while an error response waits on the write channel
+  axi_tick();
+  s_axi_awvalid = 1'b1;
+  s_axi_awaddr = 12'h01C;
+  s_axi_wvalid = 1'b1;
+  s_axi_wdata = 32'hFFFFFFFF;
+  s_axi_wstrb = 4'hF;
+  s_axi_bready = 1'b0;
+  while (!s_axi_awready) axi_tick();
+  axi_tick();
+  s_axi_awvalid = 1'b0;
+  s_axi_wvalid = 1'b0;
+  while (!s_axi_bvalid) axi_tick();
+  axi_tick();
+  if (!s_axi_bvalid || s_axi_bresp !== SLVERR) fail("no SLVERR waiting before the AXI reset on the write channel");
+  axi_reset();
+  if (s_axi_bvalid || s_axi_bresp !== OKAY) fail("write response left after the AXI reset");
+  write_expecting(SLVERR, 12'h01C, 32'hFFFFFFFF);
+  write_expecting(OKAY, REG_LAYER + 12'hC, 32'h1234_5678);
+  staged.layer[3] = 32'h1234_5678;
+  check_staging("after an AXI reset on a write error");
+
+  // and on the read channel
+  s_axi_arvalid = 1'b1;
+  s_axi_araddr = 12'h800;
+  s_axi_rready = 1'b0;
+  while (!s_axi_arready) axi_tick();
+  axi_tick();
+  s_axi_arvalid = 1'b0;
+  while (!s_axi_rvalid) axi_tick();
+  axi_tick();
+  if (!s_axi_rvalid || s_axi_rresp !== SLVERR || s_axi_rdata !== 32'd0) begin
+    fail("no SLVERR waiting before the AXI reset on the read channel");
+  end
+  axi_reset();
+  if (s_axi_rvalid || s_axi_rresp !== OKAY) fail("read response left after the AXI reset");
+  expect_read_error(12'h800, "undefined word after an AXI reset");
+  expect_register(REG_ID, ID_VALUE, "ID after an AXI reset on a read error");
+
+  // both channels at once
+  fork
+    begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_BATCH_CYCLES;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'hFFFFFFFF;
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1'b0;
+      while (!s_axi_awready) axi_tick();
+      axi_tick();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      while (!s_axi_bvalid) axi_tick();
+    end
+    begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = 12'hC00;
+      s_axi_rready = 1'b0;
+      while (!s_axi_arready) axi_tick();
+      axi_tick();
+      s_axi_arvalid = 1'b0;
+      while (!s_axi_rvalid) axi_tick();
+    end
+  join
+  if (s_axi_bresp !== SLVERR || s_axi_rresp !== SLVERR) fail("no SLVERR waiting on both channels before the AXI reset");
+  axi_reset();
+  if (s_axi_bvalid || s_axi_rvalid || s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) begin
+    fail("a response left after the AXI reset on both channels");
+  end
+  write_expecting(SLVERR, REG_BATCH_CYCLES, 32'hFFFFFFFF);
+  expect_read_error(12'hC00, "undefined word after an AXI reset on both channels");
+  check_staging("after the AXI resets");
+
+  // a batch with a new committed set
+  stage_and_commit(make_weights(4, 2, 36, 230, 33, 31));
+  run_batch(random_batch("after the AXI resets", 25));
 endtask
 
 task automatic test_reset_core();
@@ -963,6 +1353,7 @@ task automatic test_reset_both();
   if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
     fail("AXI outputs not cleared after both resets");
   end
+  if (s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) fail("bresp or rresp not OKAY after both resets");
   pending.delete();
   batch_count_model = 0;
   batch_active = 1'b0;
