@@ -348,3 +348,69 @@ These rows come from reading release 1.0 as the chip team that receives it would
        real engine.
      - ``make mutant-proof`` in CI: k-induction proves every output equal, and the stuck-at-0 control and a free
        done pulse each give a counterexample.
+
+Review of the AXI4-Lite error responses (release 1.2)
+-----------------------------------------------------
+
+These rows come from working the register map's error cases through the changed slave and through the ECO that puts
+it into release 1.1's routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software reads 0x014 or writes BATCH_COUNT and gets OKAY, so a wrong address cannot be told from a right one.
+     - serious
+     - A read of an undefined word completes with SLVERR and zero data, and a write to an undefined or read-only word
+       with SLVERR and no effect. The map's kinds are given in the same words in the specification, the interface
+       and the integration notes.
+     - Bench run ``axi_errors``: all 1024 words written and read with address bits 1:0 varied, 1013 write errors and
+       992 read errors counted by the monitor, every register checked afterwards. Run ``axi`` expects SLVERR where
+       it writes undefined and read-only words.
+   * - E2
+     - The gaps between defined words (0x014 to 0x01C after EGO, 0x04C to 0x07C after BATCH_GRANTS) decode like
+       their neighbours in a decoder built from address ranges, and COMMIT, which reads 0, looks undefined to a
+       decoder built from the read multiplexer.
+     - serious
+     - The map names every defined word. COMMIT is writable and reads 0 with OKAY.
+     - Bench run ``axi_errors`` (the sweep above, and the bench's own map checked against the stated gaps and counts);
+       ``python3 model/tci_model.py --self-test`` checks the model's map the same way.
+   * - E3
+     - A SLVERR left in the response register after its handshake shows on the next good access, or while bvalid or
+       rvalid is low.
+     - serious
+     - The error bit is set with the valid and cleared with it, so each response reads OKAY while its valid is low.
+     - The bench's monitor checks the response in every cycle and against the expected one at every handshake. Run
+       ``axi_errors``: errors and good accesses back to back with ``bready`` and ``rready`` held low for 3 to 6 cycles.
+   * - E4
+     - An AXI reset during an error response leaves SLVERR on the port after the reset, or loses the next access.
+     - serious
+     - The error bits are cleared by the AXI reset leaf, like the valids.
+     - Run ``axi_errors``: AXI reset while an error response waits on the write channel, the read channel and both;
+       then bresp and rresp read OKAY and the next error and good accesses complete. Run ``reset_both`` checks OKAY
+       after each reset.
+   * - E5
+     - A write that fails still reaches a register or the core, so an error in the middle of a batch or a grid load
+       changes its result.
+     - serious
+     - The slave decides the response from the address alone; the write enables are unchanged, and none of them
+       covers a read-only or undefined word.
+     - Run ``axi_errors``: errors of each kind during a batch and after 500 beats of a grid load, with the
+       scoreboard checking both batches' results, and staging set apart from the committed set so that a stray
+       commit would show.
+   * - E6
+     - A functional ECO on the routed top breaks what release 1.1 signed off: new registers left off the scan chains or
+       on a clock branch of their own, cells of the start moved, or the trunk rerouted.
+     - serious
+     - The ECO stages place only the new cells, hang the two new registers on a free ``axi_clk`` leaf chosen by its
+       arrival, put them on chain 0 of the ``axi_clk`` section and reroute only the nets whose pins changed, with
+       the trunk held.
+     - Sign-off's ``frozen`` against the start (ports, pins, pin order, outline, clock tree and placement, with the
+       two registers and the two removed tie cells named), ``equiv`` against the new RTL's netlist, and the scan
+       shift simulation through every chain.

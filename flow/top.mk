@@ -163,30 +163,37 @@ $(TOP_DIR)/5_5_swap.sha256: $(TOP_DIR)/5_4_eco.sha256 FORCE
 	$(call top_stamp,$(TOP_DIR)/5_4_eco.sha256 flow/scripts/part_eco.tcl flow/scripts/part_eco_apply.tcl \
 	  flow/scripts/top_swap.tcl flow/scripts/top_swap_open.tcl flow/scripts/check_swaps.tcl $(TOP_COMMON))
 
+# Swaps are found on the extraction in one session and applied to the routed database in another: stage, routed
+# database, its extraction, environment.
+define swap_recipe
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	STAGE_IN=$(2) SPEF_IN=$(3) SWAPS_OUT=$(TOP_DIR)/$(1).swaps $(4) OPEN_SCRIPT=top_swap_open.tcl \
+	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/top_swap.tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+	tclsh flow/scripts/check_swaps.tcl $(TOP_DIR)/logs/$(1).log
+	STAGE_IN=$(2) SWAPS_IN=$(TOP_DIR)/$(1).swaps STAGE_OUT=$@ $(4) \
+	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(TOP_DIR)/logs/$(1)_apply.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/$(1)_apply.log; exit 1; }
+	grep -E '^(before|after|hold)' $(TOP_DIR)/logs/$(1).log
+	grep -E 'cells swapped' $(TOP_DIR)/logs/$(1)_apply.log
+endef
+
 $(TOP_DIR)/5_5_swap.odb: $(TOP_DIR)/5_5_swap.sha256 $(TOP_DIR)/5_4_eco.odb
-	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SPEF_IN=$(TOP_DIR)/5_4_eco.spef SWAPS_OUT=$(TOP_DIR)/5_5_swap.swaps \
-	  $(top_eco_env) OPEN_SCRIPT=top_swap_open.tcl /usr/bin/time -f '5_5_swap %e s' -a -o $(TOP_DIR)/runtime.txt \
-	  openroad -no_init -exit flow/scripts/top_swap.tcl > $(TOP_DIR)/logs/5_5_swap.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/5_5_swap.log; exit 1; }
-	tclsh flow/scripts/check_swaps.tcl $(TOP_DIR)/logs/5_5_swap.log
-	STAGE_IN=$(TOP_DIR)/5_4_eco.odb SWAPS_IN=$(TOP_DIR)/5_5_swap.swaps STAGE_OUT=$@ $(top_eco_env) \
-	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(TOP_DIR)/logs/5_5_apply.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/5_5_apply.log; exit 1; }
-	grep -E '^(before|after|hold)' $(TOP_DIR)/logs/5_5_swap.log
-	grep -E 'cells swapped' $(TOP_DIR)/logs/5_5_apply.log
+	$(call swap_recipe,5_5_swap,$(TOP_DIR)/5_4_eco.odb,$(TOP_DIR)/5_4_eco.spef,$(top_eco_env))
 
-$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_5_swap.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_5_swap.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+# Release 1.2's final database is that of the functional ECO (flow/eco.mk) on release 1.1's routed top. The stages
+# above implement the top afresh from synthesis, and no release comes from them.
+$(TOP_DIR)/7_4_final.sha256: $(TOP_DIR)/7_3_repair.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/7_3_repair.sha256 flow/scripts/final.tcl $(TOP_COMMON))
 
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_5_swap.odb
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/7_4_final.sha256 $(TOP_DIR)/7_3_repair.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/5_5_swap.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
-	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
-	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
-	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/6_final.log; exit 1; }
-	grep -E '^corner' $(TOP_DIR)/logs/6_final.log
+	STAGE_IN=$(TOP_DIR)/7_3_repair.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/7_4_final.rpt $(ECO_ENV) \
+	  /usr/bin/time -f '7_4_final %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/7_4_final.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/7_4_final.log; exit 1; }
+	grep -E '^corner' $(TOP_DIR)/logs/7_4_final.log
 
 # netlist and parasitics come with the final database
 $(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.spef: $(TOP_FINAL)/tci_top.odb ;

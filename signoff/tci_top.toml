@@ -7,6 +7,14 @@ synth = "build/tci_top/synth/tci_top.v"
 odb = "build/tci_top/final/tci_top.odb"
 gds = "build/tci_top/final/tci_top.gds"
 
+# The top is release 1.1's routed top, built from that release's commit, with the AXI4-Lite error responses added by
+# a functional ECO. files.synth is the new RTL's netlist.
+[frozen]
+start = "build/start/tree/build/tci_top/final/tci_top.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_axi_regs.read_error$_SDFFE_PN0P_", "u_axi_regs.write_error$_SDFFE_PN0P_", "tci_top_1", "tci_top_3"]
+reason = "the read and write response registers are added on the axi_clk tree, and the tie cells that held bit 1 of each response at 0 are removed"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -76,8 +84,8 @@ reason = "scan flip-flops, chains and the lockup latch are inserted by the flow 
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
-reason = "every AXI4-Lite access completes with OKAY: the register file has no error response"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
 
 [[allow]]
 what = "unread_input"
