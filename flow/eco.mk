@@ -38,10 +38,13 @@ start: $(START_TREE)/Makefile
 	cd $(START_PART) && sha256sum $(PART_RELEASE_FILES) > $(abspath $(START_DIR))/partition.sha256
 
 # The partition's sources are those of release 1.1, and its files are still those that the start built.
+PART_SCRIPTS := $(foreach stage,$(PART_STAGES),flow/scripts/$(word 2,$(subst :, ,$(stage))).tcl) \
+  $(addprefix flow/scripts/,open.tcl timing_report.tcl part_extract.tcl part_eco.tcl part_eco_apply.tcl final.tcl \
+  partition_abstract.tcl)
+
 part-release-check:
-	git diff --quiet $(START_COMMIT) HEAD -- $(addprefix rtl/,$(PART_RTL)) flow/tci_part flow/flow.mk \
-	  flow/scripts/open.tcl flow/scripts/partition_abstract.tcl $(PART_SDC) constraints/tci_part_func.sdc \
-	  constraints/tci_part_shift.sdc \
+	git diff --quiet $(START_COMMIT) HEAD -- $(addprefix rtl/,$(PART_RTL)) flow/tci_part flow/flow.mk $(PART_SCRIPTS) \
+	  $(PART_SDC) constraints/tci_part_func.sdc constraints/tci_part_shift.sdc \
 	  || { echo "part-release-check: FAIL, the partition's sources differ from release 1.1's"; exit 1; }
 	cd $(BUILD)/tci_part && sha256sum --check --quiet $(abspath $(START_DIR))/partition.sha256 \
 	  || { echo "part-release-check: FAIL, the partition's files differ from the start's"; exit 1; }
