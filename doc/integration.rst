@@ -30,12 +30,15 @@ constraints and compares the worst setup and hold slack of each port group with 
 model must lie within 8 ps below and 10 ps above the flat slack at SS (6 and 7 at TT, 5 and 6 at FF), with wider
 allowances for the two scan limits above, and a model with 20 ps more setup on the worst grid input must fail.
 
-Release 1.1 (commit accdd68) is the one handed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both
+Release 1.2 (commit 193e1f0) is the one handed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both
 levels, the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the
-targets script, the four-state reset check and ``make handoff`` with its model check (run R4). Release 1.0 (commit
-1ffe34c, run R1) stays buildable from its commit. Its top figures equal those of run T11, which make had built stage
-by stage, and figures below that name T11 or R1 are release 1.0's where R4 gives another. Every figure below names
-its run, and (est.) marks an estimate.
+targets script, the four-state reset check, the check that the partition is release 1.1's and ``make handoff`` with
+its model check (run R5). Its top is release 1.1's routed top with the AXI4-Lite error responses added by a
+functional ECO: 38 cells added and 2 tie cells removed, no other cell moved or resized, and the clock tree and pins
+kept, as sign-off's comparison with the start shows. Its partition and every file of it are release 1.1's. Release
+1.1 (commit accdd68, run R4) and release 1.0 (commit 1ffe34c, run R1) stay buildable from their commits. Figures
+below that name R4 hold for release 1.2 too, since the ECO left the top's clock, supply and floorplan as they were,
+except where R5 gives another. Every figure below names its run, and (est.) marks an estimate.
 
 Outline and placement
 ---------------------
@@ -125,17 +128,18 @@ delay below, and any difference comes off the budget. A register on a port path 
 Clock arrival at SS                            Value                   Run
 =============================================  ======================  ===============================
 partition registers after the partition's pin  281.9 ps, mean          P4, routed view
-``clk`` port registers after ``clk``           468.8 ps, mean          R4, sign-off, extracted
-``axi_clk`` port registers after ``axi_clk``   450.9 ps, mean          R4, sign-off, extracted
-``clk`` port register skew                     39.5 ps (limit 50)      R4, sign-off, extracted
-``axi_clk`` port register skew                 18.7 ps (limit 100)     R4, sign-off, extracted
+``clk`` port registers after ``clk``           468.8 ps, mean          R5, sign-off, extracted
+``axi_clk`` port registers after ``axi_clk``   451.2 ps, mean          R5, sign-off, extracted
+``clk`` port register skew                     39.4 ps (limit 50)      R5, sign-off, extracted
+``axi_clk`` port register skew                 19.4 ps (limit 100)     R5, sign-off, extracted
 =============================================  ======================  ===============================
 
 The clock balance aims every top register at the partitions' mean pin arrival plus their own 281.9 ps, and the ECO
 stage removes delay buffers ahead of branches that come out late on the routed wires (run T11). At TT the ``clk``
 port registers' mean is 333.2 ps and at FF 255.1 ps (run R4). The ``clk`` skew was 30.6 ps in release 1.0; in 1.1 the
 latest port register is the same, the grid loader's ``held_data[59]``, on a gated subtree whose gate the balance now
-reaches 8 ps later (record of R4).
+reaches 8 ps later (record of R4). Release 1.2's ECO hangs its two new registers on a free ``axi_clk`` leaf and
+leaves the tree otherwise as it was (run R5).
 
 Resets
 ------
@@ -178,8 +182,10 @@ Order  Segment of chain ``k``                               Flip-flops          
 A whole chain therefore held between 1,578 and 1,598 flip-flops (4 x 173 + 886 and 4 x 177 + 890) at run T7, whose flow
 stitched the partitions into the chains itself. Run T8 stitches the top's flip-flops after the partitions, in the order
 above, with chain 0 taking as many fewer ``clk`` flip-flops as it has ``axi_clk`` ones, so that the top's parts differ
-by at most one. At runs R1 and R4 the chains hold 1,598 to 1,615 flip-flops, 12,901 scan flip-flops in all,
-and the scan shift simulation passes every chain on the routed netlists. The lockup latch
+by at most one. At runs R1 and R4 the chains hold 1,598 to 1,615 flip-flops, 12,901 scan flip-flops in all. Release 1.2 puts its two
+new response registers into chain 0 among the ``axi_clk`` flip-flops, ahead of ``s_axi_rvalid``, so at run R5 the
+chains hold 1,598 to 1,617 flip-flops, 12,903 in all, and the scan shift simulation passes every chain on the routed
+netlists. The lockup latch
 ``scan_lockup_clk_to_axi`` is clocked by ``clk`` and open while ``clk`` is low, so the first ``axi_clk`` flip-flop sees
 a new bit only half a cycle after the ``clk`` edge, which covers the skew between the two trees.
 
@@ -206,9 +212,9 @@ levels share it, because their drops add.
 Level                          Share  Limit (mV)  Measured (VDD / VSS)                               Run
 =============================  =====  ==========  =================================================  ==========
 ``tci_part`` grid              0.5%   3.15        0.38% / 0.37% (2.40 mV / 2.33 mV)                  P4, R4
-``tci_top`` grid above the     2.5%   15.75       1.28% / 0.92% (8.04 mV / 5.81 mV)                  R4
+``tci_top`` grid above the     2.5%   15.75       1.28% / 0.92% (8.04 mV / 5.81 mV)                  R4, R5
 partition pins
-total                          3%     18.9        1.66% / 1.29% (sum of both levels' worst)          R4
+total                          3%     18.9        1.66% / 1.29% (sum of both levels' worst)          R4, R5
 =============================  =====  ==========  =================================================  ==========
 
 Drop ahead of the bumps, in the package and the SoC's own supply, is outside this budget.
@@ -227,7 +233,7 @@ Part                       Power (mW)   Of it SRAMs  Area (um2)    W/cm2        
 =========================  ===========  ===========  ============  ===========  =========================
 ``tci_part``               28.29        16.0         9,185.7       308          power P5, outline P3
 spine                      16.28        4.0          17,503        93           R4 and P5
-``tci_top``, whole die     129.44       68.0         54,246        239          R4
+``tci_top``, whole die     129.44       68.0         54,246        239          R4, R5
 =========================  ===========  ===========  ============  ===========  =========================
 
 The partition's density is its 28.29 mW over its die area, 28.29e-3 W / 9,185.7e-8 cm2 = 308 W/cm2. Its logic alone,

@@ -22,15 +22,15 @@ tci_top,bench_bank_latency_spread,0
 tci_top,bench_batch_cycles,735
 tci_top,bench_identical_batch_cycles,1054
 tci_top,bench_lanes,8
-tci_top,cell_area_um2,6264.06
+tci_top,cell_area_um2,6267.71
 tci_top,core_area_um2,53221.7
 tci_top,die_area_um2,54246.1
 tci_top,excepted_endpoints,0
 tci_top,exceptions,2
-tci_top,hold_slack_ns,0.002709
+tci_top,hold_slack_ns,0.0029
 tci_top,period_ns,1
-tci_top,power_mw,129.435
+tci_top,power_mw,129.437
 tci_top,setup_slack_ns,0.010074
-tci_top,synth_cells,36152
-tci_top,timed_endpoints,32322
-tci_top,wire_length_um,331448
+tci_top,synth_cells,35957
+tci_top,timed_endpoints,32334
+tci_top,wire_length_um,331713

@@ -7,17 +7,51 @@ partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, 
 crossbars, the result merge, two candidate buffers and the AXI4-Lite registers in a spine between the two columns of
 partitions.
 
-![Routed top of run R4, release 1.1](runs/r4_top_routed.png)
+![Routed top of run R5, release 1.2](runs/r5_top_routed.png)
 
-Two releases are signed off. Each was built by one `make signoff` on a clean clone of its commit, with `build/` an
+Three releases are signed off. Each was built by one `make signoff` on a clean clone of its commit, with `build/` an
 empty link, which gave SIGNOFF PASS for `tci_part` and for `tci_top`; `signoff run signoff/NAME.toml --release` then
 passed at both levels, and the project's own checks passed: flat timing of the four placed partitions with the top at
 SS and FF in both modes, the scan shift simulation, the targets script and the four-state reset check.
 
 | Release | Commit | Release run | Record |
 |---|---|---|---|
-| 1.1 (current) | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
+| 1.2 (current) | 193e1f0 | R5 | "R5: release 1.2, the AXI4-Lite error responses as a functional ECO" |
+| 1.1 | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
 | 1.0 | 1ffe34c | R1, rebuilt as R2 on a replaced machine | "R1: release 1.0, one make signoff from a clean checkout" |
+
+What release 1.2 changes against 1.1:
+
+- The AXI4-Lite slave answers a read of an undefined word with SLVERR and zero data, and a write to an undefined or
+  read-only word with SLVERR, changing nothing. Every other access behaves as in release 1.1 and completes with
+  OKAY. The interface description gives the register map's kinds.
+- The change goes into release 1.1's finished layout as a functional ECO, not a new implementation. `make` builds
+  release 1.1 from its own commit (accdd68) by that commit's flow at 8 threads, in `build/start/tree`, and takes its
+  routed top as the start. It then synthesises the new RTL, copies the fan-in cones of the two added registers
+  (`u_axi_regs/write_error` and `read_error`) and of the two response outputs that they drive into the routed top,
+  removes the two tie cells that held those outputs low, places the new cells without moving any other, hangs the
+  registers on a free `axi_clk` leaf and puts them into scan chain 0, reroutes only the nets whose pins changed with
+  the clock trunk held on its rule, mends hold at the patch's own endpoints on the extraction, and writes the final
+  database, netlist, SPEF and GDS (stages `7_*` in `flow/eco.mk`).
+- Sign-off of the top compares the final layout with the start (`[frozen]` in `signoff/tci_top.toml`): ports, pins,
+  pin order, outline, the clock tree and the placement of every start cell are kept, with the two registers and the
+  two tie cells named as exceptions. Its equivalence check proves the final netlist against the new RTL's netlist.
+- The partition is release 1.1's. Its folder is linked from the start's build, and `make part-release-check` (run by
+  `make signoff`) checks that the partition's RTL, constraints and flow scripts equal release 1.1's and that its
+  netlist, DEF, SPEF, GDS, LEF and Liberty at SS, TT and FF are the files that the start built.
+
+On release run R5 the start came out byte-equal to release 1.1's (the DEF and netlist of both levels equal run R4's),
+and sign-off's comparison of the final top with it counted 38 cells added (the two registers, 35 gates and one hold
+delay cell), 2 removed (the tie cells), 0 resized, 0 moved and 79 nets rerouted. The routed wire grew by 264.9 um
+(+0.08%, to 331,712.7 um). The ECO's stages, from the new synthesis to the final files, took 29.1 min against
+89.9 min for the start's top from synthesis to its final files, in the same run at 8 threads. Every margin of release
+1.1 holds: top setup +10.1 ps at SS (1.1: +10.1), top hold +2.9 ps at FF (+2.7), +20.7 ps at SS (+20.5) and +11.4 ps
+at TT (+11.3), flat hold +0.6 ps at FF (+0.6) and clk port skew 39.4 ps (39.5). The record of R5 gives the rest,
+and [runs/r5_eco_patch.png](runs/r5_eco_patch.png) shows the patch's corner of the spine with its new cells in green.
+
+A fresh implementation of the new RTL from synthesis is not this release: the top's own stages from the floorplan to
+the swap stage are still in the flow (and CI runs them through placement), but `make` does not run them for the
+release.
 
 What release 1.1 changes against 1.0:
 
@@ -39,16 +73,20 @@ Release 1.1 leaves the partition as it was: its netlist, layout and figures are 
 still meet their limits: hold at FF in the flat run is +0.6 ps (1.0: +1.0 ps) and the clk port skew 39.5 ps (1.0:
 30.6 ps); the record of R4 gives the cause of each.
 
-Either release is rebuilt the same way: clone the repository, check out its commit (`git checkout accdd68` for 1.1,
-`git checkout 1ffe34c` for 1.0), link `build/` to an empty folder, and run
+Every release is rebuilt the same way: clone the repository with its history, check out the release's commit
+(`git checkout 193e1f0` for 1.2, `git checkout accdd68` for 1.1, `git checkout 1ffe34c` for 1.0), link `build/` to
+an empty folder, and run
 
     make signoff THREADS=8 SIGNOFF_CORES=10
     signoff run signoff/tci_part.toml --release --out build/signoff/release_tci_part
     signoff run signoff/tci_top.toml --release --out build/signoff/release_tci_top
     make handoff
 
-The flow's results repeat exactly only at a fixed thread count; both releases were built at 8 threads. Release 1.0's
-commit predates the top's Liberty model, so its `make handoff` writes no model.
+For release 1.2 the first command also builds release 1.1 from its commit as the start, so the clone needs commit
+accdd68, and `build/` must stay at its default place, since the start's stamps name its files by path. The flow's
+results repeat exactly only at a fixed thread count; every release was built at 8 threads, and release 1.2's make
+builds its start at 8 threads whatever THREADS says. Release 1.0's commit predates the top's Liberty model, so its
+`make handoff` writes no model.
 
 The partition is routed to GDS on its frozen outline. The top has the candidate buffers side by side at the north end
 of the spine, a designed clock trunk with balanced regions, a supply grid fed from M9 straps over the bumps, the
@@ -63,23 +101,23 @@ whole top again (record "T11: the ECO stage on the routed top").
 | Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R4 (as R1, P4 and P5), sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R4 (as R1 and P5), sign-off |
-| Top setup at SS, extracted | 0 ps | +10.1 ps in func (a lane's `release_slot` to the result merge's `output_beat[22]`); +3.6 ps in release 1.0 (run R1) | run R4, sign-off `slack` |
-| Top hold at SS / FF, extracted | 0 ps | +20.5 ps / +2.7 ps, +11.3 ps at TT (candidate inputs into the candidate buffer's held register); +1.1 ps at FF in release 1.0 | run R4, sign-off `slack` |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T13, R1 to R4 |
-| Top detailed routing | 0 markers | 0 after detailed routing and after the ECO stage's reroute, trunk held on its rule | run R4, sign-off `routing` |
-| Top max slew | 320 ps | 313.0 ps at SS, no pin over | run R4, sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 39.5 ps at SS (29.3 ps at TT) / 41.3 ps; 30.6 ps port skew in release 1.0 (run R1) | run R4, sign-off `clocks` |
-| Partition utilization | 56% | 57.6% routed | runs P3, P4, R1 and R4, `make targets` |
+| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R5 (release 1.1's partition, as R4, R1, P4 and P5), sign-off |
+| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R5 (as R4, R1 and P5), sign-off |
+| Top setup at SS, extracted | 0 ps | +10.1 ps in func (a lane's `release_slot` to the result merge's `output_beat[22]`), as in release 1.1; +3.6 ps in release 1.0 (run R1) | run R5, sign-off `slack` |
+| Top hold at SS / FF, extracted | 0 ps | +20.7 ps / +2.9 ps, +11.4 ps at TT (candidate inputs into the candidate buffer's held register at SS and FF); release 1.1: +20.5 / +2.7 / +11.3 ps (run R4); +1.1 ps at FF in release 1.0 | run R5, sign-off `slack` |
+| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T13, R1 to R4; release 1.2 keeps R4's routing and reroutes 79 nets incrementally |
+| Top detailed routing | 0 markers | 0 after detailed routing, after the ECO stage's reroute and after the functional ECO's incremental routes, trunk held on its rule | run R5, sign-off `routing` |
+| Top max slew | 320 ps | 313.0 ps at SS, no pin over | run R5, sign-off `electrical` |
+| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 39.4 ps at SS (29.3 ps at TT) / 41.3 ps; 39.5 ps port skew in release 1.1 (run R4), 30.6 ps in release 1.0 (run R1) | run R5, sign-off `clocks` |
+| Partition utilization | 56% | 57.6% routed | runs P3, P4, R1, R4 and R5, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
 | Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
-| SLVT share | 32% | 1.4% partition, 2.7% top | run R4, `make targets` |
-| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs R1 and R4, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1, R4); top 1.28% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW | run R4, sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1, R4); top of runs R1 and R4 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | met: setup +10.1 ps at SS, hold +0.6 ps at FF (release 1.0: +1.0 ps), in func and shift | run R4, `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,901 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | runs R1 and R4, `make scan-shift` |
+| SLVT share | 32% | 1.4% partition, 2.7% top (1,199 of 44,056 cells) | run R5, `make targets` |
+| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs R1, R4 and R5, `make targets` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1, R4); top 1.28% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW | run R5, sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1, R4, R5); top of runs R1, R4 and R5 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
+| Flat timing of all four partitions with the top | 0 ps | met: setup +10.1 ps at SS, hold +0.6 ps at FF (release 1.0: +1.0 ps), in func and shift | run R5 (as R4), `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,903 scan flops all on a chain, 8 chains of 1,598 to 1,617 flops through all four partitions (chain 0 took the two new response registers), every chain passes on the routed netlists | run R5 (12,901 at R1 and R4), `make scan-shift` |
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
@@ -116,10 +154,15 @@ of that placed partition, the floorplan and scan checks of both placed databases
 each.
 
 `make` builds both levels to GDS with the hand-off views: the partition's LEF abstract and Liberty at SS, TT and FF
-(`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). `make signoff`
-builds the same and then runs the full sign-off of both levels, the flat timing (`make flat-timing`), the scan shift
-simulation (`make scan-shift`), the targets that sign-off does not measure (`make targets`) and the four-state reset
-check. `make bank-latency` runs the top-level bench and writes the latency table from its workload run, and
+(`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). It first builds
+release 1.1 from its commit in `build/start/tree` (`make start`), links that build's partition folder as
+`build/tci_part`, and then runs the ECO stages on that routed top (`make eco-cones`, `eco-route`, `eco-repair`, then
+the final files). `make signoff` builds the same and then runs the full sign-off of both levels, the flat timing
+(`make flat-timing`), the scan shift simulation (`make scan-shift`), the targets that sign-off does not measure
+(`make targets`), the four-state reset check, the check that the partition is release 1.1's
+(`make part-release-check`) and the ECO's wire length and run time against the start's (`make eco-report`).
+`make eco-picture` draws the patch's corner of the final top with its new cells highlighted. `make bank-latency` runs
+the top-level bench and writes the latency table from its workload run, and
 `make bank-latency-check` holds the committed table against the last CI run's log. `make top-early-ir` runs the drop
 of the top's grid on the partition abstracts before placement, and `make top-routed-picture` draws the routed top. A
 stage is rebuilt when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
@@ -132,9 +175,9 @@ partitions' views inside; and the flat timing reports. It checks that the top GD
 partition, 16 grid SRAMs and 2 candidate buffers, and `make top-model-check` compares each port group's worst setup
 and hold slack on the model with the flat run at SS, TT and FF (within -8/+10 ps at SS, -6/+7 at TT and -5/+6 at FF,
 wider for the scan group, as the integration notes explain), then raises the worst grid input's setup by 20 ps and
-must see the comparison fail. On release run R4 it wrote every view, the GDS check found 4 partitions, 16 grid SRAMs
+must see the comparison fail. On release run R5 it wrote every view, the GDS check found 4 partitions, 16 grid SRAMs
 and 2 candidate buffers, the model check passed 33 of 33 rows (the model within -1.3 to +6.7 ps of the flat slack
-outside the scan group) and the raised model failed (-14.4 ps against -8).
+outside the scan group) and the raised model failed (-14.3 ps against -8).
 `make partition-pin-table` writes the pin order table (`doc/partition_pins.rst`) from the partition's abstract.
 
 ## Not analysed
@@ -163,16 +206,19 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails on release runs R1, R2 and R4 at either level. What is still open:
+`signoff/pending` is empty: nothing fails on release runs R1, R2, R4 and R5 at either level. What is still open:
 
-- The margins are small. In release 1.1 hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
-  and +2.7 ps at the top; setup at SS has +10.1 ps at the top. The flat run's worst hold path is a scan shift path
+- The margins are small. In release 1.2 hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
+  and +2.9 ps at the top; setup at SS has +10.1 ps at the top. The flat run's worst hold path is a scan shift path
   inside a partition, and it lost 0.4 ps against release 1.0 to the slew at the partition's clock pin, which a
-  BUFx4 delay buffer now drives at 25 ps (record of R4). A stronger buffer there is not yet in the flow.
-- The clk port skew is 39.5 ps against a limit of 50 ps (30.6 ps in release 1.0), set by the grid loader's gated
+  BUFx4 delay buffer drives at 25 ps since release 1.1 (record of R4). A stronger buffer there is not in the flow,
+  and a functional ECO that keeps release 1.1's clock tree cannot add one.
+- The clk port skew is 39.4 ps against a limit of 50 ps (30.6 ps in release 1.0), set by the grid loader's gated
   held-data subtree (record of R4).
-- A clean build and sign-off takes 2 h 19 min at 8 threads on run R4's machine (4 h 46 min on R1's, 2 h 5 min on
-  R2's), over half of it the top's detailed route and ECO stage, whose full reroute takes 30 minutes at R4.
-- The mutant check leaves one survivor. `make mutant-proof` proves that its outputs equal the design's from reset,
-  with the engine giving the done pulse.
+- A clean build and sign-off of release 1.2 takes 2 h 57 min at 8 threads (run R5, with other runs on the machine for
+  its first hour), most of it the build of release 1.1 as the start; the ECO's own stages take 29 minutes, and each
+  of its two incremental routes 10 to 15 of them, since the detailed router reads the whole die.
+- The mutant check draws its mutants over the whole design, and its default draw puts none in the new response
+  logic; the record of R5 gives the other draws and the faulty copies that the bench was run on. The one survivor is
+  release 1.1's, and `make mutant-proof` proves that its outputs equal the design's from reset.
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
