@@ -4,15 +4,11 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all ci ci-function ci-flow ci-early signoff model
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC. The start, release 1.1 with its
-# partition, is built first and in a make of its own, because the partition's files are linked from it.
-all:
-	$(MAKE) start
-	$(MAKE) top-final
+# hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and SDC
+all: part-final top-views top-final
 
 include flow/flow.mk
 include flow/top.mk
-include flow/eco.mk
 include flow/targets.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -50,6 +46,4 @@ signoff: all
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) reset-x || status=1; \
-	$(MAKE) part-release-check || status=1; \
-	$(MAKE) eco-report || status=1; \
 	exit $$status

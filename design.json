@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.875,
+      "target_ns": 1.875
     }
   ],
   "reset": {

@@ -14,8 +14,8 @@ if {$mode eq "shift"} {
   set period 10000
   set axi_period 10000
 } else {
-  set period 1000
-  set axi_period 2000
+  set period 937.5
+  set axi_period 1875
 }
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
@@ -68,19 +68,19 @@ proc port_budget {pattern arrival budget} {
 }
 
 # grid load, candidates and results
-port_budget grid_* $core 515
-port_budget cand_* $core 420
-port_budget res_* $core 375
+port_budget grid_* $core 483
+port_budget cand_* $core 394
+port_budget res_* $core 352
 
 # axi4-lite
-port_budget s_axi_* $axi 940
-port_budget axi_rst_n $axi 940
+port_budget s_axi_* $axi 882
+port_budget axi_rst_n $axi 882
 
 # core reset, half a cycle outside
-port_budget rst_n $core 500
+port_budget rst_n $core 469
 
 # scan, timed in both modes
-port_budget {scan_en scan_in* scan_out*} $core 500
+port_budget {scan_en scan_in* scan_out*} $core 469
 
 # scan_en settles within one 10 ns shift cycle. The flow leaves it free but gives its paths ten core cycles, so that
 # repair builds no 1 GHz tree for a static enable. The sign-off modes hold it by case analysis.

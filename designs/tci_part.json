@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     }
   ],
   "reset": {

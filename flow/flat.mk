@@ -48,3 +48,15 @@ $(FLAT_LINES): $(FLAT_DIR)/%.line:
 	  status=1; \
 	fi; \
 	exit $$status
+
+# The top's share of every partition crossing on the flat netlists, against the partition's budget
+PART_BUDGET_PS ?= 480
+.PHONY: partition-budget
+partition-budget:
+	@mkdir -p $(FLAT_DIR)
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PART_SPEF=$(FLAT_PART_SPEF) FLAT_SDC=$(FLAT_SDC_func) PART_BUDGET_PS=$(PART_BUDGET_PS) \
+	  BUDGET_REPORT=$(FLAT_DIR)/partition_budget.rpt THREADS=4 \
+	  sta -no_init -no_splash -exit flow/scripts/partition_budget.tcl > $(FLAT_DIR)/partition_budget.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/partition_budget.log; exit 1; }
+	@cat $(FLAT_DIR)/partition_budget.rpt

@@ -57,7 +57,7 @@ PART_STAGES := \
 part_corners = OPEN_SCRIPT=open.tcl ROUTING_TOP=M6 M2_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.25 \
   $(if $(filter 4_2% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss)
 
-PART_COMMON := flow/scripts/open.tcl flow/tci_part/pin_order.tcl $(PART_SDC)
+PART_COMMON := flow/scripts/open.tcl flow/scripts/vt_budget.tcl flow/tci_part/pin_order.tcl $(PART_SDC)
 
 define part_stage
 $(PART_DIR)/$(1).sha256: $(PART_DIR)/$(3).sha256 FORCE
@@ -122,7 +122,7 @@ $(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_4_eco.odb
 	  /usr/bin/time -f '6_final %e s' -a -o $(PART_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/final.tcl > $(PART_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -n 20 $(PART_DIR)/logs/6_final.log; exit 1; }
-	grep -E '^corner' $(PART_DIR)/logs/6_final.log
+	grep -E '^(corner|vt)' $(PART_DIR)/logs/6_final.log
 
 # netlist and parasitics come with the final database
 $(PART_FINAL)/tci_part.v $(PART_FINAL)/tci_part.spef: $(PART_FINAL)/tci_part.odb ;
@@ -179,3 +179,16 @@ part-routed-picture: $(PART_FINAL)/tci_part.odb
 .PHONY: partition-pin-table
 partition-pin-table: $(BUILD)/tci_part/views/tci_part.lef
 	python3 flow/scripts/partition_pin_table.py $< doc/partition_pins.rst
+
+# Trial report of the placed partition at SS with ideal clocks: worst endpoint groups, endpoints under 0, 30 and
+# 60 ps, and the cells by threshold voltage, before placement repair (3_2) and after it (3_4)
+.PHONY: part-trial
+part-trial: $(PART_DIR)/3_2_stitch.odb $(PART_DIR)/3_4_place.odb
+	@mkdir -p $(PART_DIR)/reports
+	for stage in 3_2_stitch 3_4_place; do \
+	  STAGE_IN=$(PART_DIR)/$$stage.odb STAGE_REPORT=$(PART_DIR)/reports/trial_$$stage.rpt PART_SDC=$(PART_SDC) \
+	    THREADS=$(THREADS) OPEN_SCRIPT=open.tcl CORNERS=ss \
+	    openroad -no_init -exit flow/scripts/trial_report.tcl > $(PART_DIR)/logs/trial_$$stage.log 2>&1 \
+	    || { tail -n 20 $(PART_DIR)/logs/trial_$$stage.log; exit 1; }; \
+	  head -n 2 $(PART_DIR)/reports/trial_$$stage.rpt; \
+	done

@@ -8,8 +8,8 @@ TOP_HANDOFF := $(addprefix $(TOP_FINAL)/,tci_top.v tci_top.spef tci_top.gds tci_
 TOP_MODEL_DIR := $(TOP_DIR)/model
 TOP_MODEL := $(addprefix $(TOP_MODEL_DIR)/,tci_top_ss.lib tci_top_tt.lib tci_top_ff.lib)
 
-$(TOP_DIR)/model.sha256: $(TOP_DIR)/7_4_final.sha256 $(PART_VIEW_FILES) FORCE
-	$(call top_stamp,$(TOP_DIR)/7_4_final.sha256 flow/scripts/top_model.tcl $(TOP_SDC) $(PART_VIEW_FILES))
+$(TOP_DIR)/model.sha256: $(TOP_DIR)/6_final.sha256 $(PART_VIEW_FILES) FORCE
+	$(call top_stamp,$(TOP_DIR)/6_final.sha256 flow/scripts/top_model.tcl $(TOP_SDC) $(PART_VIEW_FILES))
 
 $(TOP_MODEL_DIR)/tci_top_%.lib: $(TOP_DIR)/model.sha256 $(TOP_FINAL)/tci_top.odb
 	@mkdir -p $(TOP_DIR)/logs

@@ -9,12 +9,16 @@ TARGETS_BENCH_LOG ?= $(BUILD)/signoff/tci_top/bench/run.test=workload.log
 TARGETS_UTILIZATION_MIN ?= 56
 TARGETS_CHANNEL_MAX ?= 10
 TARGETS_SLVT_MAX ?= 32
+# the flow's threshold-voltage budget (flow/scripts/vt_budget.tcl), below the specification's SLVT limit
+TARGETS_LVT_BUDGET ?= 30
+TARGETS_SLVT_BUDGET ?= 8
 TARGETS_LATENCY_MAX ?= 12
 TARGETS_PART_LAYER_MAX ?= M6
 TARGETS_TOP_LAYER_MAX ?= M7
 
 TARGETS_LIMITS := TARGETS_UTILIZATION_MIN=$(TARGETS_UTILIZATION_MIN) TARGETS_CHANNEL_MAX=$(TARGETS_CHANNEL_MAX) \
-  TARGETS_SLVT_MAX=$(TARGETS_SLVT_MAX) TARGETS_LATENCY_MAX=$(TARGETS_LATENCY_MAX)
+  TARGETS_SLVT_MAX=$(TARGETS_SLVT_MAX) TARGETS_LATENCY_MAX=$(TARGETS_LATENCY_MAX) \
+  TARGETS_LVT_BUDGET=$(TARGETS_LVT_BUDGET) TARGETS_SLVT_BUDGET=$(TARGETS_SLVT_BUDGET)
 
 # One session reads one database. A session that stops without a FAIL line, or without any result, gets a FAIL
 # line added, so that a crash never reads as a pass.

@@ -276,6 +276,32 @@ check slvt {
   slvt_share $block $::env(TARGETS_SLVT_MAX)
 }
 
+# The flow's own threshold-voltage budget at the 1.067 GHz grade, well under the specification's limit
+proc vt_budget {block lvt_max slvt_max} {
+  set total 0
+  set flavours [dict create R 0 L 0 SL 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [fill_or_decap $master]} continue
+    incr total
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  if {!$total} {
+    error "no standard cells in the database"
+  }
+  set lvt [percent [dict get $flavours L] $total]
+  set slvt [percent [dict get $flavours SL] $total]
+  list [expr {$lvt <= $lvt_max && $slvt <= $slvt_max}] \
+    [format "LVT %.1f%%, SLVT %.1f%% of %d cells, at most %s%% and %s%%" $lvt $slvt $total $lvt_max $slvt_max] \
+    [list "rule: the flow's budget, counted as for the SLVT share"]
+}
+
+check vt_budget {
+  vt_budget $block $::env(TARGETS_LVT_BUDGET) $::env(TARGETS_SLVT_BUDGET)
+}
+
 check layers {
   signal_layers $block $::env(TARGETS_LAYER_MAX)
 }

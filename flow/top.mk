@@ -90,7 +90,7 @@ top_corners = OPEN_SCRIPT=top_open.tcl ROUTING_TOP=M7 M2_ADJUSTMENT=0.25 UPPER_A
   $(if $(filter 4_2% 4_3% 5_% 6_%,$(1)),CORNERS='ss ff' CLOCK_TREE_BUILT=1,CORNERS=ss) \
   TRUNK_MODEL=$(TOP_DIR)/4_3_trunk_model.tcl
 
-TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+TOP_COMMON := flow/scripts/top_open.tcl flow/scripts/open.tcl flow/scripts/vt_budget.tcl $(TOP_SDC) $(PART_VIEW_FILES)
 
 # scripts that only some stages source
 TOP_CLOCK_SCRIPTS := flow/scripts/top_clock_regions.tcl flow/scripts/top_clock_balance.tcl
@@ -138,7 +138,7 @@ TOP_FINAL := $(TOP_DIR)/final
 # and incremental routing. The database is removed when the second session fails, since that session writes it
 # before its last extraction.
 $(TOP_DIR)/5_4_eco.sha256: $(TOP_DIR)/5_3_fill.sha256 $(PART_VIEW_FILES) FORCE
-	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/top_eco.tcl \
+	$(call top_stamp,$(TOP_DIR)/5_3_fill.sha256 flow/scripts/part_extract.tcl flow/scripts/top_eco.tcl flow/scripts/port_skew.tcl \
 	  flow/scripts/top_trunk.tcl $(TOP_COMMON))
 
 top_eco_env = TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,5_4_eco)
@@ -154,7 +154,7 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.sha256 $(TOP_DIR)/5_3_fill.odb
 	  /usr/bin/time -f '5_4_eco %e s' -a -o $(TOP_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/top_eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
-	grep -E '^(before|after|eco)' $(TOP_DIR)/logs/5_4_eco.log
+	grep -E '^(before|after|eco|port skew)' $(TOP_DIR)/logs/5_4_eco.log
 
 # The ECO stage's reroute moves setup by up to 15 ps either way (T11: +5.1 to +3.6 ps, T12: +6.7 to -7.9 ps), so
 # threshold-voltage swaps on the rerouted extraction follow, as in the partition's ECO. A swap keeps the cell's
@@ -182,18 +182,17 @@ endef
 $(TOP_DIR)/5_5_swap.odb: $(TOP_DIR)/5_5_swap.sha256 $(TOP_DIR)/5_4_eco.odb
 	$(call swap_recipe,5_5_swap,$(TOP_DIR)/5_4_eco.odb,$(TOP_DIR)/5_4_eco.spef,$(top_eco_env))
 
-# Release 1.2's final database is that of the functional ECO (flow/eco.mk) on release 1.1's routed top. The stages
-# above implement the top afresh from synthesis, and no release comes from them.
-$(TOP_DIR)/7_4_final.sha256: $(TOP_DIR)/7_3_repair.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/7_3_repair.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+$(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_5_swap.sha256 FORCE
+	$(call top_stamp,$(TOP_DIR)/5_5_swap.sha256 flow/scripts/final.tcl $(TOP_COMMON))
 
-$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/7_4_final.sha256 $(TOP_DIR)/7_3_repair.odb
+$(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_5_swap.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	STAGE_IN=$(TOP_DIR)/7_3_repair.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/7_4_final.rpt $(ECO_ENV) \
-	  /usr/bin/time -f '7_4_final %e s' -a -o $(TOP_DIR)/runtime.txt \
-	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/7_4_final.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/7_4_final.log; exit 1; }
-	grep -E '^corner' $(TOP_DIR)/logs/7_4_final.log
+	STAGE_IN=$(TOP_DIR)/5_5_swap.odb FINAL_DIR=$(TOP_FINAL) STAGE_REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	  TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) $(call top_corners,6_final) \
+	  /usr/bin/time -f '6_final %e s' -a -o $(TOP_DIR)/runtime.txt \
+	  openroad -no_init -exit flow/scripts/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/6_final.log; exit 1; }
+	grep -E '^(corner|vt)' $(TOP_DIR)/logs/6_final.log
 
 # netlist and parasitics come with the final database
 $(TOP_FINAL)/tci_top.v $(TOP_FINAL)/tci_top.spef: $(TOP_FINAL)/tci_top.odb ;
@@ -251,3 +250,15 @@ top-routed-picture: $(TOP_FINAL)/tci_top.odb
 	@mkdir -p $(TOP_DIR)/picture
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(TOP_DIR)/picture/routed.png RESOLUTION=0.3 \
 	  openroad -no_init -exit flow/scripts/route_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1
+
+# trial report of the placed top, as for the partition
+.PHONY: top-trial
+top-trial: $(TOP_DIR)/3_2_stitch.odb $(TOP_DIR)/3_4_place.odb
+	@mkdir -p $(TOP_DIR)/reports
+	for stage in 3_2_stitch 3_4_place; do \
+	  STAGE_IN=$(TOP_DIR)/$$stage.odb STAGE_REPORT=$(TOP_DIR)/reports/trial_$$stage.rpt TOP_SDC=$(TOP_SDC) \
+	    PART_VIEWS=$(PART_VIEWS) THREADS=$(THREADS) OPEN_SCRIPT=top_open.tcl CORNERS=ss \
+	    openroad -no_init -exit flow/scripts/trial_report.tcl > $(TOP_DIR)/logs/trial_$$stage.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/trial_$$stage.log; exit 1; }; \
+	  head -n 2 $(TOP_DIR)/reports/trial_$$stage.rpt; \
+	done

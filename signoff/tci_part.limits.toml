@@ -1,4 +1,4 @@
-# bank partition: the specification's limits
+# bank partition: the specification's limits, at the 1.067 GHz speed grade (LPDDR5X-8533 divided by eight)
 kind = "block"
 kit = "asap7"
 cells = 42000
@@ -6,7 +6,7 @@ cells = 42000
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.9375
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -24,7 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
-macro_mw = { fakeram_256x128 = 4.0 }
+# full-rate macro power scaled from 1.0 GHz to 1.067 GHz
+macro_mw = { fakeram_256x128 = 4.27 }
 
 # outline fixed at RTL freeze: near-square, 56% utilization of the area beside the SRAMs
 [[goal]]

@@ -30,11 +30,12 @@ sdc = ["constraints/tci_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/tci_part_shift.sdc"]
 
-# partition budgets, the same in all four positions and both orientations
+# partition budgets, the same in all four positions and both orientations: the top's largest share of a crossing at
+# release 1.2 plus margin, derived in the specification's section on the speed grade
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,4 +1,5 @@
-# top level: the specification's limits
+# top level: the specification's limits, at the 1.067 GHz speed grade (LPDDR5X-8533 divided by eight);
+# port budgets keep their share of the period (1.0 GHz figures times 0.9375, rounded up to the ps)
 kind = "block"
 kit = "asap7"
 cells = 34000
@@ -7,13 +8,13 @@ related_clocks = [["clk", "axi_clk"]]
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.9375
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 2.0
+period_ns = 1.875
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -30,26 +31,26 @@ load_ff = 5.0
 [[timing.port]]
 name = "grid_*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
-output_ns = [0.0, 0.515]
+input_ns = [0.0, 0.483]
+output_ns = [0.0, 0.483]
 
 [[timing.port]]
 name = "cand_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.394]
+output_ns = [0.0, 0.394]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.352]
+output_ns = [0.0, 0.352]
 
 [[timing.port]]
 name = "s_axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.940]
-output_ns = [0.0, 0.940]
+input_ns = [0.0, 0.882]
+output_ns = [0.0, 0.882]
 
 [limits]
 ir_drop_pct = 2.5
@@ -60,7 +61,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw = { fakeram7_64x256 = 2.0 }
+# full-rate macro power scaled from 1.0 GHz to 1.067 GHz
+macro_mw = { fakeram7_64x256 = 2.14 }
 
 # batch throughput, scaled to 8 lanes
 [[goal]]

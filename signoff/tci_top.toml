@@ -7,14 +7,6 @@ synth = "build/tci_top/synth/tci_top.v"
 odb = "build/tci_top/final/tci_top.odb"
 gds = "build/tci_top/final/tci_top.gds"
 
-# The top is release 1.1's routed top, built from that release's commit, with the AXI4-Lite error responses added by
-# a functional ECO. files.synth is the new RTL's netlist.
-[frozen]
-start = "build/start/tree/build/tci_top/final/tci_top.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_axi_regs.read_error$_SDFFE_PN0P_", "u_axi_regs.write_error$_SDFFE_PN0P_", "tci_top_1", "tci_top_3"]
-reason = "the read and write response registers are added on the axi_clk tree, and the tie cells that held bit 1 of each response at 0 are removed"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -41,40 +33,40 @@ sdc = ["constraints/tci_top_shift.sdc"]
 [[timing.port]]
 name = "grid_*"
 modes = ["shift"]
-input_ns = [0.0, 0.515]
-output_ns = [0.0, 0.515]
+input_ns = [0.0, 0.483]
+output_ns = [0.0, 0.483]
 
 [[timing.port]]
 name = "cand_*"
 modes = ["shift"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.394]
+output_ns = [0.0, 0.394]
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.352]
+output_ns = [0.0, 0.352]
 
 [[timing.port]]
 name = "s_axi_*"
 modes = ["shift"]
-input_ns = [0.0, 0.940]
-output_ns = [0.0, 0.940]
+input_ns = [0.0, 0.882]
+output_ns = [0.0, 0.882]
 
 # resets and scan, which the specification leaves to the block
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.469]
 
 [[timing.port]]
 name = "axi_rst_n"
-input_ns = [0.0, 0.940]
+input_ns = [0.0, 0.882]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -106,6 +98,19 @@ reason = "the state register holds only the three named states, so no input reac
 module = "tci_latency_monitor"
 text = ["count == 5'd31"]
 reason = "the count saturates at 31 only for a latency over 31 cycles, and every bank's latency is fixed at 11"
+
+# The block's cycle behaviour at the faster grade is release 1.2's. The bench holds a batch only to 1,000 cycles and a
+# cost sum does not depend on grant order, so the workload and identical-candidate batches are held at their exact
+# cycle counts, which a stale bank decode or a changed grant order would move.
+[[goal]]
+figure = "bench_batch_cycles"
+min = 735
+max = 735
+
+[[goal]]
+figure = "bench_identical_batch_cycles"
+min = 1054
+max = 1054
 
 [power]
 workload = "test=workload"

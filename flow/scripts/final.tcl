@@ -34,5 +34,6 @@ foreach corner $corners {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 report_clock_skew -digits 1 >> $report
+report_vt final
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area

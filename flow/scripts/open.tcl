@@ -45,7 +45,8 @@ set_wire_rc -clock -layer M5
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source [file join [file dirname [info script]] vt_budget.tcl]
+set_dont_use $::base_dont_use
 
 # every endpoint must be constrained
 proc require_constrained {} {

@@ -32,7 +32,7 @@ set before [flavours]
 global_route -start_incremental -allow_congestion
 
 # setup: faster flavours on the failing paths
-repair_timing -setup -sequence vt_swap -setup_margin 10
+repair_setup_vt -sequence vt_swap -setup_margin 15
 
 # Hold: the last clock buffer ahead of the worst capture register takes a faster flavour, which brings that clock
 # edge earlier, as long as setup stays met and the worst hold slack improves. Each swap is undone otherwise.
@@ -48,7 +48,8 @@ proc faster {master} {
 set tried {}
 for {set round 0} {$round < 20} {incr round} {
   set hold [worst min]
-  if {$hold >= 0} break
+  # 5 ps above zero, since flat timing read hold inside a partition up to 6 ps worse than the partition alone
+  if {$hold >= 5.0} break
   set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   set register [get_cells -of_objects [get_property $path endpoint]]
   set clock_pin [get_pins -quiet [get_full_name $register]/CLK]

@@ -21,9 +21,10 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 
-# The partition's constraints without its driver, derates and uncertainty. A driving cell on clk is counted into
-# every arc of the view, and the top applies its own derates and uncertainty to the view's arcs.
-set left_out {set_driving_cell set_timing_derate set_clock_uncertainty}
+# The partition's constraints without its driver, derates, uncertainty and the flow's scan_en multicycle. A driving
+# cell on clk is counted into every arc of the view, and the top applies its own derates and uncertainty to the
+# view's arcs.
+set left_out {set_driving_cell set_timing_derate set_clock_uncertainty set_multicycle_path}
 foreach command $left_out {
   rename ::$command ::abstract_$command
   proc ::$command {args} {}

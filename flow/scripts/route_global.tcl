@@ -15,8 +15,8 @@ report_worst_slack -min
 
 # repair on global-route parasitics, then legalize and reroute what moved
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_setup_vt -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -30,5 +30,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+report_vt 5_1_grt
 
 write_db $::env(STAGE_OUT)

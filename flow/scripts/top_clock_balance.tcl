@@ -76,7 +76,11 @@ proc legalize {} {
         }
       }
     }
-    insert_buffer -buffer_cell $::delay_master_name -load_pins $loads \
+    # A partition's clock pin is driven by a BUFx12f, so that the slew at the pin stays that of the trunk's tap.
+    # Behind a BUFx4 it was 25 ps in release 1.1, and the flat run's worst hold, a shift path inside a partition
+    # whose clocks part below that pin, lost 0.4 ps to it.
+    set master [expr {$label eq "partition_delay" ? "BUFx12f_ASAP7_75t_R" : $::delay_master_name}]
+    insert_buffer -buffer_cell $master -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
       -net_name $name
   }

@@ -5,7 +5,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_setup_vt -setup_margin 25 -repair_tns 100
 
 # Hold at SS and FF together. With 5% OCV on about 480 ps of insertion, every port and shift path needs some 30 to
 # 70 ps, so hold repair may use the kit's delay cells, which give about twice a BUFx2's delay in 1.4 times its area.
@@ -21,5 +21,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+report_vt 4_2_repair
 
 write_db $::env(STAGE_OUT)

@@ -149,11 +149,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $clock_removed clock delay buffers removed"
 
+source [file join [file dirname [info script]] port_skew.tcl]
+report_port_skew before
+
 # slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10
 
 # setup by threshold voltage and size only
-repair_timing -setup -sequence vt_swap,sizeup -setup_margin 5 -repair_tns 100
+repair_setup_vt -sequence vt_swap,sizeup -setup_margin 10 -repair_tns 100
 
 # hold by delay cells at the capture registers
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
@@ -326,3 +329,6 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_OUT)
 }
 report_slack after
+if {[report_port_skew after]} {
+  puts "eco: port skew over the balance's bound"
+}

@@ -60,7 +60,8 @@ if {[info exists ::clock_tree_built]} {
 }
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source [file join [file dirname [info script]] vt_budget.tcl]
+set_dont_use $::base_dont_use
 
 # every endpoint must be constrained
 proc require_constrained {} {

@@ -7,10 +7,11 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 5
-# a margin for what legalization takes back
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+# a margin for what legalization takes back (7 ps at 0.9375 ns in the trial placement), and for the clock tree
+repair_setup_vt -setup_margin 40 -repair_tns 100 -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_vt 3_3_repair
 
 write_db $::env(STAGE_OUT)

@@ -34,7 +34,7 @@ report_clock_regions $block $geometry "global route, balanced again"
 # Repair on global-route parasitics, then legalize and reroute what moved. Extraction read slews 16 to 17% above
 # global route's at run T6 (581 against 676 ps, 336 against 393 ps), so slew and capacitance keep 20% of margin.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_setup_vt -setup_margin 15 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
@@ -50,8 +50,8 @@ trunk_parasitics
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+repair_setup_vt -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -66,6 +66,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+report_vt 5_1_grt
 
 release_trunk
 write_db $::env(STAGE_OUT)

@@ -17,7 +17,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # the stock adder map (FAx1, HAxp5) and the extra abc pass left the multipliers short of 1 GHz
 export ADDER_MAP_FILE =
