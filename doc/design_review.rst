@@ -414,3 +414,133 @@ it into release 1.1's routed top.
      - Sign-off's ``frozen`` against the start (ports, pins, pin order, outline, clock tree and placement, with the
        two registers and the two removed tie cells named), ``equiv`` against the new RTL's netlist, and the scan
        shift simulation through every chain.
+
+Review of the faster speed grade
+--------------------------------
+
+The plan's section on the faster speed grade, with its locked limits, was read against the requirements and the
+records of releases 1.1 and 1.2, on operation, mode changes and budgets together. Rows G1 to G5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan kept the port skew bound of 50 ps. Sign-off allows 5% of the period or 30 ps in ASAP7, which is
+       46.9 ps at 0.9375 ns, and release 1.2 measured 39.4 ps (run R5). A tree balanced to 50 ps would pass its own
+       report and fail sign-off.
+     - serious
+     - Port skew is held to sign-off's 46.9 ps, and the balance's own bound for port registers is 40 ps.
+     - Sign-off's clocks check at both levels, with the port skew given against 46.9 ps in the release record.
+   * - G2
+     - Nothing held the cycle behaviour. The bench holds a batch only to 1,000 cycles and a cost sum does not depend
+       on grant order, so a bank decode one cycle stale or a changed arbitration order would pass every check.
+     - serious
+     - The top's sign-off configuration holds the workload batch at exactly 735 cycles and the identical-candidate
+       batch at exactly 1,054. A changed unit must be proved equal to release 1.2's, cycle by cycle from reset, with
+       a control that fails.
+     - Goals on ``bench_batch_cycles`` and ``bench_identical_batch_cycles``, and a proof for each changed unit.
+   * - G3
+     - The plan put the top's worst path on the grant loop, while releases 1.1 and 1.2 record it from a lane's
+       ``release_slot`` to the result merge's ``output_beat``. An RTL change planned for the loop could miss the
+       limiting path.
+     - serious
+     - Both paths are named, and any RTL work is chosen from the endpoint counts of a trial placement.
+     - Trial placement at 0.9375 ns with the worst endpoint groups and the counts under 0, 30 and 60 ps (run T14).
+   * - G4
+     - A clone of release 1.2, 1.1 or 1.0 checked beside the new locked limits compares its 1.0 GHz limits with the
+       faster grade's and ends in SIGNOFF FAIL, so the README's rebuild steps no longer hold as written.
+     - serious
+     - An earlier release is rebuilt with no locked limit files beside the clone. The README says so, and that beside
+       the new limits only the lock check fails.
+     - README rebuild steps.
+   * - G5
+     - The design description kept 1.0 ns and 2.0 ns. The bench, the gate-level simulations and the power workload
+       take their periods from it, so power and drop would be judged on 1.0 GHz activity.
+     - minor
+     - The design description changes with the constraints, in the same landing.
+     - The power check's report gives the new period.
+
+Rows G6 to G14 are the grade's own risks, each with the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Risk
+     - Severity
+     - Fix
+     - Covered by
+   * - G6
+     - The top had +10.1 ps of setup at 1.0 GHz (run R5), from a lane's ``release_slot`` to the result merge's
+       ``output_beat``, with the grant loop close behind. The period is 62.5 ps shorter.
+     - serious
+     - Run T14 shows the grant loop as the worst class before repair (-136.2 ps at ``u_lane/error``) and the top
+       met after placement repair (+8.1 ps), with ``output_beat`` at +11.3 ps. Both close by sizing and threshold
+       voltage, so the RTL is unchanged.
+     - Run T14. Release run R6 settles it with the top's sign-off setup at SS and the flat timing.
+   * - G7
+     - The partition had +16.3 ps of setup at 1.0 GHz (run R5), and its cost stage and the paths through the SRAMs
+       were timed for that period. SRAM paths rest on typical-only views with a 10% derate.
+     - serious
+     - Run T14 meets after placement repair (+0.8 ps), with every worst group in the cost stage's multiplier cones.
+       Placement repair keeps 40 ps for legalization and the clock tree. Run P6 led to ten core cycles on the flow's
+       ``scan_en`` paths and a setup margin on every hold repair.
+     - Runs T14 and P6. Release run R6 settles it with the partition's sign-off setup at SS and the flat timing.
+   * - G8
+     - The top's port budgets shrink with the period, and the partition's budget must still cover the top's largest
+       share of a crossing in all four positions. Kept at 0.55 ns it would take 62.5 ps from the partition's own
+       part, and cut in proportion it could fall below the top's share.
+     - serious
+     - The top's budgets are the 1.0 GHz figures times 0.9375, rounded up. The partition's is derived again from the
+       shares measured at release 1.2: 0.48 ns leaves the partition 429.5 ps, and the largest share (370.2 ps, grid
+       writes into ``u_part_sw``) stays 109.8 ps inside it.
+     - ``make partition-budget`` on run R5. Release run R6 settles it with sign-off's port budgets at both levels and
+       ``make partition-budget`` on its routed design.
+   * - G9
+     - Faster cells spread with the threshold-voltage work and shorten hold paths at FF. The flat run's hold was
+       +0.6 ps at FF in releases 1.1 and 1.2 (runs R4 and R5).
+     - serious
+     - Hold is repaired at FF after the threshold-voltage work. The partition's ECO aims hold at 5 ps above zero,
+       and each partition's ``clk`` pin is driven by a BUFx12f instead of a BUFx4.
+     - Release run R6: the flat timing at FF in both modes and sign-off's hold at FF at both levels.
+   * - G10
+     - Dynamic power rises about 7% with the clock and SLVT adds leakage, which raises the drop. The top read 1.28% on
+       VDD against its 2.5% share at 1.0 GHz (run R5).
+     - minor
+     - Macro power is counted at 4.27 mW and 2.14 mW, SLVT is budgeted at 8% of each level's cells, and the power
+       workload runs at the new period.
+     - Release run R6: sign-off's ir and power checks at both levels.
+   * - G11
+     - The ``clk`` port skew was 39.4 ps at release 1.2 (run R5). The same spread would leave 7.5 ps against the
+       46.9 ps limit, and a tree built afresh can come out wider.
+     - serious
+     - The balance holds port registers within 40 ps of their mean, and the top's ECO stage reports them against
+       that bound at SS on its extraction.
+     - Release run R6: sign-off's clocks check, port skew against 46.9 ps.
+   * - G12
+     - Netlists built afresh at the new grade could differ in a cycle from release 1.2's behaviour without failing
+       the bench's own 1,000-cycle bound.
+     - serious
+     - No unit is changed (run T14), so no proof of equality is needed. The goals of G2 hold both batches to their
+       exact cycle counts.
+     - Release run R6: the bench on RTL and netlists with the goals on ``bench_batch_cycles`` and
+       ``bench_identical_batch_cycles``.
+   * - G13
+     - Release 1.2's functional ECO flow has left ``make signoff``, and an earlier release's lock check fails beside
+       the faster grade's locked limits.
+     - minor
+     - Release 1.2 stays buildable from its own commit. Earlier releases are rebuilt in a clone with no locked limit
+       files beside it, where every check must pass.
+     - README rebuild steps.
+   * - G14
+     - The throughput target is in cycles, so release 1.2's batch time of 735 ns no longer holds at the new clock.
+     - minor
+     - The specification gives the workload batch at the grade as 735 x 0.9375 ns = 689.1 ns.
+     - The goal on ``bench_batch_cycles`` with the period from the design description, in release run R6.

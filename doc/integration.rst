@@ -30,15 +30,22 @@ constraints and compares the worst setup and hold slack of each port group with 
 model must lie within 8 ps below and 10 ps above the flat slack at SS (6 and 7 at TT, 5 and 6 at FF), with wider
 allowances for the two scan limits above, and a model with 20 ps more setup on the worst grid input must fail.
 
-Release 1.2 (commit 193e1f0) is the one handed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both
+Release 1.3 moves the block to the SoC's faster speed grade, a core clock of 1066.7 MHz (0.9375 ns). Its ports,
+clocks, budgets and limits are the ones below. Both of its levels are implemented afresh from synthesis with release
+1.2's RTL and cycle behaviour, on the same outline and floorplan, and it has not yet been signed off or handed off.
+
+Release 1.2 (commit 193e1f0) is the last one handed off: one ``make signoff`` on a clean clone gave SIGNOFF PASS at both
 levels, the release bars of sign-off passed at both, and so did the flat timing, the scan shift simulation, the
 targets script, the four-state reset check, the check that the partition is release 1.1's and ``make handoff`` with
 its model check (run R5). Its top is release 1.1's routed top with the AXI4-Lite error responses added by a
 functional ECO: 38 cells added and 2 tie cells removed, no other cell moved or resized, and the clock tree and pins
 kept, as sign-off's comparison with the start shows. Its partition and every file of it are release 1.1's. Release
-1.1 (commit accdd68, run R4) and release 1.0 (commit 1ffe34c, run R1) stay buildable from their commits. Figures
+1.1 (commit accdd68, run R4) and release 1.0 (commit 1ffe34c, run R1) stay buildable from their commits. A clone of
+an earlier release is rebuilt with no locked limit files beside it, because the locked limits now hold the faster
+grade and an earlier release's lock check fails beside them by design, while every other check must pass. Figures
 below that name R4 hold for release 1.2 too, since the ECO left the top's clock, supply and floorplan as they were,
-except where R5 gives another. Every figure below names its run, and (est.) marks an estimate.
+except where R5 gives another. Every figure below names its run, and (est.) marks an estimate. Every timing, clock
+arrival, power and drop figure below comes from a run at 1.0 GHz and is not the faster grade's.
 
 Outline and placement
 ---------------------
@@ -79,19 +86,19 @@ the functional and the shift mode. Inputs are timed with a BUFx2_ASAP7_75t_R dri
 =============  ================================================  ====  =====  ========  ===========
 Interface      Ports                                             Pins  Edge   Clock     Budget (ns)
 =============  ================================================  ====  =====  ========  ===========
-grid load      ``grid_valid``, ``grid_ready``, ``grid_last``,    131   north  clk       0.515
+grid load      ``grid_valid``, ``grid_ready``, ``grid_last``,    131   north  clk       0.483
                ``grid_data[127:0]``
-candidates     ``cand_valid``, ``cand_ready``, ``cand_last``,    131   south  clk       0.420
+candidates     ``cand_valid``, ``cand_ready``, ``cand_last``,    131   south  clk       0.394
                ``cand_data[127:0]``
-results        ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    south  clk       0.375
-AXI4-Lite      ``s_axi_*``                                       106   south  axi_clk   0.940
+results        ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    south  clk       0.352
+AXI4-Lite      ``s_axi_*``                                       106   south  axi_clk   0.882
 clocks         ``clk``, ``axi_clk``                              2     south
-core reset     ``rst_n``                                         1     south  clk       0.500
-AXI reset      ``axi_rst_n``                                     1     south  axi_clk   0.940
-scan           ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  17    south  clk       0.500
+core reset     ``rst_n``                                         1     south  clk       0.469
+AXI reset      ``axi_rst_n``                                     1     south  axi_clk   0.882
+scan           ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  17    south  clk       0.469
 =============  ================================================  ====  =====  ========  ===========
 
-Every functional port and both resets are met by a register beside the pin. The budgets were not met at run T7,
+Every functional port and both resets are met by a register beside the pin. The 1.0 GHz budgets were not met at run T7,
 where setup missed by 61.0 ps from ``grid_last`` to the ``grid_ready`` register and by 90.5 ps at ``scan_out[6]``.
 Run T8 has no port timing on extracted parasitics yet.
 
@@ -109,8 +116,8 @@ Clocks
 =============  ==========  ===========  ========================================================
 Clock          Functional  Shift        Relation
 =============  ==========  ===========  ========================================================
-``clk``        1.0 ns      10 ns        core clock, for every port but AXI4-Lite and its reset
-``axi_clk``    2.0 ns      10 ns        ``clk`` divided by two outside the block, in phase
+``clk``        0.9375 ns   10 ns        core clock, for every port but AXI4-Lite and its reset
+``axi_clk``    1.875 ns    10 ns        ``clk`` divided by two outside the block, in phase
 =============  ==========  ===========  ========================================================
 
 The two clocks are related and there is no asynchronous clock. ``axi_clk`` must reach its pin with its rising edges
@@ -121,8 +128,8 @@ for setup and 8 ps for hold, with 5% on-chip variation.
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SoC's registers
 on the other end of each port are therefore taken to be clocked at the block's mean register arrival, the insertion
-delay below, and any difference comes off the budget. A register on a port path may stand up to 50 ps from that mean
-(the sign-off's skew limit).
+delay below, and any difference comes off the budget. Sign-off allows a register on a port path to stand up to 5% of
+its clock's period from that mean, which is 46.9 ps for ``clk``. The clock balance holds them within 40 ps.
 
 =============================================  ======================  ===============================
 Clock arrival at SS                            Value                   Run
@@ -133,6 +140,8 @@ partition registers after the partition's pin  281.9 ps, mean          P4, route
 ``clk`` port register skew                     39.4 ps (limit 50)      R5, sign-off, extracted
 ``axi_clk`` port register skew                 19.4 ps (limit 100)     R5, sign-off, extracted
 =============================================  ======================  ===============================
+
+These arrivals are release 1.2's at 1.0 GHz, and the skew limits in brackets are that grade's.
 
 The clock balance aims every top register at the partitions' mean pin arrival plus their own 281.9 ps, and the ECO
 stage removes delay buffers ahead of branches that come out late on the routed wires (run T11). At TT the ``clk``
@@ -206,7 +215,8 @@ points are listed in ``signoff/tci_top_bumps.toml``, which ``make bumps`` writes
 points outside it are left out.
 
 Static drop is limited to 3% of the 0.63 V supply per rail, measured from the bumps to the cells. The block's two
-levels share it, because their drops add.
+levels share it, because their drops add. The shares are the same at both grades, and the measured figures below are
+release 1.2's at 1.0 GHz.
 
 =============================  =====  ==========  =================================================  ==========
 Level                          Share  Limit (mV)  Measured (VDD / VSS)                               Run
@@ -225,8 +235,9 @@ Power
 Power is the sign-off's figure at SS (0.63 V, 100 C) with extracted parasitics. Its activity comes from the testbench's
 sustained workload run (``test=workload``, back-to-back batches of 64 candidates of 64 cells), simulated on the final
 netlist at the SDC's clock period. Glitches are not counted. The top counts each partition at the power of the
-partition's own run, not at its activity inside the top. Each grid SRAM is counted at 4 mW and each candidate buffer at
-2 mW, figures from the specification rather than from a view.
+partition's own run, not at its activity inside the top. The SRAMs' power is the specification's full-rate figure
+rather than a view's, 4.27 mW for each grid SRAM and 2.14 mW for each candidate buffer at the faster grade. The runs
+in the table below were made at 1.0 GHz and counted 4 mW and 2 mW.
 
 =========================  ===========  ===========  ============  ===========  =========================
 Part                       Power (mW)   Of it SRAMs  Area (um2)    W/cm2        Runs
@@ -267,7 +278,8 @@ These figures are estimates, because they rest on views or on unextracted parasi
 
 - Every setup and hold figure that passes through an SRAM, at both levels and in the flat timing (runs P4, P5, T8,
   and T11), uses the SRAMs' typical-only views with a 10% derate.
-- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.44 mW, is the specification's figure.
+- The SRAMs' power, 16 of the partition's 28.29 mW and 68 of the top's 129.44 mW, is the specification's figure at
+  1.0 GHz.
 - The top's sign-off timing (runs T11 and R4) and the flow's timing of every top run use the partition's Liberty
   views, and the top's power (129.44 mW at run R4) takes each partition from its own run.
 - The early drop of run T8 uses the partition's LEF abstract, with its supply pins in pieces of at most 5.4 um, and

@@ -14,7 +14,7 @@ driven from registers.
 ==================  =====  ======  =========  ====  ============================================================
 Port                Dir    Width   Clock      Edge  Use
 ==================  =====  ======  =========  ====  ============================================================
-clk                 in     1                  S     core clock, 1.0 GHz
+clk                 in     1                  S     core clock, 1066.7 MHz (0.9375 ns)
 axi_clk             in     1                  S     AXI4-Lite clock, ``clk`` divided by two, rising edges aligned
 rst_n               in     1       clk        S     core reset, active low, synchronous
 axi_rst_n           in     1       axi_clk    S     AXI4-Lite reset, active low, synchronous

@@ -5,7 +5,8 @@ The trajectory cost integrator scores batches of candidate trajectories against 
 planning SoC. A grid of 8 time layers of 64 x 64 cells is held in 16 SRAM banks, four in each of four copies of the bank
 partition ``tci_part``. The top level ``tci_top`` holds eight rasterizer lanes, the scheduler, the request and response
 crossbars, the accumulators and the result merge with its running minimum, two candidate buffers and the AXI4-Lite
-registers, in a north-south spine between two columns of partitions. The process is ASAP7 and the core clock is 1.0 GHz.
+registers, in a north-south spine between two columns of partitions. The process is ASAP7 and the core clock is
+1066.7 MHz (0.9375 ns), the SoC's faster speed grade.
 
 Port and register tables are in the Carnlough-TCI interface description. Figures marked (est.) are estimates
 until the run that settles them is named.
@@ -238,8 +239,8 @@ Clocks, resets and modes
 ===========  ===========  ========================  =============================================
 Clock        Port         Period                    Domain
 ===========  ===========  ========================  =============================================
-``clk``      ``clk``      1.0 ns (10 ns in shift)   all but the AXI4-Lite slave
-``axi_clk``  ``axi_clk``  2.0 ns (10 ns in shift)   AXI4-Lite slave and its registers, top only
+``clk``      ``clk``      0.9375 ns (10 ns shift)   all but the AXI4-Lite slave
+``axi_clk``  ``axi_clk``  1.875 ns (10 ns shift)    AXI4-Lite slave and its registers, top only
 ===========  ===========  ========================  =============================================
 
 ``axi_clk`` is ``clk`` divided by two outside the block, so its rising edges coincide with every second rising edge of
@@ -299,12 +300,14 @@ the shortest paths across the partition boundary: a partition output register re
 more than a clock-to-output (est. 30 to 40 ps at FF), against 8 ps of uncertainty and the capture register's hold time,
 so the top's registers may be at most about 25 ps later than the partition's. Each region's mean is therefore held
 within 10 ps of the target, each gate's registers within 12 ps of their region's, and no top register may be more than
-50 ps from the mean, which is also the skew allowed at the port registers. The candidate buffers are clocked 100 ps
+40 ps from the mean. This keeps the port registers inside sign-off's port skew limit of 5% of the period (46.9 ps for
+``clk``). The candidate buffers are clocked 100 ps
 ahead of the target, which covers their 50 ps input hold without hold buffers while their 300 ps clock-to-output still
 meets the fetch registers' hold. The ``axi_clk`` registers are brought to the same target, so that the crossing
 registers are level.
 
-The balance is made by delay buffers (BUFx4), one a round, placed by the pin that they delay. A tap whose branches
+The balance is made by delay buffers (BUFx4), one a round, placed by the pin that they delay. The delay ahead of a
+partition's ``clk`` pin is a BUFx12f instead, for the reason given under hold at FF below. A tap whose branches
 are all early is delayed as a whole, and otherwise each early gate or region buffer is delayed alone. Once the trunk
 is routed its loads keep their pins, so a delay for a tap, a partition or the candidate buffers then goes after the
 trunk's load, on its output, instead of ahead of it. If some branch
@@ -435,7 +438,7 @@ to 60% utilization of the spine less the buffers. The spine is 85.968 um and the
 partitions of one column are 2.28 um apart, a plain channel with no rows. The rows beside and between the candidate
 buffers hold cells and are part of the spine, not plain channels. The grid load enters the grid port register at the
 north end of the spine, and the grid-write register behind it drives the grid-write ports of all four partitions, so the
-0.55 ns partition budget holds at the farthest partition. The candidate port register and the result output register
+partition's input budget holds at the farthest partition. The candidate port register and the result output register
 stand at the south end, beside their ports.
 
 The first layout stacked the two buffers at the south end of the spine, between two 12 um register strips. There the
@@ -483,7 +486,8 @@ its south edge and VSS a quarter tile down from its north edge, so that the bump
 die's centre and the mirrored partitions see the same bumps. Each bump is taken as a 16 um pad that feeds the straps
 of its net under it at points every 4 um. ``make top-early-ir`` runs the drop of the top's grid on the partition
 abstracts, before placement, and fails above the top's share. Static IR drop is held to 3% per rail in total, shared
-as 0.5% for the partition grid and 2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts 4 mW and each candidate buffer 2 mW.
+as 0.5% for the partition grid and 2.5% for the top grid above the partition pins, at SS. Each grid SRAM counts
+4.27 mW and each candidate buffer 2.14 mW at full rate.
 
 Timing and port budgets
 -----------------------
@@ -494,19 +498,20 @@ the base flavour, and LVT and SLVT are used by repair, with SLVT at most 32% of 
 ==================================  =======  ===========  =====================
 Top interface                       Clock    Max (ns)     Applied to
 ==================================  =======  ===========  =====================
-grid load                           clk      0.515        inputs and outputs
-candidates                          clk      0.420        inputs and outputs
-results                             clk      0.375        inputs and outputs
-AXI4-Lite                           axi_clk  0.940        inputs and outputs
+grid load                           clk      0.483        inputs and outputs
+candidates                          clk      0.394        inputs and outputs
+results                             clk      0.352        inputs and outputs
+AXI4-Lite                           axi_clk  0.882        inputs and outputs
 ==================================  =======  ===========  =====================
 
-The requirements give one delay for each interface. It applies to both directions of the handshake. Minimum delays are
-0. All budgets count from the mean clock arrival at the registers. Every top-level port is met by a register beside
-it. A streaming input passes at most the handshake gate and the ready's two-way select before its first register, and
-every ready, valid and data output is a register output. ``res_ready`` reaches only the result output stage, whose
-done pulse is registered before batch control and the candidate buffers see it. The partition's budgets are 0.55 ns for inputs and
-for outputs, minimum 0. The top's share of a partition crossing is the spine wire from its register beside the
-partition edge, and the partition's share is the path from pin to port register.
+The requirements give one delay for each interface at 1.0 GHz, scaled here to the faster grade. It applies to both
+directions of the handshake. Minimum delays are 0. All budgets count from the mean clock arrival at the registers. Every
+top-level port is met by a register beside it. A streaming input passes at most the handshake gate and the ready's
+two-way select before its first register, and every ready, valid and data output is a register output. ``res_ready``
+reaches only the result output stage, whose done pulse is registered before batch control and the candidate buffers see
+it. The partition's budgets are 0.48 ns for inputs and for outputs, minimum 0, derived under Speed grade below. The
+top's share of a partition crossing is the spine wire from its register beside the partition edge, and the partition's
+share is the path from pin to port register.
 
 The partition's timing views give each input a single setup and hold value, whatever the edge at the pin, while its
 own sign-off drives every input from a BUFx2. Each input pin of the views therefore carries a transition limit of
@@ -524,3 +529,260 @@ either way. The same threshold-voltage swaps then follow on the rerouted extract
 as they are, since the resizer counts a delay cell and a buffer of the same size as flavours of one cell. Both
 stages read the constraints again once the extraction is loaded, because the port budgets count from the register
 nearest the mean clock arrival, and that register is chosen when the constraints are read.
+
+Speed grade
+-----------
+
+Release 1.3 runs the block at the SoC's faster speed grade, whose memory interface is LPDDR5X-8533. The core clock is
+8,533 MT/s divided by eight, 1066.7 MHz (0.9375 ns), and ``axi_clk`` stays the core clock divided by two. The shift
+clock, the uncertainty, the on-chip variation and the corners do not change. Each top port budget keeps its share of
+the period and is the 1.0 GHz figure times 0.9375, rounded up to the picosecond. Full-rate macro power scales with the
+clock.
+
+=======================================  ==========  ==========
+Quantity                                 1.0 GHz     1.067 GHz
+=======================================  ==========  ==========
+``clk`` period                           1.0 ns      0.9375 ns
+``axi_clk`` period                       2.0 ns      1.875 ns
+grid load budget                         515 ps      483 ps
+candidate budget                         420 ps      394 ps
+result budget                            375 ps      352 ps
+AXI4-Lite and ``axi_rst_n`` budget       940 ps      882 ps
+``rst_n`` and scan budget (half cycle)   500 ps      469 ps
+partition input and output budget        550 ps      480 ps
+grid SRAM power                          4 mW        4.27 mW
+candidate buffer power                   2 mW        2.14 mW
+``clk`` port skew limit in sign-off      50 ps       46.9 ps
+balance bound at port registers          50 ps       40 ps
+=======================================  ==========  ==========
+
+The grade is a new implementation of release 1.2's RTL with the same cycle behaviour. Both levels are built from
+synthesis, including the AXI4-Lite error responses that release 1.2 put into release 1.1's routed top by a functional
+ECO, and that ECO flow is no longer part of ``make signoff``. The outline, the floorplan and the four partition
+positions, the channels, the layers, the clock trunk rule, the SLVT limit, full scan and clock gating and the IR shares
+are as before. The latency stays 11 cycles at every bank.
+
+The testbench and its data are held as they are. The top's sign-off configuration holds the workload batch at exactly
+735 cycles and the identical-candidate batch at exactly 1,054 (goals on ``bench_batch_cycles`` and
+``bench_identical_batch_cycles``), because the bench alone holds a batch only to 1,000 cycles and a cost sum does not
+depend on grant order. A workload batch therefore takes 735 x 0.9375 ns = 689.1 ns, against 735 ns at 1.0 GHz. The
+bench, the gate-level simulations and the power workload take their clock periods from the design description, which
+carries 0.9375 ns and 1.875 ns.
+
+Partition budget
+~~~~~~~~~~~~~~~~
+
+A partition crossing is divided between the two levels, and one set of partition budgets holds in every position and
+orientation. At 1.0 GHz the partition's 0.55 ns left it 1000 - 28 - 550 = 422 ps for its own part of a crossing. The
+top's share was measured on release 1.2's routed design (run R5) in a flat timing session at SS in func mode
+(``make partition-budget``). The share of an input is the arrival at the first cell inside the partition less the
+mean clock arrival at the partition's registers. The share of an output is what the top takes from the last cell
+inside the partition to its capturing register, with setup and uncertainty included. Scan crossings are left out,
+because ``scan_en`` is held in func mode and the shift period is 10 ns. The largest share in each group at run R5 is:
+
+=============  ========  ===========================  =====  =========
+Position       Requests  Grid writes, configuration   Reset  Responses
+=============  ========  ===========================  =====  =========
+``u_part_ne``  184.5     303.6                        139.6  279.8
+``u_part_nw``  192.1     328.7                        102.4  300.5
+``u_part_se``  225.6     329.3                        84.9   264.1
+``u_part_sw``  282.8     370.2                        96.2   253.8
+=============  ========  ===========================  =====  =========
+
+All figures are in ps. The budget at the new grade is 0.48 ns for every input and output, in all four positions and
+both orientations. It leaves the partition 937.5 - 28 - 480 = 429.5 ps, no less than its part at 1.0 GHz, and the
+whole 62.5 ps cut in the period falls on the top's side. The largest share, 370.2 ps on the grid writes into
+``u_part_sw``, stays 109.8 ps inside the budget. The shares of release 1.3's routed design are settled by the same
+target on release run R6.
+
+Trial placement
+~~~~~~~~~~~~~~~
+
+Run T14 synthesised and placed both levels with the flow at 0.9375 ns (``make part-trial`` and ``make top-trial``), the
+top with partition views taken from the placed partition. Timing is at SS with ideal clocks, and the scan flip-flops,
+clock gates, on-chip variation and uncertainty are in. Before placement repair every cell is RVT.
+
+==========  ==============  ==========  ==================================
+Level       Stage           Worst (ps)  Endpoints under 0 / 30 / 60 ps
+==========  ==============  ==========  ==================================
+tci_part    before repair   -681.4      1,145 / 1,218 / 1,300
+tci_part    after repair    +0.8        0 / 350 / 841
+tci_top     before repair   -136.2      646 / 848 / 1,109
+tci_top     after repair    +8.1        0 / 185 / 612
+==========  ==============  ==========  ==================================
+
+Before repair the partition's misses are all on the unbuffered ``scan_en`` net (1,300 loads) into the scan
+flip-flops, which repair buffers. Its repair reached +15.6 ps, and legalization took 15 ps of it back. The worst
+endpoint groups at run T14 are these, with the start point where the report gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 12 24
+
+   * - Level and stage
+     - Endpoint group
+     - Slack (ps)
+     - From
+   * - partition, after repair
+     - ``u_bank0/u_cost/scale_high_product``
+     - +0.8
+     - ``square_value``
+   * -
+     - ``u_bank0/u_cost/cost``
+     - +11.2
+     - ``scale_occ_product``
+   * -
+     - ``u_bank2/u_cost/scale_high_product``
+     - +11.3
+     -
+   * -
+     - ``u_bank3/u_cost/scale_low_product``
+     - +11.4
+     -
+   * -
+     - ``u_bank1/u_cost/scale_high_product``
+     - +13.9
+     -
+   * -
+     - ``u_bank1/u_cost/square_value``
+     - +14.8
+     - ``lookup_shortfall``
+   * - top, before repair
+     - ``u_lane/error``
+     - -136.2
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/remaining``
+     - -127.1
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/step_y``
+     - -124.3
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/step_x``
+     - -120.1
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/step_minor``
+     - -119.5
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/pending``
+     - -113.0
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/step_length``
+     - -109.8
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/next_select``
+     - -109.0
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/next_bank``
+     - -89.6
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/next_addr``
+     - -81.8
+     - ``u_lane/head_valid``
+   * -
+     - ``u_engine/u_fetch/offer_minor``
+     - -45.8
+     - ``u_batch_ctrl/ego_x``
+   * -
+     - ``u_engine/u_fetch/offer_length``
+     - -45.5
+     - ``u_batch_ctrl/ego_x``
+   * - top, after repair
+     - ``u_engine/u_fetch/offer_length``
+     - +8.1
+     - ``u_fetch/point_x``
+   * -
+     - ``u_engine/u_fetch/offer_minor``
+     - +10.6
+     -
+   * -
+     - ``u_engine/u_result/output_beat``
+     - +11.3
+     - a lane's ``release_slot``
+   * -
+     - ``u_lane/pending``
+     - +12.8
+     - ``u_lane/head_select``
+   * -
+     - ``u_lane/step_x``
+     - +13.9
+     - ``u_lane/head_valid``
+   * -
+     - ``u_lane/g_slot`` cost
+     - +15.0
+     -
+   * -
+     - ``u_lane/head_select``
+     - +15.5
+     - ``u_lane/step_minor``
+   * -
+     - ``u_lane/next_select``
+     - +16.1
+     -
+
+In the partition every worst group after repair lies in the cost stage's multiplier cones. At the top the grant loop
+is the worst class before repair, and the result merge's ``output_beat``, the worst path of releases 1.1 and 1.2,
+stays among the worst after it. After repair the cells divide as follows:
+
+===========  ============  ======  ======  =======
+Level        Cells         RVT     LVT     SLVT
+===========  ============  ======  ======  =======
+tci_part     11,947        91.4%   7.3%    1.3%
+tci_top      37,131        91.4%   5.7%    2.9%
+===========  ============  ======  ======  =======
+
+Both levels meet at placement with 8.6% of their cells at LVT or SLVT, and the grant loop and the result merge close
+by sizing and threshold voltage. No RTL change is made, and no unit needs a proof of equality with release 1.2's.
+Useful skew is not used.
+
+Run P6, a development build of the partition and not a release, took the flow through the clock tree and global route
+at 0.9375 ns. After the clock tree its worst paths ran from ``scan_en`` into the clock gates' test enables (-2.7 ps).
+These paths are a flow artefact, because sign-off holds ``scan_en`` by case analysis in func mode. The partition's flow
+constraints now give them ten core cycles, as the top's flow already did, and the partition's timing views are written
+without this exception. In the same run, hold repair without a setup margin (1,350 hold buffers and their
+legalization) took setup from +25.1 to +4.6 ps.
+
+Threshold voltage and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT, and setup repair spends LVT first. Each repair runs with SLVT barred, and only the endpoints
+that LVT, sizing and buffering leave short are repaired again with SLVT allowed. At each level LVT is held to at most
+30% and SLVT to at most 8% of the cells, well under the SLVT limit of 32%. Each stage reports the shares, and
+``make targets`` (check ``vt_budget``) holds the final figures to this budget. The three flavours share footprints,
+and a swap moves no cell and adds no area.
+
+============================================  ==============  =========================
+Stage                                         Setup margin    Setup margin kept by
+                                              of repair (ps)  hold repair (ps)
+============================================  ==============  =========================
+placement                                     40              no hold repair
+after the clock tree                          25              20
+global route                                  15              10
+partition's threshold-voltage ECO             15              setup must stay met
+top's ECO stage                               10
+============================================  ==============  =========================
+
+The placement margin covers what legalization takes back (15 ps in the partition at run T14) and what the clock tree
+costs. Hold repairs have kept a setup margin since run P6.
+
+Hold at FF is repaired after the threshold-voltage work, since the faster cells also shorten the short paths. The
+partition's ECO brings hold to 5 ps above zero where its clock-buffer swaps can, because flat timing read hold inside a
+partition up to 6 ps worse than the partition alone. A BUFx4 ahead of a partition's ``clk`` pin gave 25 ps of slew at
+the pin, which cost the flat run's worst hold 0.4 ps in release 1.1 and left it at +0.6 ps at FF in releases 1.1 and
+1.2 (runs R4 and R5). The BUFx12f that replaces it keeps the slew at the pin to that of the trunk's tap.
+
+Sign-off allows the port registers of a clock to stand at most 5% of its period from their mean, which is 46.9 ps for
+``clk``. The clock balance's own bound is 40 ps, and the top's ECO stage reports the port registers' clock arrival
+against it at SS on its extraction. Release 1.2 measured 39.4 ps for ``clk`` at sign-off (run R5).
+
+Dynamic power is expected to rise about 7% with the clock, and SLVT adds leakage. The top's drop is therefore
+expected near 1.4% (est.) against its share of 2.5%. Release 1.2 read 1.28% on VDD and 0.92% on VSS at 129.44 mW
+(run R5).
