@@ -598,9 +598,11 @@ target on release run R6.
 Trial placement
 ~~~~~~~~~~~~~~~
 
-Run T14 synthesised and placed both levels with the flow at 0.9375 ns (``make part-trial`` and ``make top-trial``), the
-top with partition views taken from the placed partition. Timing is at SS with ideal clocks, and the scan flip-flops,
-clock gates, on-chip variation and uncertainty are in. Before placement repair every cell is RVT.
+Run T14 synthesised and placed both levels with the flow at 0.9375 ns (``make part-trial`` and ``make top-trial``),
+the top with partition views taken from the placed partition. Timing is at SS with ideal clocks, and the scan
+flip-flops, clock gates, on-chip variation and uncertainty are in. Before placement repair the logic is RVT. The only
+other cells then are the placer's own buffers (805 in the partition and 3,592 at the top, all LVT), which repair removes
+before it starts.
 
 ==========  ==============  ==========  ==================================
 Level       Stage           Worst (ps)  Endpoints under 0 / 30 / 60 ps
