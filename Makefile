@@ -17,6 +17,7 @@ include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/bank_latency/bank_latency.mk
 include tests/mutant_proof/mutant_proof.mk
+include tests/lane_proof/lane_proof.mk
 
 # checks run on every landing
 ci: ci-function reset-x ci-flow ci-early
@@ -27,6 +28,7 @@ ci-function:
 	signoff run signoff/tci_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
 	$(MAKE) bank-latency-check
 	$(MAKE) mutant-proof
+	$(MAKE) lane-proof
 
 # the top is placed on views of the placed partition, whose clocks are ideal
 ci-flow:

@@ -148,10 +148,6 @@ module tci_lane
   logic [5:0] cell_x;
   logic [5:0] cell_y;
   logic       segment_end;
-  logic       room;
-  logic       emit;
-  logic       load;
-  logic       head_take;
   logic       next_valid;
 
   assign error_sum = error + {1'b0, step_minor, 1'b0};
@@ -170,51 +166,6 @@ module tci_lane
   end
 
   assign segment_end = remaining == 6'd1;
-  assign head_take = !head_valid || grant;
-  assign room = head_take || !next_valid;
-  assign emit = active && room;
-  assign load = (pending != '0) && (!active || (emit && segment_end));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      pending <= '0;
-    end else begin
-      if (load) begin
-        active <= 1'b1;
-      end else if (emit && segment_end) begin
-        active <= 1'b0;
-      end
-      if (take && walked) begin
-        pending <= offer_mask;
-      end else if (load) begin
-        pending <= pending & ~pick;
-      end
-    end
-  end
-
-  // Stepper, head and next registers use enable muxes and no clock gate, because their enable follows the
-  // grant late in the cycle.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      step_x <= pick_start_x;
-      step_y <= pick_start_y;
-      error <= {2'b00, pick_length};
-      remaining <= pick_length;
-      step_length <= pick_length;
-      step_minor <= pick_minor;
-      step_x_major <= pick_x_major;
-      step_x_negative <= pick_x_negative;
-      step_y_negative <= pick_y_negative;
-      step_layer <= pick_layer;
-      step_last <= pick_last;
-    end else if (emit) begin
-      step_x <= cell_x;
-      step_y <= cell_y;
-      error <= error_next;
-      remaining <= remaining - 6'd1;
-    end
-  end
 
   // request pair
   logic [3:0]           cell_bank;
@@ -235,42 +186,156 @@ module tci_lane
   assign cell_select = BANKS'(1) << cell_bank;
   assign cell_last = step_last && segment_end;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else if (head_take) begin
-      head_valid <= next_valid || emit;
-      next_valid <= next_valid && emit;
-    end else begin
-      next_valid <= next_valid || emit;
-    end
-  end
+  // The grant settles late in the cycle, after the scheduler. Every register that it steers therefore takes a
+  // next value worked out from the registers for each value of the grant, and the grant only selects between them.
+  // Both values are kept through synthesis, which sees the grant as an early input of the lane and would otherwise
+  // fold it back into the next-state logic.
+  typedef struct packed {
+    logic                 active;
+    logic [SEGMENTS-1:0]  pending;
+    logic [5:0]           step_x;
+    logic [5:0]           step_y;
+    logic [7:0]           error;
+    logic [5:0]           remaining;
+    logic [5:0]           step_length;
+    logic [5:0]           step_minor;
+    logic                 step_x_major;
+    logic                 step_x_negative;
+    logic                 step_y_negative;
+    logic [2:0]           step_layer;
+    logic                 step_last;
+    logic                 head_valid;
+    logic                 next_valid;
+    logic [BANKS-1:0]     next_select;
+    logic [3:0]           next_bank;
+    logic [ADDR_BITS-1:0] next_addr;
+    logic [CELL_BITS-1:0] next_cell;
+    logic                 next_last;
+    logic [BANKS-1:0]     head_select;
+    logic [3:0]           head_bank;
+    logic [ADDR_BITS-1:0] head_addr;
+    logic [CELL_BITS-1:0] head_cell;
+    logic                 head_last;
+  } walk_state_t;
 
-  always_ff @(posedge clk) begin
-    if (room) begin
-      next_select <= cell_select;
-      next_bank <= cell_bank;
-      next_addr <= cell_addr;
-      next_cell <= cell_index;
-      next_last <= cell_last;
-    end
-    if (head_take) begin
-      if (next_valid) begin
-        head_select <= next_select;
-        head_bank <= next_bank;
-        head_addr <= next_addr;
-        head_cell <= next_cell;
-        head_last <= next_last;
+  walk_state_t walk;
+  (* keep *) walk_state_t walk_if [2];
+
+  always_comb begin
+    for (int granted = 0; granted < 2; granted++) begin
+      logic head_take;
+      logic room;
+      logic emit;
+      logic load;
+
+      head_take = !walk.head_valid || granted == 1;
+      room = head_take || !walk.next_valid;
+      emit = walk.active && room;
+      load = (walk.pending != '0) && (!walk.active || (emit && segment_end));
+      walk_if[granted] = walk;
+
+      // walk state
+      if (load) begin
+        walk_if[granted].active = 1'b1;
+      end else if (emit && segment_end) begin
+        walk_if[granted].active = 1'b0;
+      end
+      if (take && walked) begin
+        walk_if[granted].pending = offer_mask;
+      end else if (load) begin
+        walk_if[granted].pending = walk.pending & ~pick;
+      end
+
+      // stepper
+      if (load) begin
+        walk_if[granted].step_x = pick_start_x;
+        walk_if[granted].step_y = pick_start_y;
+        walk_if[granted].error = {2'b00, pick_length};
+        walk_if[granted].remaining = pick_length;
+        walk_if[granted].step_length = pick_length;
+        walk_if[granted].step_minor = pick_minor;
+        walk_if[granted].step_x_major = pick_x_major;
+        walk_if[granted].step_x_negative = pick_x_negative;
+        walk_if[granted].step_y_negative = pick_y_negative;
+        walk_if[granted].step_layer = pick_layer;
+        walk_if[granted].step_last = pick_last;
+      end else if (emit) begin
+        walk_if[granted].step_x = cell_x;
+        walk_if[granted].step_y = cell_y;
+        walk_if[granted].error = error_next;
+        walk_if[granted].remaining = walk.remaining - 6'd1;
+      end
+
+      // request pair
+      if (head_take) begin
+        walk_if[granted].head_valid = walk.next_valid || emit;
+        walk_if[granted].next_valid = walk.next_valid && emit;
       end else begin
-        head_select <= cell_select;
-        head_bank <= cell_bank;
-        head_addr <= cell_addr;
-        head_cell <= cell_index;
-        head_last <= cell_last;
+        walk_if[granted].next_valid = walk.next_valid || emit;
+      end
+      if (room) begin
+        walk_if[granted].next_select = cell_select;
+        walk_if[granted].next_bank = cell_bank;
+        walk_if[granted].next_addr = cell_addr;
+        walk_if[granted].next_cell = cell_index;
+        walk_if[granted].next_last = cell_last;
+      end
+      if (head_take) begin
+        if (walk.next_valid) begin
+          walk_if[granted].head_select = walk.next_select;
+          walk_if[granted].head_bank = walk.next_bank;
+          walk_if[granted].head_addr = walk.next_addr;
+          walk_if[granted].head_cell = walk.next_cell;
+          walk_if[granted].head_last = walk.next_last;
+        end else begin
+          walk_if[granted].head_select = cell_select;
+          walk_if[granted].head_bank = cell_bank;
+          walk_if[granted].head_addr = cell_addr;
+          walk_if[granted].head_cell = cell_index;
+          walk_if[granted].head_last = cell_last;
+        end
+      end
+
+      if (!rst_n) begin
+        walk_if[granted].active = 1'b0;
+        walk_if[granted].pending = '0;
+        walk_if[granted].head_valid = 1'b0;
+        walk_if[granted].next_valid = 1'b0;
       end
     end
   end
+
+  // Stepper, head and next registers use enable muxes and no clock gate, because their enable follows the
+  // grant late in the cycle.
+  always_ff @(posedge clk) begin
+    walk <= grant ? walk_if[1] : walk_if[0];
+  end
+
+  assign active = walk.active;
+  assign pending = walk.pending;
+  assign step_x = walk.step_x;
+  assign step_y = walk.step_y;
+  assign error = walk.error;
+  assign remaining = walk.remaining;
+  assign step_length = walk.step_length;
+  assign step_minor = walk.step_minor;
+  assign step_x_major = walk.step_x_major;
+  assign step_x_negative = walk.step_x_negative;
+  assign step_y_negative = walk.step_y_negative;
+  assign step_layer = walk.step_layer;
+  assign step_last = walk.step_last;
+  assign head_valid = walk.head_valid;
+  assign next_valid = walk.next_valid;
+  assign next_select = walk.next_select;
+  assign next_bank = walk.next_bank;
+  assign next_addr = walk.next_addr;
+  assign next_cell = walk.next_cell;
+  assign next_last = walk.next_last;
+  assign head_select = walk.head_select;
+  assign head_bank = walk.head_bank;
+  assign head_addr = walk.head_addr;
+  assign head_cell = walk.head_cell;
+  assign head_last = walk.head_last;
 
   // tags of granted cells, cycles 1 to 11
   logic [LATENCY:1] tag_valid;
