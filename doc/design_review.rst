@@ -482,9 +482,9 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
        ``output_beat``, with the grant loop close behind. The period is 62.5 ps shorter.
      - serious
      - Run T14 shows the grant loop as the worst class before repair (-136.2 ps at ``u_lane/error``) and the top
-       met after placement repair (+8.1 ps), with ``output_beat`` at +11.3 ps. Both close by sizing and threshold
-       voltage, so the RTL is unchanged.
-     - Run T14. Release run R6 settles it with the top's sign-off setup at SS and the flat timing.
+       met after placement repair (+8.1 ps), with ``output_beat`` at +11.3 ps. Run R6, on release 1.2's RTL, ended
+       global route at -28.6 ps on the grant loop, so the lane was changed inside the cycle (row G15).
+     - Runs T14, R6 and T15. Release run R7 settles it with the top's sign-off setup at SS and the flat timing.
    * - G7
      - The partition had +16.3 ps of setup at 1.0 GHz (run R5), and its cost stage and the paths through the SRAMs
        were timed for that period. SRAM paths rest on typical-only views with a 10% derate.
@@ -492,7 +492,7 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - Run T14 meets after placement repair (+0.8 ps), with every worst group in the cost stage's multiplier cones.
        Placement repair keeps 40 ps for legalization and the clock tree. Run P6 led to ten core cycles on the flow's
        ``scan_en`` paths and a setup margin on every hold repair.
-     - Runs T14 and P6. Release run R6 settles it with the partition's sign-off setup at SS and the flat timing.
+     - Runs T14 and P6. Release run R7 settles it with the partition's sign-off setup at SS and the flat timing.
    * - G8
      - The top's port budgets shrink with the period, and the partition's budget must still cover the top's largest
        share of a crossing in all four positions. Kept at 0.55 ns it would take 62.5 ps from the partition's own
@@ -501,7 +501,7 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - The top's budgets are the 1.0 GHz figures times 0.9375, rounded up. The partition's is derived again from the
        shares measured at release 1.2: 0.48 ns leaves the partition 429.5 ps, and the largest share (370.2 ps, grid
        writes into ``u_part_sw``) stays 109.8 ps inside it.
-     - ``make partition-budget`` on run R5. Release run R6 settles it with sign-off's port budgets at both levels and
+     - ``make partition-budget`` on run R5. Release run R7 settles it with sign-off's port budgets at both levels and
        ``make partition-budget`` on its routed design.
    * - G9
      - Faster cells spread with the threshold-voltage work and shorten hold paths at FF. The flat run's hold was
@@ -509,29 +509,29 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - serious
      - Hold is repaired at FF after the threshold-voltage work. The partition's ECO aims hold at 5 ps above zero,
        and each partition's ``clk`` pin is driven by a BUFx12f instead of a BUFx4.
-     - Release run R6: the flat timing at FF in both modes and sign-off's hold at FF at both levels.
+     - Release run R7: the flat timing at FF in both modes and sign-off's hold at FF at both levels.
    * - G10
      - Dynamic power rises about 7% with the clock and SLVT adds leakage, which raises the drop. The top read 1.28% on
        VDD against its 2.5% share at 1.0 GHz (run R5).
      - minor
      - Macro power is counted at 4.27 mW and 2.14 mW, SLVT is budgeted at 8% of each level's cells, and the power
        workload runs at the new period.
-     - Release run R6: sign-off's ir and power checks at both levels.
+     - Release run R7: sign-off's ir and power checks at both levels.
    * - G11
      - The ``clk`` port skew was 39.4 ps at release 1.2 (run R5). The same spread would leave 7.5 ps against the
        46.9 ps limit, and a tree built afresh can come out wider.
      - serious
      - The balance holds port registers within 40 ps of their mean, and the top's ECO stage reports them against
        that bound at SS on its extraction.
-     - Release run R6: sign-off's clocks check, port skew against 46.9 ps.
+     - Release run R7: sign-off's clocks check, port skew against 46.9 ps.
    * - G12
      - Netlists built afresh at the new grade could differ in a cycle from release 1.2's behaviour without failing
        the bench's own 1,000-cycle bound.
      - serious
-     - No unit is changed (run T14), so no proof of equality is needed. The goals of G2 hold both batches to their
-       exact cycle counts.
-     - Release run R6: the bench on RTL and netlists with the goals on ``bench_batch_cycles`` and
-       ``bench_identical_batch_cycles``.
+     - The lane is the only unit changed (row G15), and it is proved equal to release 1.2's. The goals of G2 hold
+       both batches to their exact cycle counts.
+     - ``make lane-proof``, and release run R7: the bench on RTL and netlists with the goals on
+       ``bench_batch_cycles`` and ``bench_identical_batch_cycles``.
    * - G13
      - Release 1.2's functional ECO flow has left ``make signoff``, and an earlier release's lock check fails beside
        the faster grade's locked limits.
@@ -543,4 +543,13 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - The throughput target is in cycles, so release 1.2's batch time of 735 ns no longer holds at the new clock.
      - minor
      - The specification gives the workload batch at the grade as 735 x 0.9375 ns = 689.1 ns.
-     - The goal on ``bench_batch_cycles`` with the period from the design description, in release run R6.
+     - The goal on ``bench_batch_cycles`` with the period from the design description, in release run R7.
+   * - G15
+     - The grant settles last in the cycle, after the scheduler, and each lane's walk state, stepper and request pair
+       take it as an enable. Synthesis maps each lane on its own and sees the grant as an early input, so the grant
+       ended up deep in the next-state logic, about 350 ps before the registers (run R6).
+     - serious
+     - The lane works out the next state for both values of the grant from its registers, keeps both through
+       synthesis, and the grant only selects. No cycle of behaviour changes.
+     - ``make lane-proof``: the lane equals release 1.2's, output by output and register by register from reset, for
+       all eight lane indices, and a control without one reset fails. Trial T15 and release run R7.

@@ -188,6 +188,13 @@ pair. The scheduler compares the head banks of all lanes and, for each bank, gra
 the bank's round-robin pointer, which then moves past the granted lane. The pointers are reset by ``rst_n`` and are not reset between batches. Every lane gets one grant bit in the same cycle.
 A lane that loses presents the same request again in the next cycle.
 
+The grant is the last signal of the cycle to settle, after the head registers of all lanes have passed through the
+scheduler. The lane therefore works out the next value of every register that the grant steers (the walk state, the
+stepper and the request pair) from its registers twice, once as if granted and once as if not, and the grant only
+selects between the two at the registers. Both values are kept through synthesis, which maps each lane on its own,
+sees the grant as an early input and would otherwise fold it back into the next-state logic. The lane behaves exactly
+as that of release 1.2, which ``make lane-proof`` proves for every lane index.
+
 A lane may start a candidate only while one of its two result slots is free for it. A lane's candidates in flight and
 results waiting therefore number at most two, and a lane can start its next candidate while the previous result waits.
 While ``res_ready`` is low the slots fill and the lanes stop at candidate boundaries. Costs already in flight still
@@ -593,7 +600,7 @@ All figures are in ps. The budget at the new grade is 0.48 ns for every input an
 both orientations. It leaves the partition 937.5 - 28 - 480 = 429.5 ps, no less than its part at 1.0 GHz, and the
 whole 62.5 ps cut in the period falls on the top's side. The largest share, 370.2 ps on the grid writes into
 ``u_part_sw``, stays 109.8 ps inside the budget. The shares of release 1.3's routed design are settled by the same
-target on release run R6.
+target on release run R7.
 
 Trial placement
 ~~~~~~~~~~~~~~~
@@ -741,9 +748,27 @@ tci_part     11,947        91.4%   7.3%    1.3%
 tci_top      37,131        91.4%   5.7%    2.9%
 ===========  ============  ======  ======  =======
 
-Both levels meet at placement with 8.6% of their cells at LVT or SLVT, and the grant loop and the result merge close
-by sizing and threshold voltage. No RTL change is made, and no unit needs a proof of equality with release 1.2's.
-Useful skew is not used.
+Both levels meet at placement with 8.6% of their cells at LVT or SLVT. The first full build at the grade, run R6,
+kept release 1.2's RTL. Its top met after placement repair (+41.1 ps with 40 ps asked), but after the clock tree the
+grant loop came back at -137.6 ps and repair ended at -13.6 ps, and on global route it ended at -28.6 ps, every time at
+a lane's ``error`` register from another lane's ``head_valid``. About 340 ps of that path lie in the scheduler and
+350 ps in the lane after the grant. Launch and capture hang from different clock regions, so of the on-chip
+variation on their 440 to 500 ps of insertion only 16 ps is credited back. The lane was therefore changed inside the cycle as described under Lanes and
+scheduler. Trial T15 synthesised and placed the top with the changed lane on R6's partition:
+
+=================================================  =============  ============  ============
+Lane                                               Repair margin  Before (ps)   After (ps)
+=================================================  =============  ============  ============
+release 1.2's (run T14)                            15 ps          -136.2        +12.8
+next state for both grants, folded by synthesis    40 ps          -162.7        +30.7
+next state for both grants, kept                   40 ps          -56.6         +35.5
+=================================================  =============  ============  ============
+
+The figures are the lanes' worst groups before and after placement repair. The kept form needs about 100 ps less of
+repair. Its top's worst path after repair is a scan input of
+``u_part_nw`` (+7.1 ps). The changed lane is proved equal to release 1.2's, output by output and register by
+register from reset, for all eight lane indices (``make lane-proof``), with a control that leaves one reset out and
+must fail. Useful skew is not used.
 
 Run P6, a development build of the partition and not a release, took the flow through the clock tree and global route
 at 0.9375 ns. After the clock tree its worst paths ran from ``scan_en`` into the clock gates' test enables (-2.7 ps).
