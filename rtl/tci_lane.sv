@@ -219,88 +219,96 @@ module tci_lane
   } walk_state_t;
 
   walk_state_t walk;
-  (* keep *) walk_state_t walk_if [2];
+  (* keep *) walk_state_t walk_held;
+  (* keep *) walk_state_t walk_granted;
 
   always_comb begin
     for (int granted = 0; granted < 2; granted++) begin
-      logic head_take;
-      logic room;
-      logic emit;
-      logic load;
+      walk_state_t walk_next;
+      logic        head_take;
+      logic        room;
+      logic        emit;
+      logic        load;
 
       head_take = !walk.head_valid || granted == 1;
       room = head_take || !walk.next_valid;
       emit = walk.active && room;
       load = (walk.pending != '0) && (!walk.active || (emit && segment_end));
-      walk_if[granted] = walk;
+      walk_next = walk;
 
       // walk state
       if (load) begin
-        walk_if[granted].active = 1'b1;
+        walk_next.active = 1'b1;
       end else if (emit && segment_end) begin
-        walk_if[granted].active = 1'b0;
+        walk_next.active = 1'b0;
       end
       if (take && walked) begin
-        walk_if[granted].pending = offer_mask;
+        walk_next.pending = offer_mask;
       end else if (load) begin
-        walk_if[granted].pending = walk.pending & ~pick;
+        walk_next.pending = walk.pending & ~pick;
       end
 
       // stepper
       if (load) begin
-        walk_if[granted].step_x = pick_start_x;
-        walk_if[granted].step_y = pick_start_y;
-        walk_if[granted].error = {2'b00, pick_length};
-        walk_if[granted].remaining = pick_length;
-        walk_if[granted].step_length = pick_length;
-        walk_if[granted].step_minor = pick_minor;
-        walk_if[granted].step_x_major = pick_x_major;
-        walk_if[granted].step_x_negative = pick_x_negative;
-        walk_if[granted].step_y_negative = pick_y_negative;
-        walk_if[granted].step_layer = pick_layer;
-        walk_if[granted].step_last = pick_last;
+        walk_next.step_x = pick_start_x;
+        walk_next.step_y = pick_start_y;
+        walk_next.error = {2'b00, pick_length};
+        walk_next.remaining = pick_length;
+        walk_next.step_length = pick_length;
+        walk_next.step_minor = pick_minor;
+        walk_next.step_x_major = pick_x_major;
+        walk_next.step_x_negative = pick_x_negative;
+        walk_next.step_y_negative = pick_y_negative;
+        walk_next.step_layer = pick_layer;
+        walk_next.step_last = pick_last;
       end else if (emit) begin
-        walk_if[granted].step_x = cell_x;
-        walk_if[granted].step_y = cell_y;
-        walk_if[granted].error = error_next;
-        walk_if[granted].remaining = walk.remaining - 6'd1;
+        walk_next.step_x = cell_x;
+        walk_next.step_y = cell_y;
+        walk_next.error = error_next;
+        walk_next.remaining = walk.remaining - 6'd1;
       end
 
       // request pair
       if (head_take) begin
-        walk_if[granted].head_valid = walk.next_valid || emit;
-        walk_if[granted].next_valid = walk.next_valid && emit;
+        walk_next.head_valid = walk.next_valid || emit;
+        walk_next.next_valid = walk.next_valid && emit;
       end else begin
-        walk_if[granted].next_valid = walk.next_valid || emit;
+        walk_next.next_valid = walk.next_valid || emit;
       end
       if (room) begin
-        walk_if[granted].next_select = cell_select;
-        walk_if[granted].next_bank = cell_bank;
-        walk_if[granted].next_addr = cell_addr;
-        walk_if[granted].next_cell = cell_index;
-        walk_if[granted].next_last = cell_last;
+        walk_next.next_select = cell_select;
+        walk_next.next_bank = cell_bank;
+        walk_next.next_addr = cell_addr;
+        walk_next.next_cell = cell_index;
+        walk_next.next_last = cell_last;
       end
       if (head_take) begin
         if (walk.next_valid) begin
-          walk_if[granted].head_select = walk.next_select;
-          walk_if[granted].head_bank = walk.next_bank;
-          walk_if[granted].head_addr = walk.next_addr;
-          walk_if[granted].head_cell = walk.next_cell;
-          walk_if[granted].head_last = walk.next_last;
+          walk_next.head_select = walk.next_select;
+          walk_next.head_bank = walk.next_bank;
+          walk_next.head_addr = walk.next_addr;
+          walk_next.head_cell = walk.next_cell;
+          walk_next.head_last = walk.next_last;
         end else begin
-          walk_if[granted].head_select = cell_select;
-          walk_if[granted].head_bank = cell_bank;
-          walk_if[granted].head_addr = cell_addr;
-          walk_if[granted].head_cell = cell_index;
-          walk_if[granted].head_last = cell_last;
+          walk_next.head_select = cell_select;
+          walk_next.head_bank = cell_bank;
+          walk_next.head_addr = cell_addr;
+          walk_next.head_cell = cell_index;
+          walk_next.head_last = cell_last;
         end
       end
 
       if (!rst_n) begin
-        walk_if[granted].active = 1'b0;
-        walk_if[granted].pending = '0;
-        walk_if[granted].head_valid = 1'b0;
-        walk_if[granted].next_valid = 1'b0;
+        walk_next.active = 1'b0;
+        walk_next.pending = '0;
+        walk_next.head_valid = 1'b0;
+        walk_next.next_valid = 1'b0;
+      end
+
+      if (granted == 1) begin
+        walk_granted = walk_next;
+      end else begin
+        walk_held = walk_next;
       end
     end
   end
@@ -308,7 +316,7 @@ module tci_lane
   // Stepper, head and next registers use enable muxes and no clock gate, because their enable follows the
   // grant late in the cycle.
   always_ff @(posedge clk) begin
-    walk <= grant ? walk_if[1] : walk_if[0];
+    walk <= grant ? walk_granted : walk_held;
   end
 
   assign active = walk.active;

@@ -26,7 +26,7 @@ if count != 1:
     sys.exit("lane_proof: no module tci_lane in release 1.2's lane")
 open(f"{out}/tci_lane_release.sv", "w").write(text)
 
-line = "        walk_if[granted].next_valid = 1'b0;\n"
+line = "        walk_next.next_valid = 1'b0;\n"
 text = open("rtl/tci_lane.sv").read()
 if text.count(line) != 1:
     sys.exit("lane_proof: the reset of next_valid is not found exactly once in rtl/tci_lane.sv")
