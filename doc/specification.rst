@@ -761,12 +761,12 @@ Lane                                               Repair margin  Before (ps)   
 =================================================  =============  ============  ============
 release 1.2's (run T14)                            15 ps          -136.2        +12.8
 next state for both grants, folded by synthesis    40 ps          -162.7        +30.7
-next state for both grants, kept                   40 ps          -56.6         +35.5
+next state for both grants, kept                   40 ps          -67.2         +36.8
 =================================================  =============  ============  ============
 
 The figures are the lanes' worst groups before and after placement repair. The kept form needs about 100 ps less of
 repair. Its top's worst path after repair is a scan input of
-``u_part_nw`` (+7.1 ps). The changed lane is proved equal to release 1.2's, output by output and register by
+``u_part_nw`` (+26.2 ps). The changed lane is proved equal to release 1.2's, output by output and register by
 register from reset, for all eight lane indices (``make lane-proof``), with a control that leaves one reset out and
 must fail. Useful skew is not used.
 

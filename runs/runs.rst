@@ -42,7 +42,7 @@ E1   2026-12-26  tci_top   ECO, by check       +10.1     0         +2.9       - 
 R5   2026-12-26  both      release, sign-off   +10.1     0         +0.6       0         0    release 1.2, 44,056 cells
 T14  2026-12-26  both      detailed placement  +8.1      0         -          not run   -    0.9375 ns, 37,131 top cells
 P6   2026-12-26  tci_part  final files         +16.0     0         +5.2       0         0    0.9375 ns, 16,135 cells
-T15  2026-12-26  tci_top   detailed placement  +7.1      0         -          not run   -    lane change, 41,534 cells
+T15  2026-12-26  tci_top   detailed placement  +26.2     0         -          not run   -    lane change, 41,545 cells
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
 Records: "P1: partition trial placement", "T1: top-level trial placement", "P2: partition first full pass", "T4: first

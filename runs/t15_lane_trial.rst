@@ -2,8 +2,10 @@ T15: the lane's grant as a late select, trial placement
 =======================================================
 
 Run T15 synthesised and placed the top at 0.9375 ns with a changed lane, on the placed partition of run R6 and the
-flow of R6, at 6 threads (``make top-trial``). It was run twice: first with the lane's two next states written out
-but left to synthesis (T15a), then with both kept through synthesis (T15, commit 9f5a260).
+flow of R6, at 6 threads (``make top-trial``). It was run three times: with the lane's two next states written out
+but left to synthesis (T15a), with both kept through synthesis as an array of two structures (T15b, commit 9f5a260),
+and with the same logic as two structures (T15, commit f6a40fa), since the four-state reset check's simulator could
+not assign members of an array element and CI of 9f5a260 failed.
 
 Cause
 -----
@@ -31,17 +33,18 @@ the grant, and the grant selects between the two at the registers. Written out a
 since synthesis folded the grant back in. With the two values kept (``keep`` on them), the grant reaches the
 registers through a select and its buffers.
 
-=========================  =============  =============================  ====================  ===================
-Run                        Repair margin  Lanes' worst group             Before repair (ps)    After repair (ps)
-=========================  =============  =============================  ====================  ===================
-T14, release 1.2's lane    15 ps          ``error``, ``pending``         -136.2                +12.8
-T15a, folded               40 ps          ``remaining``, ``step_x``      -162.7                +30.7
-T15, kept                  40 ps          ``remaining``, ``error``       -56.6                 +35.5
-=========================  =============  =============================  ====================  ===================
+=========================  =============  ==============================  ==================  =================
+Run                        Repair margin  Lanes' worst group              Before repair (ps)  After repair (ps)
+=========================  =============  ==============================  ==================  =================
+T14, release 1.2's lane    15 ps          ``error``, ``pending``          -136.2              +12.8
+T15a, folded               40 ps          ``remaining``, ``step_x``       -162.7              +30.7
+T15b, kept, array          40 ps          ``remaining``, ``error``        -56.6               +35.5
+T15, kept, two structures  40 ps          ``remaining``, ``head_select``  -67.2               +36.8
+=========================  =============  ==============================  ==================  =================
 
-With the kept form 523 endpoints are under 0 ps before repair (704 in T15a), and after repair the top's worst path is
-a scan input into ``u_part_nw`` at +7.1 ps (3 endpoints under 30 ps, 278 under 60 ps), with 8.5% LVT and 1.3% SLVT.
-The top synthesised to 41,534 placed cells, against 40,266 in R6.
+With the committed form (T15) 523 endpoints are under 0 ps before repair (704 in T15a), and after repair the top's
+worst path is a scan input into ``u_part_nw`` at +26.2 ps (1 endpoint under 30 ps, 335 under 60 ps), with 8.4% LVT
+and 1.4% SLVT in 41,545 placed cells, against 40,266 in R6.
 
 ``make lane-proof`` proves the changed lane equal to release 1.2's, output by output and register by register from
 reset, for all eight lane indices, and its control, the same lane without the reset of ``next_valid``,
