@@ -101,6 +101,7 @@ $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_4_eco.sha256 $(PART_DIR)/5_3_fill.odb
 	  /usr/bin/time -f '5_4_eco %e s' -a -o $(PART_DIR)/runtime.txt \
 	  openroad -no_init -exit flow/scripts/part_eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -n 20 $(PART_DIR)/logs/5_4_eco.log; exit 1; }
+	tclsh flow/scripts/check_swaps.tcl $(PART_DIR)/logs/5_4_eco.log
 	STAGE_IN=$(PART_DIR)/5_3_fill.odb SWAPS_IN=$(PART_DIR)/5_4_eco.swaps STAGE_OUT=$@ PART_SDC=$(PART_SDC) \
 	  THREADS=$(THREADS) $(call part_corners,5_4_eco) \
 	  openroad -no_init -exit flow/scripts/part_eco_apply.tcl > $(PART_DIR)/logs/5_4_apply.log 2>&1 \
