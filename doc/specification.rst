@@ -784,7 +784,9 @@ Synthesis maps to RVT, and setup repair spends LVT first. Each repair runs with 
 that LVT, sizing and buffering leave short are repaired again with SLVT allowed. At each level LVT is held to at most
 30% and SLVT to at most 8% of the cells, well under the SLVT limit of 32%. Each stage reports the shares, and
 ``make targets`` (check ``vt_budget``) holds the final figures to this budget. The three flavours share footprints,
-and a swap moves no cell and adds no area.
+and a swap moves no cell and adds no area. On a routed database only a cell's flavour may change, and there the
+top's swap stage offers every flavour at once: with SLVT barred, the resizer's swap sized a cell up where its next
+flavour was barred (24 cells at run R7), which the swap check caught. The partition's ECO runs the same check.
 
 ============================================  ==============  =========================
 Stage                                         Setup margin    Setup margin kept by
@@ -794,7 +796,8 @@ placement                                     40              no hold repair
 after the clock tree                          25              20
 global route                                  15              10
 partition's threshold-voltage ECO             15              setup must stay met
-top's ECO stage                               10
+top's ECO stage                               10              5
+top's swap stage                              15              setup must stay met
 ============================================  ==============  =========================
 
 The placement margin covers what legalization takes back (15 ps in the partition at run T14) and what the clock tree

@@ -1,6 +1,8 @@
 # Carnlough-TCI
 
-Carnlough-TCI is the occupancy-grid trajectory cost integrator of a driver-assist planning SoC, in ASAP7 at 1.0 GHz.
+Carnlough-TCI is the occupancy-grid trajectory cost integrator of a driver-assist planning SoC, in ASAP7. Release 1.2
+is signed off at 1.0 GHz. Release 1.3, the SoC's faster speed grade at 1066.7 MHz (0.9375 ns), is built but not yet
+signed off (below).
 It scores batches of 64 candidate trajectories against an 8-layer 64 x 64 occupancy grid and returns every candidate's
 cost and the batch's best feasible candidate. The grid lives in 16 SRAM banks inside four copies of one hardened bank
 partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, the scheduler, the request and response
@@ -16,10 +18,54 @@ SS and FF in both modes, the scan shift simulation, the targets script and the f
 
 | Release | Commit | Release run | Record |
 |---|---|---|---|
-| 1.2 (current) | 193e1f0 | R5 | "R5: release 1.2, the AXI4-Lite error responses as a functional ECO" |
-| 1.1 | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
-| 1.0 | 1ffe34c | R1, rebuilt as R2 on a replaced machine | "R1: release 1.0, one make signoff from a clean checkout" |
+| 1.2 (current), 1.0 GHz | 193e1f0 | R5 | "R5: release 1.2, the AXI4-Lite error responses as a functional ECO" |
+| 1.1, 1.0 GHz | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
+| 1.0, 1.0 GHz | 1ffe34c | R1, rebuilt as R2 on a replaced machine | "R1: release 1.0, one make signoff from a clean checkout" |
 
+Release 1.3 is the 1.067 GHz grade. Its candidate, commit 692a74a, was built by run R7 (record "R7: release 1.3
+candidate at 1.067 GHz") and is not signed off: the partition fails sign-off's clock checks on one gated branch
+(port skew 67.5 ps against 46.9 ps, clock slew 69.4 ps against 60 ps) and one pin's slew (327.4 ps against 320 ps), and
+the top fails the parasitics check on three clock delay-buffer nets. Both levels meet setup and hold at every corner
+in sign-off. `tb/pending` lists each miss with its figure.
+
+What release 1.3 changes against 1.2:
+
+- The core clock is 0.9375 ns and `axi_clk` 1.875 ns, the SoC's faster grade (LPDDR5X-8533 divided by eight). The top's
+  port budgets keep their share of the period (grid load 483 ps, candidates 394 ps, results 352 ps, AXI4-Lite 882 ps),
+  full-rate macro power scales with the clock (4.27 mW a grid SRAM, 2.14 mW a candidate buffer), and every other target
+  is unchanged. The design description carries the new periods, so the bench, the gate-level simulations and the power
+  workload run at them.
+- Cycle behaviour is release 1.2's, and the testbench and its data are the same files. The top's sign-off
+  configuration holds the workload batch at exactly 735 cycles and the identical-candidate batch at exactly 1,054, so a
+  batch takes 735 x 0.9375 ns = 689.1 ns (735 ns at 1.0 GHz).
+- Both levels are implemented afresh from synthesis, release 1.2's AXI4-Lite error logic included. The functional
+  ECO flow of release 1.2, its start build, `[frozen]` table and partition check, is no longer in `make`.
+- The partition's port budget is 0.48 ns for every input and output (0.55 ns before), derived again from the top's
+  largest share of a crossing at release 1.2 (370.2 ps, `make partition-budget`), so that the partition keeps its own
+  part of a crossing and the top takes the whole cut in the period.
+- The lane works out its next state for both values of the grant and lets the grant only select, because the grant
+  loop through the scheduler limited the first full build at the grade (run R6, -28.6 ps at global route).
+  `make lane-proof` proves the lane equal to release 1.2's, output by output and register by register from reset, for
+  all eight lanes, with a control that must fail. No other unit changed.
+- The flow spends LVT before SLVT under a budget of 30% LVT and 8% SLVT at each level, which `make targets` checks,
+  repairs with larger setup margins (40 ps at placement, 25 ps after the tree, 15 ps on global route), keeps a setup
+  margin in every hold repair, gives `scan_en` ten core cycles in the partition's flow as in the top's, drives each
+  partition's clock pin from a BUFx12f and reports the port registers' clock arrival against a 40 ps bound, below
+  sign-off's 46.9 ps.
+
+On run R7 both levels meet setup and hold at every corner in sign-off: the top +16.3 ps of setup at SS (release 1.2:
++10.1) and +3.5 ps of hold at FF (+2.9), the partition +17.0 ps and +5.1 ps (+16.3 and +1.0), with 9.4% LVT and
+1.3% SLVT at the top and 7.0% and 0.2% in the partition. The top's clk port skew is 30.4 ps against 46.9 ps (39.4 ps in
+release 1.2), and the bench holds both batches at their exact cycle counts. Three causes keep the candidate from
+sign-off, each with its fix for the next build (record of R7):
+
+- Four nets of the top's clock balance carry the names of delay buffers, because each buffer and its net are named
+  alike and numbered apart. The final netlist then does not read, which fails nine of sign-off's checks, the flat
+  timing and the top's scan shift simulation. Each delay buffer needs a net name of its own.
+- In the partition, bank 3's gated select-word branch reaches 69.4 ps of clock slew at TT (limit 60) and puts the last
+  register of scan chain 1, a port register, 67.5 ps after the port registers' mean (limit 46.9). The partition's tree
+  repair holds neither.
+- One partition pin reads 327.4 ps of slew at SS against 320 ps.
 What release 1.2 changes against 1.1:
 
 - The AXI4-Lite slave answers a read of an undefined word with SLVERR and zero data, and a write to an undefined or
@@ -49,9 +95,7 @@ delay cell), 2 removed (the tie cells), 0 resized, 0 moved and 79 nets rerouted.
 at TT (+11.3), flat hold +0.6 ps at FF (+0.6) and clk port skew 39.4 ps (39.5). The record of R5 gives the rest,
 and [runs/r5_eco_patch.png](runs/r5_eco_patch.png) shows the patch's corner of the spine with its new cells in green.
 
-A fresh implementation of the new RTL from synthesis is not this release: the top's own stages from the floorplan to
-the swap stage are still in the flow (and CI runs them through placement), but `make` does not run them for the
-release.
+Release 1.2 did not implement its new RTL from synthesis; release 1.3 does.
 
 What release 1.1 changes against 1.0:
 
@@ -74,14 +118,18 @@ still meet their limits: hold at FF in the flat run is +0.6 ps (1.0: +1.0 ps) an
 30.6 ps); the record of R4 gives the cause of each.
 
 Every release is rebuilt the same way: clone the repository with its history, check out the release's commit
-(`git checkout 193e1f0` for 1.2, `git checkout accdd68` for 1.1, `git checkout 1ffe34c` for 1.0), link `build/` to
-an empty folder, and run
+(`git checkout 692a74a` for the 1.3 candidate, `git checkout 193e1f0` for 1.2, `git checkout accdd68` for 1.1, `git checkout 1ffe34c`
+for 1.0), link `build/` to an empty folder, and run
 
     make signoff THREADS=8 SIGNOFF_CORES=10
     signoff run signoff/tci_part.toml --release --out build/signoff/release_tci_part
     signoff run signoff/tci_top.toml --release --out build/signoff/release_tci_top
     make handoff
 
+Sign-off's lock check compares the project with the locked limits that it finds beside the clone, and these now hold
+the 1.067 GHz grade. Releases 1.2, 1.1 and 1.0 keep their own 1.0 GHz limits in their commits, so rebuild them in a
+clone with no locked limits beside it, where the lock check has nothing to compare. Beside the new limits their lock
+check fails by design (release 1.2's names its two limit files as changed), and every other check must pass.
 For release 1.2 the first command also builds release 1.1 from its commit as the start, so the clone needs commit
 accdd68, and `build/` must stay at its default place, since the start's stamps name its files by path. The flow's
 results repeat exactly only at a fixed thread count; every release was built at 8 threads, and release 1.2's make
@@ -95,6 +143,8 @@ buffers ahead of clock branches that come out late on the routed wires, repairs 
 whole top again (record "T11: the ECO stage on the routed top").
 
 ## Targets and measured figures
+
+The table gives release 1.2, the signed-off release, at 1.0 GHz. Release 1.3's figures at run R7 are in its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -127,12 +177,12 @@ the top rests on its abstract views, so those figures are estimates.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level and partition testbenches, and the overwrite models of both SRAMs |
+| `tb/` | top-level and partition testbenches, the overwrite models of both SRAMs, and the open items (`tb/pending`) |
 | `tests/` | workload candidates (`cases/`), the four-state reset check, the scan shift simulation and the batch control mutant proof |
 | `model/` | reference model in Python, Murphi models of the lane protocol |
 | `constraints/` | SDC of both levels, with the sign-off mode files |
 | `flow/` | synthesis settings, the OpenROAD stages of both levels, floorplan, flat timing and targets checks |
-| `signoff/` | sign-off configurations, locked limits, bump feed points and the open items |
+| `signoff/` | sign-off configurations, locked limits and bump feed points |
 | `doc/` | specification, interface, design review, model notes |
 | `runs/` | runs table, run records and layout pictures |
 
@@ -153,15 +203,14 @@ the bench cannot catch (`make mutant-proof`), the partition's flow through detai
 of that placed partition, the floorplan and scan checks of both placed databases, and the early constraint sign-off on
 each.
 
-`make` builds both levels to GDS with the hand-off views: the partition's LEF abstract and Liberty at SS, TT and FF
-(`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`). It first builds
-release 1.1 from its commit in `build/start/tree` (`make start`), links that build's partition folder as
-`build/tci_part`, and then runs the ECO stages on that routed top (`make eco-cones`, `eco-route`, `eco-repair`, then
-the final files). `make signoff` builds the same and then runs the full sign-off of both levels, the flat timing
-(`make flat-timing`), the scan shift simulation (`make scan-shift`), the targets that sign-off does not measure
-(`make targets`), the four-state reset check, the check that the partition is release 1.1's
-(`make part-release-check`) and the ECO's wire length and run time against the start's (`make eco-report`).
-`make eco-picture` draws the patch's corner of the final top with its new cells highlighted. `make bank-latency` runs
+`make` builds both levels from synthesis to GDS with the hand-off views: the partition's LEF abstract and Liberty at
+SS, TT and FF (`build/tci_part/views`), and each level's GDS, DEF, netlist, SPEF and SDC (`build/LEVEL/final`).
+`make signoff` builds the same and then runs the full sign-off of both levels, the flat timing (`make flat-timing`),
+the scan shift simulation (`make scan-shift`), the targets that sign-off does not measure (`make targets`) and the
+four-state reset check. `make part-trial` and `make top-trial` report the placed levels' worst endpoint groups, their
+endpoints under 0, 30 and 60 ps and their threshold-voltage shares, before and after placement repair.
+`make partition-budget` measures the top's share of every partition crossing on the flat netlists against the
+partition's 0.48 ns budget. `make bank-latency` runs
 the top-level bench and writes the latency table from its workload run, and
 `make bank-latency-check` holds the committed table against the last CI run's log. `make top-early-ir` runs the drop
 of the top's grid on the partition abstracts before placement, and `make top-routed-picture` draws the routed top. A
@@ -206,7 +255,16 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails on release runs R1, R2, R4 and R5 at either level. What is still open:
+`tb/pending` lists what fails on run R7, the release 1.3 candidate: the partition's clock slew, port skew and one
+pin's slew, and at the top the nine checks, the flat timing and the top's scan shift that the shared net and instance
+names stop. Nothing failed on release runs R1, R2, R4 and R5. What is still open:
+
+- Release 1.3 is not signed off (above). Its causes and fixes are in the record of R7, and the next build of the
+  candidate takes the top from its clock tree and the partition from its tree repair.
+- The top's control draw of mutants catches 17 of 20 at release 1.3 against 19 of 20 at release 1.2, because the lane
+  change moved the draw. The two new survivors, in the scheduler's pointer and the grid loader's loaded flag, also pass
+  the bench on release 1.2's RTL. The first changes the batches' cycle counts, which the top's goals catch; the second
+  is caught by nothing, and the bench is locked at the grade.
 
 - The margins are small. In release 1.2 hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
   and +2.9 ps at the top; setup at SS has +10.1 ps at the top. The flat run's worst hold path is a scan shift path
