@@ -114,7 +114,7 @@ $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_4_eco.sha256 $(PART_DIR)/5_3_fill.odb
 PART_FINAL := $(PART_DIR)/final
 
 $(PART_DIR)/6_final.sha256: $(PART_DIR)/5_4_eco.sha256 FORCE
-	$(call part_stamp,$(PART_DIR)/5_4_eco.sha256 flow/scripts/final.tcl $(PART_COMMON))
+	$(call part_stamp,$(PART_DIR)/5_4_eco.sha256 flow/scripts/final.tcl flow/scripts/name_check.tcl $(PART_COMMON))
 
 $(PART_FINAL)/tci_part.odb: $(PART_DIR)/6_final.sha256 $(PART_DIR)/5_4_eco.odb
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports

@@ -183,7 +183,7 @@ $(TOP_DIR)/5_5_swap.odb: $(TOP_DIR)/5_5_swap.sha256 $(TOP_DIR)/5_4_eco.odb
 	$(call swap_recipe,5_5_swap,$(TOP_DIR)/5_4_eco.odb,$(TOP_DIR)/5_4_eco.spef,$(top_eco_env))
 
 $(TOP_DIR)/6_final.sha256: $(TOP_DIR)/5_5_swap.sha256 FORCE
-	$(call top_stamp,$(TOP_DIR)/5_5_swap.sha256 flow/scripts/final.tcl $(TOP_COMMON))
+	$(call top_stamp,$(TOP_DIR)/5_5_swap.sha256 flow/scripts/final.tcl flow/scripts/name_check.tcl $(TOP_COMMON))
 
 $(TOP_FINAL)/tci_top.odb: $(TOP_DIR)/6_final.sha256 $(TOP_DIR)/5_5_swap.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports

@@ -59,8 +59,10 @@ final netlist does not read (``Cannot add cell axi_clk_region_delay14100 because
 every check that reads it fails: gatesim, equiv, rtl, structure, crossings, power, ir and levels. The extraction's
 names are ambiguous for the same nets (parasitics), ``make flat-timing`` stops on the warnings of ``read_spef``, and
 the scan shift simulation of the top does not compile. The layout itself passes the routing, LVS and DRC checks, and
-the top's slack, clocks and electrical checks, which read the database, pass. The fix is a net name of its own for
-each delay buffer, which rebuilds the top from its clock tree.
+the top's slack, clocks and electrical checks, which read the database, pass. Each delay buffer's net now takes a name
+of its own (``NAME_net``, as does the ECO stage's hold cell), and the final stage of both levels stops when a net
+shares an instance's name. The check fails on R7's final top (4 nets) and passes on R7's clock-tree stage run again
+with the fix (0 nets, where R7's own stage had the same 4). The top must be rebuilt from its clock tree.
 
 The bench on RTL and netlists held the workload batch at exactly 735 cycles and the identical batch at 1,054 (goals
 passed). Mutants: 30 of 30 in the main draw at both levels, and 17 of 20 in the top's control draw against 19 of 20

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/$::env(OPEN_SCRIPT)
+source [file dirname [info script]]/name_check.tcl
+check_names
 
 set out $::env(FINAL_DIR)
 set name [[ord::get_db_block] getName]

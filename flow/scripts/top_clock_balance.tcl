@@ -82,7 +82,7 @@ proc legalize {} {
     set master [expr {$label eq "partition_delay" ? "BUFx12f_ASAP7_75t_R" : $::delay_master_name}]
     insert_buffer -buffer_cell $master -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
-      -net_name $name
+      -net_name ${name}_net
   }
   set ::queued {}
   detailed_placement

@@ -184,7 +184,7 @@ foreach name $endpoints {
   set setup [worst max]
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   set buffer [get_full_name [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold \
-    -net_name eco_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    -net_name eco_hold_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
   if {[worst max] < min(0.0, $setup)} {
     remove_buffers [get_cells $buffer]
     puts "hold at [get_full_name $pin]: delay cell undone"

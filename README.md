@@ -61,7 +61,8 @@ sign-off, each with its fix for the next build (record of R7):
 
 - Four nets of the top's clock balance carry the names of delay buffers, because each buffer and its net are named
   alike and numbered apart. The final netlist then does not read, which fails nine of sign-off's checks, the flat
-  timing and the top's scan shift simulation. Each delay buffer needs a net name of its own.
+  timing and the top's scan shift simulation. Each delay buffer's net now has a name of its own, and the final stage
+  stops on a shared name; the top has not been rebuilt with them.
 - In the partition, bank 3's gated select-word branch reaches 69.4 ps of clock slew at TT (limit 60) and puts the last
   register of scan chain 1, a port register, 67.5 ps after the port registers' mean (limit 46.9). The partition's tree
   repair holds neither.
