@@ -1,6 +1,7 @@
 module tci_axi_regs (
   input  logic         axi_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
@@ -53,6 +54,7 @@ module tci_axi_regs (
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
+  logic         channel_rst_n;
   logic         write_ready;
   logic         write_fire;
   logic [9:0]   write_word;
@@ -71,10 +73,15 @@ module tci_axi_regs (
   logic [5:0]   staging_ego_y;
   logic [255:0] staging_layers;
 
+  // The channels are also reset from the pin, so that BVALID and RVALID fall at the first edge that samples
+  // axi_rst_n low and a handshake at that edge takes no effect. The leaf keeps the readies low for three cycles after
+  // the release.
+  assign channel_rst_n = rst_n & port_rst_n;
+
   // write channel
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
-  assign write_fire = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign write_fire = write_ready & s_axi_awvalid & s_axi_wvalid & port_rst_n;
   assign write_word = s_axi_awaddr[11:2];
 
   // writable words
@@ -86,7 +93,7 @@ module tci_axi_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!channel_rst_n) begin
       write_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       write_error <= 1'b0;
@@ -105,7 +112,7 @@ module tci_axi_regs (
   assign s_axi_bresp = write_error ? SLVERR : OKAY;
 
   // read channel
-  assign read_fire = s_axi_arready & s_axi_arvalid;
+  assign read_fire = s_axi_arready & s_axi_arvalid & port_rst_n;
   assign read_word = s_axi_araddr[11:2];
 
   // defined words
@@ -118,7 +125,7 @@ module tci_axi_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!channel_rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       read_error <= 1'b0;
@@ -242,7 +249,8 @@ module tci_axi_regs (
     end
   end
 
-  // the core sees the clear in two clk cycles, and a new error in either still wins
+  // The clear is held for one axi_clk cycle, so the core clears at two clk edges. An error set at the first of them is
+  // cleared again at the second, and only an error set later stays.
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       error_clear <= '0;

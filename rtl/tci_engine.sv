@@ -5,6 +5,7 @@ module tci_engine
   input  logic             rst_n,
   input  logic             scan_en,
 
+  input  logic             batch_start,
   input  logic             run_start,
   output logic             run_done,
   output logic             running,
@@ -212,11 +213,11 @@ module tci_engine
   end
 
   tci_grant_counter u_grant_counter (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .run_start(run_start),
-    .req_valid(req_valid),
-    .grants   (batch_grants)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .batch_start(batch_start),
+    .req_valid  (req_valid),
+    .grants     (batch_grants)
   );
 
 endmodule

@@ -3,7 +3,7 @@ module tci_grant_counter
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              run_start,
+  input  logic              batch_start,
   input  logic [BANKS-1:0]  req_valid,
   output logic [15:0]       grants
 );
@@ -31,7 +31,7 @@ module tci_grant_counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grants <= '0;
-    end else if (run_start) begin
+    end else if (batch_start) begin
       grants <= '0;
     end else begin
       grants <= grants + {11'd0, issued_q};

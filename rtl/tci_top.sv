@@ -196,6 +196,7 @@ module tci_top (
   tci_axi_regs u_axi_regs (
     .axi_clk(axi_clk),
     .rst_n(axi_leaf_rst_n),
+    .port_rst_n(axi_rst_n),
     .scan_en(scan_en),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -236,6 +237,7 @@ module tci_top (
     .clk(clk),
     .rst_n(core_rst_n[3]),
     .scan_en(scan_en),
+    .batch_start(batch_start),
     .run_start(run_start),
     .run_done(batch_done),
     .running(),

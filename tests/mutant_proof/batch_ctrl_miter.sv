@@ -149,6 +149,7 @@ module batch_ctrl_miter
     .clk(clk),
     .rst_n(drive.rst_n),
     .scan_en(drive.scan_en),
+    .batch_start(original.batch_start),
     .run_start(original.run_start),
     .run_done(run_done),
     .running(running),
