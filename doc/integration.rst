@@ -153,20 +153,22 @@ leaves the tree otherwise as it was (run R5).
 Resets
 ------
 
-==============  ==========  ==========  ===========================  ===========  ============================
-Reset           Clock       Polarity    Minimum length               Budget (ns)  Readies after release
-==============  ==========  ==========  ===========================  ===========  ============================
-``rst_n``       clk         active low  low at one ``clk`` edge      0.500        low for 3 more ``clk`` cycles
-``axi_rst_n``   axi_clk     active low  low at one ``axi_clk`` edge  0.940        low for 3 more ``axi_clk`` cycles
-==============  ==========  ==========  ===========================  ===========  ============================
+=============  =======  ==========  ==========================================  ===========  =================================
+Reset          Clock    Polarity    Minimum length                              Budget (ns)  Readies after release
+=============  =======  ==========  ==========================================  ===========  =================================
+``rst_n``      clk      active low  low at three consecutive ``clk`` edges      0.469        low for 3 more ``clk`` cycles
+``axi_rst_n``  axi_clk  active low  low at three consecutive ``axi_clk`` edges  0.882        low for 3 more ``axi_clk`` cycles
+=============  =======  ==========  ==========================================  ===========  =================================
 
-Both resets are synchronous and reach every leaf of their domain three registers after the pin, so a handshake that
-completes in those three cycles is lost with the reset state, and a sender may raise valid in the first cycle after
-release. A core reset alone abandons the batch and the grid, empties both candidate buffers, clears the framing
-errors, the batch count and the latency monitors, and drops any result beat not yet accepted. The AXI4-Lite
-registers keep their values. An AXI reset alone returns the staging and committed registers and the weight-set
-sequence bit to their reset values and ends an AXI transaction in progress without a response, while a running batch
-finishes with the weights that it copied at its start.
+Both resets are synchronous and reach every leaf of their domain three registers after the pin. On the core ports a
+handshake that completes in those three cycles is lost with the reset state. The AXI4-Lite slave also takes
+``axi_rst_n`` at the pin, so ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the first edge that samples it low, and a
+handshake at that edge takes no effect and is not answered. After a reset of the minimum length a sender may raise
+valid in the first cycle after release. A core reset alone abandons the batch and the grid, empties both candidate
+buffers, clears the framing errors, the batch count and the latency monitors, and drops any result beat not yet
+accepted. The AXI4-Lite registers keep their values. An AXI reset alone returns the staging and committed registers
+and the weight-set sequence bit to their reset values and ends an AXI transaction in progress without a response,
+while a running batch finishes with the weights that it copied at its start.
 
 Scan
 ----

@@ -107,14 +107,19 @@ grid load waiting when a batch ends              the grid frame goes first
 batch waiting when a grid frame ends             the batch goes first; ``grid_ready`` stays low until it ends
 candidate beats while both buffers are full      not accepted: ``cand_ready`` is low
 candidate beats while a batch runs               accepted into the other buffer
-batch start with a commit in the same cycle      order free: the batch takes either the old or the new committed set,
-                                                 whole, and its beats carry that set's sequence bit
+commit against a batch start                     a commit accepted at the ``clk`` edge that ends the batch start cycle:
+                                                 order free, and the batch takes either the old or the new committed
+                                                 set, whole, with that set's sequence bit on its beats; one accepted
+                                                 at an earlier edge is taken, a later one takes effect at the next batch
 commit while a batch runs                        takes effect at the next batch
 staging writes after a commit                    do not change the committed set
 ``res_ready`` low                                beats wait; lanes stop at candidate boundaries; no beat is lost
 misframed grid                                   grid invalid, ERROR bit 0 set, framing as in the specification
 misframed batch                                  batch discarded, ERROR bit 1 set
 AXI write and read in one cycle, same address    the read returns the value before the write
+AXI read of a word written, response pending     returns the written value
+ERROR write of 1 against a new framing error     an error of that bit whose beat is accepted at or before the write's
+                                                 handshake edge is cleared; one accepted later stays set
 AXI write to a read-only or undefined word       ignored, response SLVERR
 AXI read of an undefined word                    returns 0, response SLVERR
 AXI write and read at the same time              both proceed; each channel is served in the order of its requests
@@ -129,6 +134,10 @@ no write response is pending. It raises ``s_axi_awready`` and ``s_axi_wready`` t
 ``s_axi_rready``. The readies are registered, so each transfer takes at least three ``axi_clk`` cycles. The address is
 a byte address, and bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written in read-write registers, and the
 COMMIT and ERROR actions need byte 0 enabled.
+
+From the first ``axi_clk`` edge that samples ``axi_rst_n`` low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and a
+handshake at that edge takes no effect and gets no response. The readies stay low until three cycles after the reset
+ends.
 
 Every word that the register table lists is defined. ERROR, COMMIT, EGO and LAYER[0] to LAYER[7] are writable. ID,
 STATUS, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and LATENCY[0] to LATENCY[15] are read-only. Every other word from
@@ -158,22 +167,25 @@ Offset        Name          Type   Reset         Fields
 ============  ============  =====  ============  =====================================================================
 0x000         ID            RO     0x54434901    block identifier
 0x004         STATUS        RO     0             0 grid valid, 1 grid sequence bit, 2 committed weight-set sequence
-                                                 bit, 3 batch running, 4 grid frame in progress, 6:5 full candidate
-                                                 buffers (0 to 2), the running batch's included
+                                                 bit, 3 batch running, 4 grid frame in progress, from the first beat to
+                                                 the beat with ``grid_last``, a drop included (a frame of one beat
+                                                 leaves it 0), 6:5 full candidate buffers (0 to 2), the running
+                                                 batch's included
 0x008         ERROR         RW1C   0             0 grid framing error, 1 candidate framing error
 0x00C         COMMIT        WO                   0 write 1 to copy staging to the committed set; reads return 0
 0x010         EGO           RW     0             5:0 ego x, 13:8 ego y (staging)
 0x020 + 4l    LAYER[l]      RW     0xFF000101    7:0 W_occ, 15:8 W_clr, 23:16 D_safe, 31:24 OCC_max (staging), l = 0..7
 0x040         BATCH_COUNT   RO     0             15:0 batches finished since the core reset
-0x044         BATCH_CYCLES  RO     0             15:0 cycles of the last batch, from its shadow copy to its best beat
-0x048         BATCH_GRANTS  RO     0             15:0 grants issued in the last batch
+0x044         BATCH_CYCLES  RO     0             15:0 cycles of the last batch, from its shadow copy to its best beat,
+                                                 saturates at 0xFFFF
+0x048         BATCH_GRANTS  RO     0             15:0 grants of the running batch from its start, held after it ends
 0x080 + 4b    LATENCY[b]    RO     0             4:0 measured grant-to-cost cycles of bank b, 8 measured; b = 0..15
 ============  ============  =====  ============  =====================================================================
 
 Because accepted beats are held for a cycle at the port, STATUS bits 0, 1 and 4, the full buffers in STATUS bits 6:5
 and the ERROR bits change at the end of the cycle after the beat that causes them is accepted. BATCH_COUNT,
 BATCH_CYCLES, STATUS bit 3 and the buffer freed in STATUS bits 6:5 change at the end of the cycle after the best beat
-is accepted.
+is accepted. STATUS bit 3 is set, and BATCH_GRANTS cleared, at the end of the batch start cycle.
 
 Unused bits read 0. EGO's unused bits are not stored. STATUS, ERROR, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and
 LATENCY are core-domain values, read across the related clocks. ERROR, BATCH_COUNT, BATCH_CYCLES, BATCH_GRANTS and

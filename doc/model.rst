@@ -30,7 +30,7 @@ Function               Behaviour
 A waypoint coordinate is taken as a 16-bit unsigned value, so a coordinate read as negative is also off the grid.
 ``python3 model/tci_model.py --self-test`` checks these functions against hand-worked cases, among them a 504-cell
 candidate that saturates, an empty and an off-grid candidate, a rotated walk order, a tie for the best beat and the
-address of cell (22, 13) on layer 3 (bank 15, word 101, cell 6). It also checks the round-robin grant order, the
+address of cell (22, 13) on layer 3 (bank 10, word 101, cell 6). It also checks the round-robin grant order, the
 timing of a batch of one-cell candidates on a single lane, and the kind and response of every word of the register
 map.
 

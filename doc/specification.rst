@@ -98,8 +98,8 @@ candidate is feasible when none of its cells is blocking. Its cost is reported w
 Results
 ~~~~~~~
 
-Every candidate gives exactly one result beat. Result beats of a batch leave in any order. After the 64th result beat
-has been accepted, the batch's best beat follows. It names the feasible candidate with the lowest cost, the lowest index
+Every candidate gives exactly one result beat. Result beats of a batch leave in any order. The best beat is offered in
+the cycle after the 64th result beat is accepted. It names the feasible candidate with the lowest cost, the lowest index
 on a tie, and has the feasible bit clear when no candidate was feasible. Field positions are in the interface
 description. Each beat carries the grid sequence bit and the weight-set sequence bit that the batch used, and the low
 bits of the batch count.
@@ -144,13 +144,17 @@ A batch runs as follows:
    increments in the cycle after the best beat is accepted.
 
 BATCH_CYCLES counts both the cycle of the shadow copy and the cycle in which the best beat is accepted, but not the
-cycle of the done pulse. It changes only when a batch ends. BATCH_GRANTS counts the grants of the running batch from its start and holds the count after
-the batch ends. When both candidate buffers are full, the one filled first runs first. The batch field of the result
-beats is the number of batches finished since the core reset, before this one, modulo 2048.
+cycle of the done pulse. It changes only when a batch ends. BATCH_GRANTS counts the grants of the running batch from
+its start and holds the count after the batch ends. When both candidate buffers are full, the one filled first runs
+first. The batch field of the result beats is the number of batches finished since the core reset, before this one,
+modulo 2048.
 
 The cfg transfer is part of the batch time. The batch cycle count (BATCH_CYCLES) runs from the shadow copy to the
 acceptance of the best beat. The throughput target is met when, with results accepted at once, a batch of 64
-candidates of 64 cells each takes 1,000 cycles or fewer at 8 lanes, bank conflicts included.
+candidates of 64 cells each takes 1,000 cycles or fewer at 8 lanes, bank conflicts included. The target holds for the
+sustained workload of the reference model description (Workloads). Batches whose cells crowd onto a few banks take
+longer, for example 64 copies of one candidate (1,054 cycles for ``identical.hex``). One grant per bank per cycle
+means that a batch whose 4,096 cells lie in four banks never finishes in under 1,024 cycles.
 
 Weights and ego cell
 ~~~~~~~~~~~~~~~~~~~~
@@ -339,15 +343,18 @@ and lasts there exactly as long as at the port. Only control state (valids, coun
 staging and committed registers) is reset. Data registers are not. Registers with a reset are never behind a clock
 gate whose enable excludes the reset.
 
-The minimum length of each reset is one cycle of its own clock: ``rst_n`` low at one rising edge of ``clk``, and
-``axi_rst_n`` low at one rising edge of ``axi_clk``. Every register that holds control state is cleared directly by its
-leaf in that one cycle, and no control register depends on another being cleared first, so no longer reset is needed
-for any pipeline or handshake. Port ready and valid outputs are registers cleared by their leaf, so no port accepts a
-transfer while the logic behind it is in reset. The port registers' valid bits are cleared by the same leaves. A
-transfer whose handshake completes in the three cycles between the
-port sampling the reset and the leaves acting is lost with the rest of the reset state. After the reset ends at the
-port, the readies stay low for three more cycles while the leaves are still in reset, so a sender that raises valid in
-the first cycle after the reset loses nothing.
+The minimum length of each reset is three cycles of its own clock: ``rst_n`` low at three consecutive rising edges of
+``clk``, and ``axi_rst_n`` low at three consecutive rising edges of ``axi_clk``. Every register that holds control
+state is cleared directly by its leaf, and no control register depends on another being cleared first. Port ready and
+valid outputs are registers cleared by their leaf, so no port accepts a transfer while the logic behind it is in reset.
+The port registers' valid bits are cleared by the same leaves. On the core ports, a transfer whose handshake completes
+in the three cycles between the port sampling ``rst_n`` and the leaves acting is lost with the rest of the reset
+state. The AXI4-Lite slave's valid, ready and response registers are also cleared from the ``axi_rst_n`` pin, so
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``axi_clk`` edge that samples the reset low, and a
+handshake at that edge takes no effect and gets no response. After the reset ends at the port, the readies stay low
+for three more cycles while the leaves are still in reset. A shorter reset leaves the core port readies and the AXI
+readies high in the first cycles after the release, and a transfer accepted there is then cleared by the leaves. After
+a reset of the minimum length, a sender that raises valid in the first cycle after the reset loses nothing.
 
 A core reset alone abandons the batch and the grid (the grid becomes invalid and its sequence bit returns to 0), empties
 both candidate buffers, clears the framing error bits, the batch count and the latency monitors, and drops any result

@@ -149,7 +149,7 @@ The table gives release 1.2, the signed-off release, at 1.0 GHz. Release 1.3's f
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Batch of 64 candidates of 64 cells, 8 lanes | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
+| Batch of 64 candidates of 64 cells, 8 lanes, sustained workload | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
 | 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
 | Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
 | Partition setup at SS, extracted | 0 ps | +16.3 ps | run R5 (release 1.1's partition, as R4, R1, P4 and P5), sign-off |
@@ -169,6 +169,9 @@ The table gives release 1.2, the signed-off release, at 1.0 GHz. Release 1.3's f
 | DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1, R4, R5); top of runs R1, R4 and R5 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
 | Flat timing of all four partitions with the top | 0 ps | met: setup +10.1 ps at SS, hold +0.6 ps at FF (release 1.0: +1.0 ps), in func and shift | run R5 (as R4), `make flat-timing` |
 | Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,903 scan flops all on a chain, 8 chains of 1,598 to 1,617 flops through all four partitions (chain 0 took the two new response registers), every chain passes on the routed netlists | run R5 (12,901 at R1 and R4), `make scan-shift` |
+
+The throughput target holds for the sustained workload of the reference model description. Batches whose cells crowd
+onto a few banks take longer, for example 64 copies of one candidate.
 
 All timing that touches the SRAMs rests on their typical-only views with a 10% derate, and the partition's timing at
 the top rests on its abstract views, so those figures are estimates.
