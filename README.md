@@ -79,7 +79,10 @@ What release 1.2 changes against 1.1:
   removes the two tie cells that held those outputs low, places the new cells without moving any other, hangs the
   registers on a free `axi_clk` leaf and puts them into scan chain 0, reroutes only the nets whose pins changed with
   the clock trunk held on its rule, mends hold at the patch's own endpoints on the extraction, and writes the final
-  database, netlist, SPEF and GDS (stages `7_*` in `flow/eco.mk`).
+  database, netlist, SPEF and GDS (stages `7_*` in `flow/eco.mk` of commit 193e1f0). Release 1.3 implements the
+  same RTL from synthesis and no longer needs the ECO, so its make file and scripts are kept unchanged in
+  `eco/release_1_2/`, outside the build and CI. They run at commit 193e1f0, where they are `flow/eco.mk` and
+  `flow/scripts/eco_*.tcl`.
 - Sign-off of the top compares the final layout with the start (`[frozen]` in `signoff/tci_top.toml`): ports, pins,
   pin order, outline, the clock tree and the placement of every start cell are kept, with the two registers and the
   two tie cells named as exceptions. Its equivalence check proves the final netlist against the new RTL's netlist.
