@@ -67,12 +67,12 @@
       "+test=grids",
       "+test=edge",
       "+test=framing",
-      "+test=order",
+      "+test=order,batch_grants",
       "+test=stall",
       "+test=axi",
       "+test=axi_errors",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi,axi_reset_response",
       "+test=reset_both"
     ]
   },

@@ -857,26 +857,40 @@ module tci_tb;
 
   `include "tci_tb_tests.svh"
 
+  // Sign-off allows the bench twelve runs, so a run may name several tests, separated by commas, which run in turn.
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests;
+    string names [$];
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    names.push_back("");
+    for (int i = 0; i < tests.len(); i++) begin
+      if (tests[i] == ",") names.push_back("");
+      else names[names.size() - 1] = {names[names.size() - 1], tests.substr(i, i)};
+    end
     initial_reset();
-    case (test_name)
-      "workload":   test_workload();
-      "identical":  test_identical();
-      "grids":      test_grids();
-      "edge":       test_edge();
-      "framing":    test_framing();
-      "order":      test_order();
-      "stall":      test_stall();
-      "axi":        test_axi();
-      "axi_errors": test_axi_errors();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "workload":           test_workload();
+        "identical":          test_identical();
+        "grids":              test_grids();
+        "edge":               test_edge();
+        "framing":            test_framing();
+        "order":              test_order();
+        "stall":              test_stall();
+        "axi":                test_axi();
+        "axi_errors":         test_axi_errors();
+        "reset_core":         test_reset_core();
+        "reset_axi":          test_reset_axi();
+        "reset_both":         test_reset_both();
+        "axi_reset_response": test_axi_reset_response();
+        "batch_grants":       test_batch_grants();
+        default:              fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     ticks(20);
     if (pending.size() != 0) fail($sformatf("%0d batches still expected at the end", pending.size()));
     finish_bench();

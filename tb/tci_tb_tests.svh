@@ -74,6 +74,15 @@ task automatic read_status_full(int full, bit valid, bit grid_sequence, string n
   expect_register(REG_STATUS, status_value(valid, grid_sequence, committed_seq, 1'b0, 1'b0, full), note);
 endtask
 
+// BATCH_GRANTS read some cycles after a best beat, while the next batch runs or after the last of a series
+function automatic void check_next_grants(string name, logic [31:0] grants, longint since, bit last);
+  if (last && grants != 4096) fail($sformatf("%s: BATCH_GRANTS %0d after the last batch, expected 4096", name, grants));
+  if (!last && (grants >= 4096 || grants > 8 * since)) begin
+    fail($sformatf("%s: BATCH_GRANTS %0d while the next batch runs, %0d cycles after the best beat", name, grants,
+                   since));
+  end
+endfunction
+
 task automatic test_workload();
   logic [255:0] work [64];
   int ego_x;
@@ -85,7 +94,9 @@ task automatic test_workload();
   longint best [6];
   longint interval;
   longint batch_cycles;
+  logic [31:0] totals [6];
   logic [31:0] grants [6];
+  longint since [6];
   logic [31:0] counted [6];
   logic [31:0] data;
   int port_spread;
@@ -93,6 +104,7 @@ task automatic test_workload();
   int latency_max;
   int latency_min;
   Batch batch;
+  Batch work_batches [6];
   watchdog_cycles = 90000;
   load_cases("workload", work, ego_x, ego_y);
   load_grid(PATTERN_BASE);
@@ -127,28 +139,34 @@ task automatic test_workload();
   // sustained workload
   weights = make_weights(2, 3, 24, 250, ego_x, ego_y);
   stage_and_commit(weights);
+  for (int n = 0; n < 6; n++) begin
+    work_batches[n] = new($sformatf("workload %0d", n));
+    work_batches[n].load(work);
+    void'(prepared(work_batches[n]));
+  end
+  check_workload(work_batches[0], "workload");
   first = batches_done;
   fork
-    begin
-      for (int n = 0; n < 6; n++) begin
-        Batch work_batch;
-        work_batch = new($sformatf("workload %0d", n));
-        work_batch.load(work);
-        void'(prepared(work_batch));
-        if (n == 0) check_workload(work_batch, "workload");
-        cand_send(work_batch);
-      end
-    end
+    for (int n = 0; n < 6; n++) cand_send(work_batches[n]);
   join_none
+
+  // A batch's total can be read from its last result beat until the next batch starts, three cycles after the best
+  // beat. Read after BATCH_CYCLES, BATCH_GRANTS shows the next batch's count, and after the last batch its total.
   for (int n = 0; n < 6; n++) begin
+    wait_results(work_batches[n], 64);
+    axi_read(REG_BATCH_GRANTS, totals[n]);
     wait_batches(first + n + 1);
-    axi_read(REG_BATCH_GRANTS, grants[n]);
     axi_read(REG_BATCH_CYCLES, counted[n]);
+    axi_read(REG_BATCH_GRANTS, grants[n]);
     best[n] = finished[first + n].best_cycle;
+    since[n] = cycle - best[n];
   end
   batch_cycles = 0;
   for (int n = 0; n < 6; n++) begin
-    if (grants[n] != 4096) fail($sformatf("workload %0d: BATCH_GRANTS %0d, expected 4096", n, grants[n]));
+    if (totals[n] != 4096) begin
+      fail($sformatf("workload %0d: BATCH_GRANTS %0d at the last result, expected 4096", n, totals[n]));
+    end
+    check_next_grants($sformatf("workload %0d", n), grants[n], since[n], n == 5);
     if (n > 0) begin
       interval = best[n] - best[n - 1];
       $display("workload %0d: %0d cycles between best beats, BATCH_CYCLES %0d", n, interval, counted[n]);
@@ -198,6 +216,7 @@ task automatic test_identical();
   longint interval;
   longint longest;
   logic [31:0] grants;
+  Batch same_batches [3];
   Batch solo;
   Batch pair;
   longint sent;
@@ -208,24 +227,27 @@ task automatic test_identical();
   for (int i = 1; i < 64; i++) if (same[i] != same[0]) fail($sformatf("identical case %0d differs", i));
   stage_and_commit(make_weights(2, 3, 24, 250, ego_x, ego_y));
   load_grid(PATTERN_BASE);
+  for (int n = 0; n < 3; n++) begin
+    same_batches[n] = new($sformatf("identical %0d", n));
+    same_batches[n].load(same);
+    void'(prepared(same_batches[n]));
+  end
+  check_workload(same_batches[0], "identical");
   first = batches_done;
   fork
-    begin
-      for (int n = 0; n < 3; n++) begin
-        Batch same_batch;
-        same_batch = new($sformatf("identical %0d", n));
-        same_batch.load(same);
-        void'(prepared(same_batch));
-        if (n == 0) check_workload(same_batch, "identical");
-        cand_send(same_batch);
-      end
-    end
+    for (int n = 0; n < 3; n++) cand_send(same_batches[n]);
   join_none
+
+  // the total at the last result beat, then the next batch's count once it has started
   longest = 0;
   for (int n = 0; n < 3; n++) begin
-    wait_batches(first + n + 1);
+    wait_results(same_batches[n], 64);
     axi_read(REG_BATCH_GRANTS, grants);
-    if (grants != 4096) fail($sformatf("identical %0d: BATCH_GRANTS %0d, expected 4096", n, grants));
+    if (grants != 4096) fail($sformatf("identical %0d: BATCH_GRANTS %0d at the last result, expected 4096", n, grants));
+    wait_batches(first + n + 1);
+    if (n < 2) ticks(4);
+    axi_read(REG_BATCH_GRANTS, grants);
+    check_next_grants($sformatf("identical %0d", n), grants, cycle - finished[first + n].best_cycle, n == 2);
     if (n > 0) begin
       interval = finished[first + n].best_cycle - finished[first + n - 1].best_cycle;
       $display("identical %0d: %0d cycles between best beats", n, interval);
@@ -1381,4 +1403,289 @@ task automatic test_reset_both();
   batch = random_batch("after both resets", 30);
   run_batch(batch);
   check_latency(batch.banks(), "after both resets");
+endtask
+
+// AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset): a slave drives BVALID and RVALID low while
+// ARESETn is low. The resets are synchronous, so both are checked from the first edge that samples axi_rst_n low.
+task automatic check_axi_quiet(string when);
+  if (s_axi_bvalid) fail($sformatf("s_axi_bvalid high %s, a response of a write that the reset ended", when));
+  if (s_axi_rvalid) fail($sformatf("s_axi_rvalid high %s, a response of a read that the reset ended", when));
+  if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+    fail($sformatf("a ready high %s (awready %b, wready %b, arready %b)", when, s_axi_awready, s_axi_wready,
+                   s_axi_arready));
+  end
+endtask
+
+// A write and a read are either left waiting for bready and rready, or accepted at the edge that samples the reset.
+// The handshake at that edge is an ERROR clear, which the core keeps across an AXI reset, so its loss is visible.
+// With early_access the next write and read are offered in the first cycle after the reset ends.
+task automatic axi_reset_case(int length, bit at_reset_edge, bit early_access, string note);
+  logic [31:0] value;
+  logic [31:0] data;
+  logic [1:0]  write_response;
+  logic [1:0]  read_response;
+  value = $urandom;
+
+  // both channels busy
+  axi_tick();
+  s_axi_awvalid = 1'b1;
+  s_axi_awaddr = at_reset_edge ? REG_ERROR : REG_LAYER;
+  s_axi_wvalid = 1'b1;
+  s_axi_wdata = at_reset_edge ? 32'h1 : value;
+  s_axi_wstrb = 4'hF;
+  s_axi_bready = 1'b0;
+  s_axi_arvalid = 1'b1;
+  s_axi_araddr = REG_STATUS;
+  s_axi_rready = 1'b0;
+  while (!s_axi_awready || !s_axi_arready) axi_tick();
+  if (!at_reset_edge) begin
+    axi_tick();
+    drop_axi_inputs();
+    repeat (2) axi_tick();
+    if (!s_axi_bvalid || !s_axi_rvalid) fail($sformatf("%s: no responses waiting, so the case was not tested", note));
+  end
+
+  // reset of the given length
+  axi_resets++;
+  axi_quiet = 1'b1;
+  axi_rst_n = 1'b0;
+  for (int n = 1; n <= length; n++) begin
+    axi_tick();
+    drop_axi_inputs();
+    check_axi_quiet($sformatf("%0d axi_clk cycles after axi_rst_n was sampled low (%s)", n, note));
+  end
+  axi_rst_n = 1'b1;
+  axi_tick();
+  write_response_hold = 1'b0;
+  read_response_hold = 1'b0;
+  axi_quiet = 1'b0;
+
+  // a master out of reset takes any response offered, and may start at once
+  s_axi_bready = 1'b1;
+  s_axi_rready = 1'b1;
+  for (int n = 1; n <= 3; n++) begin
+    if (n > 1) axi_tick();
+    if ((n == 1 && early_access) || (n == 3 && !early_access)) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_LAYER + 12'h4;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = REG_LAYER;
+    end
+    check_axi_quiet($sformatf("%0d axi_clk cycles after the AXI reset ended (%s)", n, note));
+  end
+
+  // the access completes normally
+  fork
+    begin
+      while (!s_axi_awready) axi_tick();
+      axi_tick();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      while (!s_axi_bvalid) axi_tick();
+      write_response = s_axi_bresp;
+      axi_tick();
+    end
+    begin
+      while (!s_axi_arready) axi_tick();
+      axi_tick();
+      s_axi_arvalid = 1'b0;
+      while (!s_axi_rvalid) axi_tick();
+      data = s_axi_rdata;
+      read_response = s_axi_rresp;
+      axi_tick();
+    end
+  join
+  s_axi_bready = 1'b0;
+  s_axi_rready = 1'b0;
+  if (write_response !== OKAY) fail($sformatf("%s: first write after the reset got bresp %b", note, write_response));
+  if (read_response !== OKAY || data !== RESET_LAYER) begin
+    fail($sformatf("%s: first read after the reset gave %h with rresp %b, expected LAYER[0] at reset", note, data,
+                   read_response));
+  end
+  staged = reset_weights();
+  committed = reset_weights();
+  committed_seq = 1'b0;
+  staged.layer[1] = value;
+  check_staging($sformatf("after %s", note));
+  if (at_reset_edge) expect_register(REG_ERROR, 32'h1, $sformatf("ERROR after a clear at the reset edge (%s)", note));
+endtask
+
+// the watchdog limits of these tests count from their start, since each may follow another test in its run
+task automatic test_axi_reset_response();
+  watchdog_cycles = cycle + 20000;
+
+  // grid framing error bit 0, which only the ERROR clear can remove
+  grid_send(PATTERN_INVERSE, 1, 0);
+  ticks(4);
+  expect_register(REG_ERROR, 32'h1, "ERROR after a one-beat frame");
+
+  axi_reset_case(8, 1'b0, 1'b1, "eight-cycle reset, responses waiting");
+  axi_reset_case(3, 1'b0, 1'b1, "three-cycle reset, responses waiting");
+  axi_reset_case(8, 1'b1, 1'b1, "eight-cycle reset, handshakes at its first edge");
+  axi_reset_case(3, 1'b1, 1'b1, "three-cycle reset, handshakes at its first edge");
+
+  // A one-cycle reset is below the minimum length and leaves the readies free in the two cycles after it, so the
+  // access waits until the leaves have acted.
+  axi_reset_case(1, 1'b0, 1'b0, "one-cycle reset, responses waiting");
+  axi_reset_case(1, 1'b1, 1'b0, "one-cycle reset, handshakes at its edge");
+
+  // ordinary traffic afterwards
+  write_expecting(OKAY, REG_ERROR, 32'h1);
+  expect_register(REG_ERROR, 32'h0, "ERROR after the clear");
+  stage_and_commit(make_weights(2, 3, 24, 250, 20, 20));
+  check_staging("after the commit");
+endtask
+
+// back-to-back reads of one register until 24 cycles after the batch's best beat, each kept with its address edge
+task automatic read_stream(logic [11:0] address, Batch batch, output longint edges [$], output logic [31:0] values [$]);
+  longint accepted_at;
+  bit taken;
+  edges.delete();
+  values.delete();
+  axi_tick();
+  s_axi_araddr = address;
+  s_axi_arvalid = 1'b1;
+  s_axi_rready = 1'b1;
+  do begin
+    // between edges, cycle already holds the number that the monitors give the coming edge
+    taken = s_axi_arready;
+    accepted_at = cycle;
+    axi_tick();
+    if (taken) begin
+      if (!s_axi_rvalid) fail($sformatf("no read data after the address of 0x%03h was accepted", address));
+      edges.push_back(accepted_at);
+      values.push_back(s_axi_rdata);
+    end
+  end while (!taken || batch.best_cycle == 0 || cycle < batch.best_cycle + 24);
+  s_axi_arvalid = 1'b0;
+  axi_tick();
+  s_axi_rready = 1'b0;
+endtask
+
+typedef struct {
+  int          pass;
+  int          parity;
+  bit          status;
+  int          offset;
+  int          end_offset;
+  logic [31:0] value;
+} register_sample_t;
+
+task automatic test_batch_grants();
+  Batch long_batch;
+  Batch short_batch;
+  register_sample_t samples [$];
+  longint edges [$];
+  logic [31:0] values [$];
+  bit seen_status [int];
+  bit seen_grants [int];
+  int previous [int];
+  int plan [2];
+  int parity;
+  int step;
+  int complete;
+  int long_total;
+  int short_total;
+  int start;
+  int lowest;
+  bit growing;
+  watchdog_cycles = cycle + 60000;
+  stage_and_commit(make_weights(2, 3, 24, 250, 2, 2));
+  load_grid(PATTERN_BASE);
+
+  // A batch of 60-cell candidates ends while one of 20-cell candidates waits in the other buffer. STATUS and
+  // BATCH_GRANTS are each read in three streams, one axi_clk cycle apart, so that every edge after the best beat is
+  // read once for each register. The best beat falls on either phase of axi_clk, and passes go on until one phase has
+  // had all six streams, which eleven passes always give.
+  plan = '{0, 0};
+  complete = -1;
+  for (int pass = 0; complete < 0; pass++) begin
+    long_batch = new($sformatf("60 cells, pass %0d", pass));
+    short_batch = new($sformatf("20 cells, pass %0d", pass));
+    for (int i = 0; i < 64; i++) begin
+      long_batch.candidate[i] = one_segment(i % 8, 2, 2, 62, 2 + (7 * i) % 60);
+      short_batch.candidate[i] = one_segment(i % 8, 2, 2, 22, 2 + (3 * i) % 20);
+    end
+    void'(prepared(long_batch));
+    void'(prepared(short_batch));
+    long_total = 0;
+    short_total = 0;
+    for (int i = 0; i < 64; i++) begin
+      long_total += long_batch.cells(i);
+      short_total += short_batch.cells(i);
+    end
+    if (long_total != 3840 || short_total != 1280) begin
+      fail($sformatf("batches of %0d and %0d cells, expected 3840 and 1280", long_total, short_total));
+    end
+    cand_queue(long_batch);
+    cand_queue(short_batch);
+
+    // the best beat follows the last result beat by two cycles
+    wait_results(long_batch, 64);
+    parity = axi_clk;
+    step = plan[parity];
+    plan[parity]++;
+    if (plan[parity] == 6) complete = parity;
+    repeat (step % 3) axi_tick();
+    read_stream((step < 3) ? REG_STATUS : REG_BATCH_GRANTS, short_batch, edges, values);
+    foreach (edges[i]) begin
+      samples.push_back('{pass, parity, step < 3, int'(edges[i] - long_batch.best_cycle),
+                          int'(short_batch.best_cycle - long_batch.best_cycle), values[i]});
+    end
+  end
+
+  // the next batch has started where STATUS bit 3 is set again
+  start = 1000000;
+  lowest = 1000000;
+  foreach (samples[i]) begin
+    if (samples[i].parity != complete || samples[i].offset < 2) continue;
+    if (samples[i].offset < lowest) lowest = samples[i].offset;
+    if (samples[i].status) seen_status[samples[i].offset] = 1'b1;
+    else seen_grants[samples[i].offset] = 1'b1;
+    if (samples[i].status && samples[i].value[3] && samples[i].offset < start) start = samples[i].offset;
+  end
+  if (start > 8) abort_bench("the next batch was not running 8 cycles after the best beat, so the case was not tested");
+  for (int offset = lowest; offset <= start + 40; offset += 2) begin
+    if (!seen_status.exists(offset) || !seen_grants.exists(offset)) begin
+      fail($sformatf("STATUS or BATCH_GRANTS not read %0d cycles after the best beat", offset));
+    end
+  end
+
+  // held after the first batch, 0 from the next batch's start, then its count, held again after it
+  growing = 1'b0;
+  foreach (samples[i]) begin
+    register_sample_t sample;
+    sample = samples[i];
+    if (sample.status || sample.offset < 2) continue;
+    if (sample.offset > sample.end_offset) begin
+      if (sample.value != short_total) begin
+        fail($sformatf("BATCH_GRANTS %0d after the batch of %0d cells ended, expected its total held", sample.value,
+                       short_total));
+      end
+    end else if (sample.parity != complete) begin
+      continue;
+    end else if (sample.offset < start) begin
+      if (sample.value != long_total) begin
+        fail($sformatf("BATCH_GRANTS %0d %0d cycles after the best beat, before the next batch starts, expected %0d",
+                       sample.value, sample.offset, long_total));
+      end
+    end else begin
+      if (sample.value == long_total) begin
+        fail($sformatf("BATCH_GRANTS %0d %0d cycles after the best beat: the previous total while the next batch runs",
+                       sample.value, sample.offset));
+      end else if (sample.value > short_total || (sample.offset == start && sample.value != 0)) begin
+        fail($sformatf("BATCH_GRANTS %0d %0d cycles after the best beat, while STATUS shows the next batch running",
+                       sample.value, sample.offset));
+      end
+      if (previous.exists(sample.pass) && sample.value < previous[sample.pass]) begin
+        fail($sformatf("BATCH_GRANTS fell from %0d to %0d while a batch runs", previous[sample.pass], sample.value));
+      end
+      previous[sample.pass] = sample.value;
+      if (sample.value > 0 && sample.value < short_total) growing = 1'b1;
+    end
+  end
+  if (!growing) fail("BATCH_GRANTS never showed the running batch's count between 0 and its total");
 endtask
