@@ -354,7 +354,8 @@ state. The AXI4-Lite slave's valid, ready and response registers are also cleare
 handshake at that edge takes no effect and gets no response. After the reset ends at the port, the readies stay low
 for three more cycles while the leaves are still in reset. A shorter reset leaves the core port readies and the AXI
 readies high in the first cycles after the release, and a transfer accepted there is then cleared by the leaves. After
-a reset of the minimum length, a sender that raises valid in the first cycle after the reset loses nothing.
+a reset of the minimum length, a sender that raises valid in the first cycle after the reset (the cycle after the
+first edge that samples it high) loses nothing.
 
 A core reset alone abandons the batch and the grid (the grid becomes invalid and its sequence bit returns to 0), empties
 both candidate buffers, clears the framing error bits, the batch count and the latency monitors, and drops any result

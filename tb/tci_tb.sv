@@ -19,6 +19,8 @@ module tci_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int LATENCY_CYCLES = 11;
+  localparam int RESET_LENGTH = 3;
+  localparam int RESET_LEAF_CYCLES = 3;
 
   // The probe's result beat trails the empty candidate's by the bank's grant-to-cost latency plus 4 cycles of fetch
   // and walk start, which no bank changes.
@@ -687,25 +689,33 @@ module tci_tb;
   endtask
 
   // resets at their minimum length
-  // a sender may restart at beat 0 in the first cycle after the reset has acted
-  task automatic core_reset(int restart_pattern = -1, Batch restart_batch = null);
-    tick();
-    sender_abort = 1'b1;
-    ignore_results = 1'b1;
-    rst_n = 1'b0;
+  task automatic drop_core_inputs();
     grid_valid = 1'b0;
     grid_last = 1'b0;
     cand_valid = 1'b0;
     cand_last = 1'b0;
+  endtask
+
+  task automatic core_reset(int restart_pattern = -1, Batch restart_batch = null);
     tick();
-    rst_n = 1'b1;
-    grid_valid = 1'b0;
-    cand_valid = 1'b0;
-    ticks(3);
-    if (grid_ready || cand_ready || res_valid) begin
-      fail($sformatf("ports not cleared after the core reset: grid_ready %b cand_ready %b res_valid %b",
-                     grid_ready, cand_ready, res_valid));
+    core_reset_sequence(restart_pattern, restart_batch);
+  endtask
+
+  // rst_n falls at the current falling edge of clk. The senders offer again in the first cycle after the edge that
+  // samples it high and hold their valids through the cycles in which the leaves still clear the readies.
+  task automatic core_reset_sequence(int restart_pattern = -1, Batch restart_batch = null);
+    sender_abort = 1'b1;
+    ignore_results = 1'b1;
+    rst_n = 1'b0;
+    for (int n = 0; n < RESET_LENGTH; n++) begin
+      drop_core_inputs();
+      tick();
     end
+    rst_n = 1'b1;
+    drop_core_inputs();
+    tick();
+
+    // model state after the reset
     pending.delete();
     batch_count_model = 0;
     batch_active = 1'b0;
@@ -714,6 +724,8 @@ module tci_tb;
     grid_seq = 1'b0;
     sender_abort = 1'b0;
     ignore_results = 1'b0;
+
+    // first cycle after the release
     if (restart_pattern >= 0) begin
       grid_valid = 1'b1;
       grid_data = grid_patch(restart_pattern, 0);
@@ -726,6 +738,14 @@ module tci_tb;
       cand_data = restart_batch.beat(0);
       cand_last = 1'b0;
       cand_queue(restart_batch);
+    end
+
+    for (int n = 1; n <= RESET_LEAF_CYCLES; n++) begin
+      if (n > 1) tick();
+      if (grid_ready || cand_ready || res_valid) begin
+        fail($sformatf("cycle %0d after the core reset ended: grid_ready %b cand_ready %b res_valid %b", n,
+                       grid_ready, cand_ready, res_valid));
+      end
     end
   endtask
 
@@ -743,40 +763,119 @@ module tci_tb;
 
   task automatic axi_reset();
     axi_tick();
+    axi_reset_sequence();
+  endtask
+
+  // axi_rst_n falls at the current falling edge of clk, which must come just before a rising edge of axi_clk
+  task automatic axi_reset_sequence();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_done;
+    bit          read_done;
+    value = $urandom;
     axi_resets++;
     axi_abort = 1'b1;
     axi_quiet = 1'b1;
     axi_rst_n = 1'b0;
-    drop_axi_inputs();
-    axi_tick();
+    for (int n = 0; n < RESET_LENGTH; n++) begin
+      drop_axi_inputs();
+      axi_tick();
+    end
     axi_rst_n = 1'b1;
     drop_axi_inputs();
-    repeat (3) axi_tick();
-    if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
-      fail("AXI outputs not cleared after the AXI reset");
-    end
-    if (s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) begin
-      fail($sformatf("bresp %b and rresp %b after the AXI reset", s_axi_bresp, s_axi_rresp));
-    end
+    axi_tick();
     write_response_hold = 1'b0;
     read_response_hold = 1'b0;
     axi_quiet = 1'b0;
 
-    // a read in the first cycle after the reset has acted
+    // a write to LAYER[1] and a read of LAYER[2] in the first cycle after the release
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_LAYER + 12'h4;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = REG_LAYER + 12'h8;
     s_axi_rready = 1'b1;
-    while (!s_axi_arready) axi_tick();
-    axi_tick();
-    s_axi_arvalid = 1'b0;
-    while (!s_axi_rvalid) axi_tick();
-    if (s_axi_rdata !== RESET_LAYER) fail($sformatf("first read after an AXI reset gives %h", s_axi_rdata));
-    axi_tick();
-    s_axi_rready = 1'b0;
+
+    // A handshake that the leaves then clear gets no response, so the waits are bounded.
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_response = OKAY;
+    read_response = OKAY;
+    data = '0;
+    fork
+      begin
+        for (int n = 1; n <= RESET_LEAF_CYCLES; n++) begin
+          if (n > 1) axi_tick();
+          if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+            fail($sformatf("axi_clk cycle %0d after the AXI reset ended: awready %b wready %b arready %b", n,
+                           s_axi_awready, s_axi_wready, s_axi_arready));
+          end
+          if (s_axi_bvalid || s_axi_rvalid) begin
+            fail($sformatf("axi_clk cycle %0d after the AXI reset ended: bvalid %b rvalid %b", n, s_axi_bvalid,
+                           s_axi_rvalid));
+          end
+          if (s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) begin
+            fail($sformatf("axi_clk cycle %0d after the AXI reset ended: bresp %b rresp %b", n, s_axi_bresp,
+                           s_axi_rresp));
+          end
+        end
+      end
+      begin
+        for (int n = 0; n < 16 && !write_done; n++) begin
+          if (s_axi_awvalid && s_axi_awready) begin
+            axi_tick();
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+          end else begin
+            write_done = s_axi_bvalid;
+            write_response = s_axi_bresp;
+            axi_tick();
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+      end
+      begin
+        for (int n = 0; n < 16 && !read_done; n++) begin
+          if (s_axi_arvalid && s_axi_arready) begin
+            axi_tick();
+            s_axi_arvalid = 1'b0;
+          end else begin
+            read_done = s_axi_rvalid;
+            read_response = s_axi_rresp;
+            data = s_axi_rdata;
+            axi_tick();
+          end
+        end
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    join
+    if (!write_done) begin
+      fail("no response to the write offered in the first cycle after the AXI reset");
+    end else if (write_response !== OKAY) begin
+      fail($sformatf("write offered in the first cycle after the AXI reset got bresp %b", write_response));
+    end
+    if (!read_done) begin
+      fail("no response to the read offered in the first cycle after the AXI reset");
+    end else if (read_response !== OKAY || data !== RESET_LAYER) begin
+      fail($sformatf("read offered in the first cycle after the AXI reset gave %h with rresp %b, expected %h", data,
+                     read_response, RESET_LAYER));
+    end
     staged = reset_weights();
     committed = reset_weights();
     committed_seq = 1'b0;
     axi_abort = 1'b0;
+
+    // LAYER[1] read back, then returned to its reset value
+    expect_register(REG_LAYER + 12'h4, value, "LAYER[1] written in the first cycle after the AXI reset");
+    write_expecting(OKAY, REG_LAYER + 12'h4, RESET_LAYER);
   endtask
 
   task automatic initial_reset();

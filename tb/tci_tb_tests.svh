@@ -1221,6 +1221,9 @@ task automatic test_reset_core();
   wait_senders();
   grid_pattern = PATTERN_BASE;
   grid_seq = 1'b1;
+  ticks(4);
+  expect_register(REG_ERROR, 32'h0, "ERROR after traffic from the first cycle after the reset");
+  expect_register(REG_STATUS, 32'h3, "grid loaded from the first cycle after the reset", 32'h3);
   wait_batches(target);
   expect_register(REG_BATCH_COUNT, 32'h1, "BATCH_COUNT after the resets");
   check_latency(final_batch.banks(), "after the resets");
@@ -1290,7 +1293,8 @@ task automatic test_reset_axi();
   if (old_seen == 0 || new_seen == 0) fail("the AXI reset sweep did not cross the shadow copy");
 endtask
 
-task automatic test_reset_both();
+// random traffic on every port, results not judged
+task automatic random_traffic();
   logic [255:0] candidate;
   logic [31:0] address;
   int length;
@@ -1299,11 +1303,6 @@ task automatic test_reset_both();
   bit address_taken;
   bit data_taken;
   bit read_taken;
-  Batch batch;
-  watchdog_cycles = 60000;
-  load_grid(PATTERN_OTHER);
-
-  // random traffic on every port, results not judged
   ignore_results = 1'b1;
   ready_mode = READY_RANDOM;
   ready_percent = 50;
@@ -1354,42 +1353,22 @@ task automatic test_reset_both();
     end
     tick();
   end
+endtask
 
-  // both resets at their minimum length, sampled on one rising edge of both clocks
+task automatic test_reset_both();
+  Batch batch;
+  int target;
+  watchdog_cycles = 60000;
+  load_grid(PATTERN_OTHER);
+  random_traffic();
+
+  // both resets at their minimum length from one rising edge of both clocks, so the core reset ends first
   axi_tick();
-  rst_n = 1'b0;
-  axi_rst_n = 1'b0;
-  axi_quiet = 1'b1;
-  grid_valid = 1'b0;
-  grid_last = 1'b0;
-  cand_valid = 1'b0;
-  cand_last = 1'b0;
-  drop_axi_inputs();
-  tick();
-  rst_n = 1'b1;
-  tick();
-  axi_rst_n = 1'b1;
-  ticks(2);
-  if (grid_ready || cand_ready || res_valid) fail("ports not cleared after both resets");
-  ticks(3);
-  if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
-    fail("AXI outputs not cleared after both resets");
-  end
-  if (s_axi_bresp !== OKAY || s_axi_rresp !== OKAY) fail("bresp or rresp not OKAY after both resets");
-  pending.delete();
-  batch_count_model = 0;
-  batch_active = 1'b0;
-  grid_frame_active = 1'b0;
-  result_hold = 1'b0;
-  write_response_hold = 1'b0;
-  read_response_hold = 1'b0;
-  axi_quiet = 1'b0;
-  ignore_results = 1'b0;
+  fork
+    core_reset_sequence();
+    axi_reset_sequence();
+  join
   ready_mode = READY_HIGH;
-  staged = reset_weights();
-  committed = reset_weights();
-  committed_seq = 1'b0;
-  grid_seq = 1'b0;
 
   // everything back at reset values, then a full batch
   expect_register(REG_ID, ID_VALUE, "ID");
@@ -1403,6 +1382,30 @@ task automatic test_reset_both();
   batch = random_batch("after both resets", 30);
   run_batch(batch);
   check_latency(batch.banks(), "after both resets");
+
+  // random traffic again, then an AXI reset and a core reset that starts later and ends at the same edge, with every
+  // port used in the first cycle after its reset
+  random_traffic();
+  batch = random_batch_on("from the first cycle after both resets", 30, PATTERN_BASE, 1'b1, reset_weights(), 1'b0);
+  target = batches_done + 1;
+  axi_tick();
+  fork
+    axi_reset_sequence();
+    begin
+      ticks(RESET_LENGTH);
+      core_reset_sequence(PATTERN_BASE, batch);
+    end
+  join
+  ready_mode = READY_HIGH;
+  wait_senders();
+  grid_pattern = PATTERN_BASE;
+  grid_seq = 1'b1;
+  ticks(4);
+  expect_register(REG_ERROR, 32'h0, "ERROR after traffic from the first cycle after both resets");
+  expect_register(REG_STATUS, 32'h3, "grid loaded from the first cycle after both resets", 32'h3);
+  wait_batches(target);
+  expect_register(REG_BATCH_COUNT, 32'h1, "BATCH_COUNT after traffic from the first cycle after both resets");
+  check_latency(batch.banks(), "after traffic from the first cycle after both resets");
 endtask
 
 // AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset): a slave drives BVALID and RVALID low while
