@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=identical",
       "+test=grids",
-      "+test=edge",
+      "+test=edge,pointer",
       "+test=framing",
       "+test=order,batch_grants",
       "+test=stall",

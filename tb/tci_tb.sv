@@ -987,6 +987,7 @@ module tci_tb;
         "reset_both":         test_reset_both();
         "axi_reset_response": test_axi_reset_response();
         "batch_grants":       test_batch_grants();
+        "pointer":            test_pointer();
         default:              fail($sformatf("unknown test %s", test_name));
       endcase
     end

@@ -394,13 +394,40 @@ task automatic test_edge();
   end
 endtask
 
+// One grid beat is accepted one or two cycles ahead of the address handshake of a STATUS read, whose value is
+// returned. The value read is the one held at the handshake edge.
+task automatic status_after_beat(int lead, logic [127:0] data, bit last, output logic [31:0] value);
+  axi_tick();
+  s_axi_araddr = REG_STATUS;
+  s_axi_arvalid = 1'b1;
+  s_axi_rready = 1'b1;
+  if (lead == 1) tick();
+  if (!grid_ready) fail($sformatf("grid_ready low where a beat was due %0d cycles before a STATUS read", lead));
+  grid_valid = 1'b1;
+  grid_data = data;
+  grid_last = last;
+  tick();
+  grid_valid = 1'b0;
+  grid_last = 1'b0;
+  if (lead == 2) tick();
+  if (!s_axi_arready) fail("STATUS read address not accepted at the planned edge");
+  tick();
+  s_axi_arvalid = 1'b0;
+  value = s_axi_rdata;
+  axi_tick();
+  tick();
+  s_axi_rready = 1'b0;
+endtask
+
 task automatic test_framing();
   weights_t weights;
   Batch first_batch;
   Batch second_batch;
   Batch third_batch;
   Batch batch;
+  logic [31:0] status;
   int accepted;
+  int results;
   int target;
   watchdog_cycles = 80000;
   weights = make_weights(2, 3, 24, 250, 20, 20);
@@ -418,32 +445,38 @@ task automatic test_framing();
   expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after an early grid_last");
   expect_register(REG_ERROR, 32'h1, "ERROR after an early grid_last");
 
-  // grid_last on beat 0 from idle: a frame of one beat
+  // a valid grid, then grid_last on beat 0: a frame of one beat
+  load_grid(PATTERN_INVERSE);
+  expect_register(REG_STATUS, status_value(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 0), "STATUS after a full grid");
   axi_write(REG_ERROR, 32'h1);
   expect_register(REG_ERROR, 32'h0, "ERROR cleared before a one-beat frame");
-  grid_send(PATTERN_INVERSE, 1, 0);
+  status_after_beat(1, grid_patch(PATTERN_INVERSE, 0), 1'b1, status);
+  if (status !== status_value(1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 0)) begin
+    fail($sformatf("STATUS %h one cycle after a one-beat frame was accepted, expected the valid grid still", status));
+  end
   ticks(4);
-  expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after a one-beat frame");
+  expect_register(REG_STATUS, status_value(1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 0), "STATUS after a one-beat frame");
   expect_register(REG_ERROR, 32'h1, "ERROR after a one-beat frame");
 
   // two full buffers wait for a valid grid, a third batch is held off
-  first_batch = random_batch_on("waiting one", 20, PATTERN_BASE, 1'b1, committed, committed_seq);
-  second_batch = random_batch_on("waiting two", 20, PATTERN_BASE, 1'b1, committed, committed_seq);
-  third_batch = random_batch_on("held off", 20, PATTERN_BASE, 1'b1, committed, committed_seq);
+  first_batch = random_batch_on("waiting one", 20, PATTERN_BASE, 1'b0, committed, committed_seq);
+  second_batch = random_batch_on("waiting two", 20, PATTERN_BASE, 1'b0, committed, committed_seq);
+  third_batch = random_batch_on("held off", 20, PATTERN_BASE, 1'b0, committed, committed_seq);
   target = batches_done + 3;
+  results = results_accepted;
   cand_send(first_batch);
   ticks(10);
-  read_status_full(1, 1'b0, 1'b0, "STATUS with one full buffer");
+  read_status_full(1, 1'b0, 1'b1, "STATUS with one full buffer");
   cand_send(second_batch);
   ticks(10);
-  read_status_full(2, 1'b0, 1'b0, "STATUS with two full buffers");
+  read_status_full(2, 1'b0, 1'b1, "STATUS with two full buffers");
   accepted = cand_accepted;
   fork
     cand_send(third_batch);
   join_none
   ticks(60);
   if (cand_accepted != accepted) fail("candidate beat accepted while both buffers are full");
-  if (results_accepted != 0) fail("a batch ran without a valid grid");
+  if (results_accepted != results) fail("a batch ran on the grid that a one-beat frame left invalid");
 
   // the beat after the early grid_last is beat 0
   load_grid(PATTERN_BASE);
@@ -456,13 +489,20 @@ task automatic test_framing();
   axi_write(REG_ERROR, 32'h1);
   expect_register(REG_ERROR, 32'h0, "ERROR after clearing bit 0");
 
+  // The first beat of a frame clears the valid flag at the end of the next cycle, before any later beat.
+  status_after_beat(2, grid_patch(PATTERN_INVERSE, 0), 1'b0, status);
+  if (status !== status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 0)) begin
+    fail($sformatf("STATUS %h two cycles after the first beat of a frame was accepted, expected %h", status,
+                   status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 0)));
+  end
+
   // a partial load restarted from beat 0: beat 4095 comes without grid_last
-  grid_send(PATTERN_INVERSE, 2000, -1);
+  grid_send(PATTERN_INVERSE, 1999, -1);
   grid_send(PATTERN_INVERSE);
   ticks(4);
-  expect_register(REG_STATUS, status_value(1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 0), "STATUS after a dropped frame");
+  expect_register(REG_STATUS, status_value(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 0), "STATUS after a dropped frame");
   expect_register(REG_ERROR, 32'h1, "ERROR after beat 4095 without grid_last");
-  batch = random_batch_on("after the drop", 20, PATTERN_BASE, 1'b0, committed, committed_seq);
+  batch = random_batch_on("after the drop", 20, PATTERN_BASE, 1'b1, committed, committed_seq);
   cand_send(batch);
   load_grid(PATTERN_BASE);
   wait_batches(target + 1);
@@ -536,6 +576,123 @@ task automatic test_order();
   grid_seq = 1'b1;
   expect_register(REG_STATUS, status_value(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 0), "STATUS at the end");
   expect_register(REG_BATCH_COUNT, 32'd3, "BATCH_COUNT");
+endtask
+
+// The pointer case is laid out for bank 2. Columns and rows are mirrored or moved by two patches so that every bank
+// of the layout is XORed with flip.
+function automatic logic [31:0] flipped(int x, int y, int flip);
+  /* verilator no_inline_task */
+  int column [4];
+  int row [4];
+  column = '{x, 55 - x, x + 8, 63 - x};
+  row = '{y, 59 - y, y + 4, 63 - y};
+  return waypoint(column[flip & 3], row[(flip >> 2) & 3]);
+endfunction
+
+function automatic logic [255:0] flipped_points(int points [16], int flip);
+  /* verilator no_inline_task */
+  logic [255:0] candidate;
+  for (int k = 0; k < 8; k++) candidate[32*k +: 32] = flipped(points[2*k], points[2*k+1], flip);
+  return candidate;
+endfunction
+
+// One batch for each lead length. The lead, which lane 0 takes as candidate 0, asks for the bank with its first
+// cell, walks length - 1 cells on two other banks out along the row and back, and asks for the bank again. The
+// rival walks four cells on two more banks and then asks for the bank. The bank has no request between the lead's
+// two grants. At one length the lead's second request meets the rival's in the same cycle, and the pointer, still
+// just past lane 0, must give the bank to the rival first.
+task automatic pointer_bank(int bank, output int met);
+  Batch batch;
+  Batch batches [int];
+  logic [31:0] ego;
+  logic [255:0] rival;
+  logic [15:0] fill_banks;
+  int flip;
+  int first;
+  int offset [int];
+  int votes [int];
+  int line;
+  flip = bank ^ 2;
+  ego = flipped(10, 16, flip);
+  stage_and_commit(make_weights(2, 3, 24, 250, ego[15:0], ego[31:16]));
+  rival = flipped_points('{10, 16, 10, 16, 10, 16, 10, 16, 10, 11, 10, 11, 10, 11, 10, 11}, flip);
+  first = batches_done;
+  for (int length = 3; length <= 12; length++) begin
+    int reach;
+    int short_by;
+    reach = length / 2;
+    short_by = 1 - length % 2;
+    batch = new($sformatf("bank %0d after %0d cells", bank, length));
+    batch.candidate[0] = flipped_points('{11, 16, 11 - reach, 16, 11 - short_by, 17, 11 - short_by, 17, 11, 18, 11, 18,
+                                          11, 18, 11, 18}, flip);
+    batch.candidate[1] = rival;
+
+    // long walks along the ego row on layers 4 to 7, so that no other result leaves near the two
+    for (int i = 2; i < 64; i++) begin
+      int points [16];
+      for (int k = 0; k < 8; k++) begin
+        points[2*k] = (k < 4 + i % 4) ? 10 : 34 + 4 * (i % 5);
+        points[2*k+1] = 16;
+      end
+      batch.candidate[i] = flipped_points(points, flip);
+    end
+
+    void'(prepared(batch));
+    if (bank_of(0, batch.candidate[0][31:16], batch.candidate[0][15:0]) != bank ||
+        bank_of(4, batch.candidate[0][159:144], batch.candidate[0][143:128]) != bank ||
+        batch.cells(0) != length + 1) begin
+      fail($sformatf("%s: the lead does not start and end on the bank", batch.name));
+    end
+    fill_banks = '0;
+    for (int i = 2; i < 64; i++) fill_banks |= batch.outcome[0][i].banks;
+    if ((batch.outcome[0][0].banks & batch.outcome[0][1].banks) != 16'(1) << bank ||
+        (fill_banks & (batch.outcome[0][0].banks | batch.outcome[0][1].banks)) != 0) begin
+      fail($sformatf("%s: lead, rival and other candidates use banks %h, %h and %h", batch.name,
+                     batch.outcome[0][0].banks, batch.outcome[0][1].banks, fill_banks));
+    end
+    batches[length] = batch;
+    cand_queue(batch);
+  end
+  wait_batches(first + batches.size());
+
+  // Where the two requests do not meet, the rival's result follows the lead's by a fixed number of cycles less the
+  // lead's length. Where they meet, the rival granted first leaves one cycle ahead of that line.
+  foreach (batches[length]) begin
+    offset[length] = int'(batches[length].result_cycle[1] - batches[length].result_cycle[0]) + length;
+    if (votes.exists(offset[length])) votes[offset[length]]++;
+    else votes[offset[length]] = 1;
+  end
+  line = 0;
+  foreach (votes[value]) begin
+    if (!votes.exists(line) || votes[value] > votes[line]) line = value;
+  end
+  met = 0;
+  foreach (offset[length]) begin
+    if (offset[length] == line) continue;
+    if (met != 0) fail($sformatf("bank %0d: results off the line at lead lengths %0d and %0d", bank, met, length));
+    met = length;
+    if (offset[length] == line + 1) begin
+      fail($sformatf("bank %0d granted lane 0 ahead of the rival after %0d cycles without a request", bank,
+                     length - 1));
+    end else if (offset[length] != line - 1) begin
+      fail($sformatf("bank %0d: rival's result %0d cycles off the line at lead length %0d", bank,
+                     offset[length] - line, length));
+    end
+  end
+  if (met == 0) fail($sformatf("bank %0d: lane 0 and the rival never met, so the case was not tested", bank));
+endtask
+
+task automatic test_pointer();
+  int met [16];
+  string lengths;
+  watchdog_cycles = cycle + 200000;
+  load_grid(PATTERN_BASE);
+  lengths = "";
+  for (int bank = 0; bank < 16; bank++) begin
+    pointer_bank(bank, met[bank]);
+    lengths = {lengths, $sformatf(" %0d", met[bank])};
+  end
+  $display("pointer: lead lengths at which lane 0 and the rival met, by bank:%s", lengths);
 endtask
 
 task automatic test_stall();
