@@ -484,7 +484,7 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - Run T14 shows the grant loop as the worst class before repair (-136.2 ps at ``u_lane/error``) and the top
        met after placement repair (+8.1 ps), with ``output_beat`` at +11.3 ps. Run R6, on release 1.2's RTL, ended
        global route at -28.6 ps on the grant loop, so the lane was changed inside the cycle (row G15).
-     - Runs T14, R6 and T15. Release run R7 settles it with the top's sign-off setup at SS and the flat timing.
+     - Runs T14, R6 and T15. Run R8: the top's sign-off setup at SS is +15.1 ps, and the flat timing +15.1 ps.
    * - G7
      - The partition had +16.3 ps of setup at 1.0 GHz (run R5), and its cost stage and the paths through the SRAMs
        were timed for that period. SRAM paths rest on typical-only views with a 10% derate.
@@ -492,7 +492,7 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - Run T14 meets after placement repair (+0.8 ps), with every worst group in the cost stage's multiplier cones.
        Placement repair keeps 40 ps for legalization and the clock tree. Run P6 led to ten core cycles on the flow's
        ``scan_en`` paths and a setup margin on every hold repair.
-     - Runs T14 and P6. Release run R7 settles it with the partition's sign-off setup at SS and the flat timing.
+     - Runs T14 and P6. Runs R7 and R8: the partition's sign-off setup at SS is +17.0 ps, and the flat timing meets.
    * - G8
      - The top's port budgets shrink with the period, and the partition's budget must still cover the top's largest
        share of a crossing in all four positions. Kept at 0.55 ns it would take 62.5 ps from the partition's own
@@ -501,36 +501,38 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - The top's budgets are the 1.0 GHz figures times 0.9375, rounded up. The partition's is derived again from the
        shares measured at release 1.2: 0.48 ns leaves the partition 429.5 ps, and the largest share (370.2 ps, grid
        writes into ``u_part_sw``) stays 109.8 ps inside it.
-     - ``make partition-budget`` on run R5. Release run R7 settles it with sign-off's port budgets at both levels and
-       ``make partition-budget`` on its routed design.
+     - ``make partition-budget`` on run R5. On run R8's routed design the largest share is 475.9 ps (grid writes into
+       ``u_part_sw``), 4.1 ps inside the budget, and sign-off's port budgets pass at both levels.
    * - G9
      - Faster cells spread with the threshold-voltage work and shorten hold paths at FF. The flat run's hold was
        +0.6 ps at FF in releases 1.1 and 1.2 (runs R4 and R5).
      - serious
      - Hold is repaired at FF after the threshold-voltage work. The partition's ECO aims hold at 5 ps above zero,
        and each partition's ``clk`` pin is driven by a BUFx12f instead of a BUFx4.
-     - Release run R7: the flat timing at FF in both modes and sign-off's hold at FF at both levels.
+     - Run R8: hold at FF is +3.0 ps in the flat run in both modes, +2.4 ps at the top and +5.1 ps in the partition.
    * - G10
      - Dynamic power rises about 7% with the clock and SLVT adds leakage, which raises the drop. The top read 1.28% on
        VDD against its 2.5% share at 1.0 GHz (run R5).
      - minor
      - Macro power is counted at 4.27 mW and 2.14 mW, SLVT is budgeted at 8% of each level's cells, and the power
        workload runs at the new period.
-     - Release run R7: sign-off's ir and power checks at both levels.
+     - Run R8: sign-off's ir and power checks, 1.42% on VDD with 137.9 mW at the top, 0.43% in the partition.
    * - G11
      - The ``clk`` port skew was 39.4 ps at release 1.2 (run R5). The same spread would leave 7.5 ps against the
        46.9 ps limit, and a tree built afresh can come out wider.
      - serious
      - The balance holds port registers within 40 ps of their mean, and the top's ECO stage reports them against
        that bound at SS on its extraction.
-     - Release run R7: sign-off's clocks check, port skew against 46.9 ps.
+     - Run R8: sign-off's clocks check, the top's port skew 38.8 ps. The partition's is 67.5 ps on bank 3's gated
+       select-word branch (runs R7 and R8) and stays open.
    * - G12
      - Netlists built afresh at the new grade could differ in a cycle from release 1.2's behaviour without failing
        the bench's own 1,000-cycle bound.
      - serious
-     - The lane is the only unit changed (row G15), and it is proved equal to release 1.2's. The goals of G2 hold
+     - The lane is changed inside its cycle (row G15) and proved equal to release 1.2's. The AXI4-Lite slave's reset
+       and the grant counter's clear were mended later, and neither moves a batch by a cycle. The goals of G2 hold
        both batches to their exact cycle counts.
-     - ``make lane-proof``, and release run R7: the bench on RTL and netlists with the goals on
+     - ``make lane-proof``, and run R8: the bench on RTL and netlists with the goals on
        ``bench_batch_cycles`` and ``bench_identical_batch_cycles``.
    * - G13
      - Release 1.2's functional ECO flow has left ``make signoff``, and an earlier release's lock check fails beside
@@ -543,7 +545,7 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - The throughput target is in cycles, so release 1.2's batch time of 735 ns no longer holds at the new clock.
      - minor
      - The specification gives the workload batch at the grade as 735 x 0.9375 ns = 689.1 ns.
-     - The goal on ``bench_batch_cycles`` with the period from the design description, in release run R7.
+     - The goal on ``bench_batch_cycles`` with the period from the design description, in run R8.
    * - G15
      - The grant settles last in the cycle, after the scheduler, and each lane's walk state, stepper and request pair
        take it as an enable. Synthesis maps each lane on its own and sees the grant as an early input, so the grant
@@ -552,4 +554,4 @@ Rows G6 to G14 are the grade's own risks, each with the run that settles it.
      - The lane works out the next state for both values of the grant from its registers, keeps both through
        synthesis, and the grant only selects. No cycle of behaviour changes.
      - ``make lane-proof``: the lane equals release 1.2's, output by output and register by register from reset, for
-       all eight lane indices, and a control without one reset fails. Trial T15 and release run R7.
+       all eight lane indices, and a control without one reset fails. Trial T15 and runs R7 and R8.

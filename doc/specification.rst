@@ -607,8 +607,8 @@ Position       Requests  Grid writes, configuration   Reset  Responses
 All figures are in ps. The budget at the new grade is 0.48 ns for every input and output, in all four positions and
 both orientations. It leaves the partition 937.5 - 28 - 480 = 429.5 ps, no less than its part at 1.0 GHz, and the
 whole 62.5 ps cut in the period falls on the top's side. The largest share, 370.2 ps on the grid writes into
-``u_part_sw``, stays 109.8 ps inside the budget. The shares of release 1.3's routed design are settled by the same
-target on release run R7.
+``u_part_sw``, stays 109.8 ps inside the budget. On run R8's routed design the largest share is 475.9 ps, on the
+same grid writes, 4.1 ps inside the budget.
 
 Trial placement
 ~~~~~~~~~~~~~~~

@@ -45,6 +45,7 @@ P6   2026-12-26  tci_part  final files         +16.0     0         +5.2       0 
 R6   2026-12-26  both      global route        -28.6     -         +7.6       -         -    0.9375 ns, stopped in routing
 T15  2026-12-26  tci_top   detailed placement  +26.2     0         -          not run   -    lane change, 41,545 cells
 R7   2026-12-26  both      GDS, sign-off       +16.3     0         +3.5       0         0    1.3 candidate, 42,622 cells
+R8   2026-12-27  both      GDS, sign-off       +15.1     0         +2.4       0         0    RTL fixes, 42,792 cells
 ===  ==========  ========  ==================  ========  ========  =========  ========  ===  =======================
 
 Records: "P1: partition trial placement", "T1: top-level trial placement", "P2: partition first full pass", "T4: first
@@ -53,7 +54,7 @@ top with balanced clock gates and delay cells for hold" (which covers T6b), "T7:
 (which covers the sign-off of T6's database), "T8: top with the candidate buffers at the north end and a designed
 clock" (which covers T8a, T8b and P5), "T9: partition input transitions, candidate buffer clocks and a routable
 trunk" (which covers T9 to T9d), "T10: spine strap ends held back from the partitions, and the first ECO stage
-on a routed top", "T11: the ECO stage on the routed top, with late clock branches and a full reroute", "R1: release 1.0, one make signoff from a clean checkout" and "R2: release 1.0 rebuilt from a clean checkout on a replaced machine", "T12: the clock trunk routed alone on its own rule", "R3: release 1.1 candidate, the clock trunk on its own rule", "R4: release 1.1, one make signoff from a clean checkout" and "R5: release 1.2, the AXI4-Lite error responses as a functional ECO" (which covers E1), "T14: trial placement of both levels at 0.9375 ns" "P6: the partition at 0.9375 ns, a development build" "R6: first full build at 0.9375 ns, stopped after global route" "T15: the lane's grant as a late select, trial placement" and "R7: release 1.3 candidate at 1.067 GHz". R7's setup is the top's at SS in sign-off (the partition's is +17.0 ps), its hold the top's at FF (the partition's +5.1 ps), and neither level is signed off. R6's row gives the top at global route; its partition reached its final files at +17.0 ps of setup and +5.1 ps of hold on the flow's extraction. T14's row gives the top after placement repair (the partition reached +0.8 ps). P6's timing is the flow's final report on its extraction, with hold at FF, and its DRC figure the router's; it was not signed off. T12's figures are sign-off's run of the top by check (not recorded), its DRC figure the routing check's count. R3's setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +3.0 ps), and its DRC figure the one M3 corner that both the routing and the DRC check found, so the top is not signed off. T13's timing is the flow's swap stage on its extraction, and its DRC figure sign-off's routing and DRC checks, the only ones run on it (record of R3). E1 is the functional ECO of release 1.2 on R4's build of release 1.1, its timing sign-off's slack check at SS and FF, its DRC figure the router's, and its overflow not read, since the incremental global routes report none of their own. R5 is release 1.2, release 1.1 built as the start and the ECO applied by one make signoff from a clean clone, both levels signed off: its setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +2.9 ps, the partition's +1.0 ps), its overflow R4's, and its cell count the top's with taps. R4 is release 1.1, both levels built and signed off by one make signoff from a clean clone: its setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +2.7 ps, the partition's +1.0 ps), and its cell count the top's with taps. R1 and R2 are each both levels built and signed off by one make signoff, and their rows give the worse of the two levels: setup the top's, hold the partition's at FF (the top's is +1.1 ps). T11's
+on a routed top", "T11: the ECO stage on the routed top, with late clock branches and a full reroute", "R1: release 1.0, one make signoff from a clean checkout" and "R2: release 1.0 rebuilt from a clean checkout on a replaced machine", "T12: the clock trunk routed alone on its own rule", "R3: release 1.1 candidate, the clock trunk on its own rule", "R4: release 1.1, one make signoff from a clean checkout" and "R5: release 1.2, the AXI4-Lite error responses as a functional ECO" (which covers E1), "T14: trial placement of both levels at 0.9375 ns" "P6: the partition at 0.9375 ns, a development build" "R6: first full build at 0.9375 ns, stopped after global route" "T15: the lane's grant as a late select, trial placement" "R7: release 1.3 candidate at 1.067 GHz" and "R8: AXI4-Lite reset and BATCH_GRANTS fixes laid out at 1.067 GHz". R8's setup is the top's and the flat run's at SS in sign-off (the partition's is +17.0 ps), its hold the top's at FF (the flat run's is +3.0 ps, the partition's +5.1 ps); its partition repeats R7's and misses its clock and slew limits, so neither level is signed off. R7's setup is the top's at SS in sign-off (the partition's is +17.0 ps), its hold the top's at FF (the partition's +5.1 ps), and neither level is signed off. R6's row gives the top at global route; its partition reached its final files at +17.0 ps of setup and +5.1 ps of hold on the flow's extraction. T14's row gives the top after placement repair (the partition reached +0.8 ps). P6's timing is the flow's final report on its extraction, with hold at FF, and its DRC figure the router's; it was not signed off. T12's figures are sign-off's run of the top by check (not recorded), its DRC figure the routing check's count. R3's setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +3.0 ps), and its DRC figure the one M3 corner that both the routing and the DRC check found, so the top is not signed off. T13's timing is the flow's swap stage on its extraction, and its DRC figure sign-off's routing and DRC checks, the only ones run on it (record of R3). E1 is the functional ECO of release 1.2 on R4's build of release 1.1, its timing sign-off's slack check at SS and FF, its DRC figure the router's, and its overflow not read, since the incremental global routes report none of their own. R5 is release 1.2, release 1.1 built as the start and the ECO applied by one make signoff from a clean clone, both levels signed off: its setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +2.9 ps, the partition's +1.0 ps), its overflow R4's, and its cell count the top's with taps. R4 is release 1.1, both levels built and signed off by one make signoff from a clean clone: its setup is the top's and the flat run's, its hold the flat run's at FF (the top's is +2.7 ps, the partition's +1.0 ps), and its cell count the top's with taps. R1 and R2 are each both levels built and signed off by one make signoff, and their rows give the worse of the two levels: setup the top's, hold the partition's at FF (the top's is +1.1 ps). T11's
 timing and DRC figure are sign-off's full run of the top, with the partition's own sign-off run on the same GDS.
 T10's timing is sign-off's slack check on the filled database without the ECO stage, its hold at FF
 (met at SS and TT), and its DRC figure the router's; the ECO stage's own routing stopped at 271 markers. T9 is the first build with the new views, stopped in its tree repair; T9b's DRC figure is the

@@ -1,15 +1,15 @@
 # Carnlough-TCI
 
 Carnlough-TCI is the occupancy-grid trajectory cost integrator of a driver-assist planning SoC, in ASAP7. Release 1.2
-is signed off at 1.0 GHz. Release 1.3, the SoC's faster speed grade at 1066.7 MHz (0.9375 ns), is built but not yet
-signed off (below).
+is signed off at 1.0 GHz. Release 1.3, the SoC's faster speed grade at 1066.7 MHz (0.9375 ns), is laid out but not
+signed off: its top passes every check of its own, and the partition misses three clock and slew limits (below).
 It scores batches of 64 candidate trajectories against an 8-layer 64 x 64 occupancy grid and returns every candidate's
 cost and the batch's best feasible candidate. The grid lives in 16 SRAM banks inside four copies of one hardened bank
 partition (`tci_part`). The top level (`tci_top`) holds eight rasterizer lanes, the scheduler, the request and response
 crossbars, the result merge, two candidate buffers and the AXI4-Lite registers in a spine between the two columns of
 partitions.
 
-![Routed top of run R5, release 1.2](runs/r5_top_routed.png)
+![Routed top of run R8, release 1.3 at 1.067 GHz](runs/r8_top_routed.png)
 
 Three releases are signed off. Each was built by one `make signoff` on a clean clone of its commit, with `build/` an
 empty link, which gave SIGNOFF PASS for `tci_part` and for `tci_top`; `signoff run signoff/NAME.toml --release` then
@@ -22,11 +22,13 @@ SS and FF in both modes, the scan shift simulation, the targets script and the f
 | 1.1, 1.0 GHz | accdd68 | R4 | "R4: release 1.1, one make signoff from a clean checkout" |
 | 1.0, 1.0 GHz | 1ffe34c | R1, rebuilt as R2 on a replaced machine | "R1: release 1.0, one make signoff from a clean checkout" |
 
-Release 1.3 is the 1.067 GHz grade. Its candidate, commit 692a74a, was built by run R7 (record "R7: release 1.3
-candidate at 1.067 GHz") and is not signed off: the partition fails sign-off's clock checks on one gated branch
-(port skew 67.5 ps against 46.9 ps, clock slew 69.4 ps against 60 ps) and one pin's slew (327.4 ps against 320 ps), and
-the top fails the parasitics check on three clock delay-buffer nets. Both levels meet setup and hold at every corner
-in sign-off. `tb/pending` lists each miss with its figure.
+Release 1.3 is the 1.067 GHz grade. Its layout is run R8 (record "R8: AXI4-Lite reset and BATCH_GRANTS fixes laid out
+at 1.067 GHz"), built from commit cb1d089 and signed off with the bench of commit 026e2e5; the commits between them
+change the bench, the documents and files outside make, none of them an input of the flow. It is not signed off. The
+partition, whose build repeats run R7's, fails sign-off's clock checks on one gated branch (port skew 67.5 ps against
+46.9 ps, clock slew 69.4 ps against 60 ps) and one pin's slew (327.4 ps against 320 ps). The top passes every other
+check and reads OPEN only because its level check finds the partition not signed off. Both levels meet setup and hold
+at every corner in sign-off, and flat timing passes. `tb/pending` lists each miss with its figure.
 
 What release 1.3 changes against 1.2:
 
@@ -35,8 +37,7 @@ What release 1.3 changes against 1.2:
   full-rate macro power scales with the clock (4.27 mW a grid SRAM, 2.14 mW a candidate buffer), and every other target
   is unchanged. The design description carries the new periods, so the bench, the gate-level simulations and the power
   workload run at them.
-- Cycle behaviour is release 1.2's, and the testbench and its data are the same files. The top's sign-off
-  configuration holds the workload batch at exactly 735 cycles and the identical-candidate batch at exactly 1,054, so a
+- Cycle behaviour on the workload is release 1.2's. The top's sign-off configuration holds the workload batch at exactly 735 cycles and the identical-candidate batch at exactly 1,054, so a
   batch takes 735 x 0.9375 ns = 689.1 ns (735 ns at 1.0 GHz).
 - Both levels are implemented afresh from synthesis, release 1.2's AXI4-Lite error logic included. The functional
   ECO flow of release 1.2, its start build, `[frozen]` table and partition check, is no longer in `make`.
@@ -46,27 +47,38 @@ What release 1.3 changes against 1.2:
 - The lane works out its next state for both values of the grant and lets the grant only select, because the grant
   loop through the scheduler limited the first full build at the grade (run R6, -28.6 ps at global route).
   `make lane-proof` proves the lane equal to release 1.2's, output by output and register by register from reset, for
-  all eight lanes, with a control that must fail. No other unit changed.
+  all eight lanes, with a control that must fail.
+- Two faults of the top's RTL are mended. The AXI4-Lite slave's valid, ready and response registers are also reset
+  from the `axi_rst_n` pin, so BVALID and RVALID are low from the first edge that samples the reset low, as the AMBA
+  AXI4 specification requires of a slave in reset, and a handshake at that edge takes no effect. Before, they stayed
+  high for three cycles of the reset, and after a short reset a master could take the response of a transfer that the
+  reset ended. BATCH_GRANTS is cleared at the batch start instead of eleven cycles later, so it no longer shows the
+  previous batch's total while the next batch runs. Each reset's minimum length is three cycles of its own clock.
+- The top-level bench has tests of both fixes, of each reset at its three-cycle minimum with traffic from the first
+  cycle after the release, of the scheduler's pointer through an idle bank, and of the grid valid flag after a
+  one-beat frame. Its workload and identical tests read each batch's grant total before the next batch starts.
 - The flow spends LVT before SLVT under a budget of 30% LVT and 8% SLVT at each level, which `make targets` checks,
   repairs with larger setup margins (40 ps at placement, 25 ps after the tree, 15 ps on global route), keeps a setup
   margin in every hold repair, gives `scan_en` ten core cycles in the partition's flow as in the top's, drives each
   partition's clock pin from a BUFx12f and reports the port registers' clock arrival against a 40 ps bound, below
   sign-off's 46.9 ps.
 
-On run R7 both levels meet setup and hold at every corner in sign-off: the top +16.3 ps of setup at SS (release 1.2:
-+10.1) and +3.5 ps of hold at FF (+2.9), the partition +17.0 ps and +5.1 ps (+16.3 and +1.0), with 9.4% LVT and
-1.3% SLVT at the top and 7.0% and 0.2% in the partition. The top's clk port skew is 30.4 ps against 46.9 ps (39.4 ps in
-release 1.2), and the bench holds both batches at their exact cycle counts. Three causes keep the candidate from
-sign-off, each with its fix for the next build (record of R7):
+On run R8 both levels meet setup and hold at every corner in sign-off: the top +15.1 ps of setup at SS (release 1.2:
++10.1) and +2.4 ps of hold at FF (+2.9), the partition +17.0 ps and +5.1 ps (+16.3 and +1.0), and the flat run +15.1 ps
+and +3.0 ps (+10.1 and +0.6), with 9.7% LVT and 1.1% SLVT at the top and 7.0% and 0.2% in the partition. The top's clk
+port skew is 38.8 ps against 46.9 ps (39.4 ps in release 1.2) and its register clock slew 59.6 ps against 60 ps. The
+bench holds both batches at their exact cycle counts. Two causes keep the partition from sign-off (records of R7 and
+R8):
 
-- Four nets of the top's clock balance carry the names of delay buffers, because each buffer and its net are named
-  alike and numbered apart. The final netlist then does not read, which fails nine of sign-off's checks, the flat
-  timing and the top's scan shift simulation. Each delay buffer's net now has a name of its own, and the final stage
-  stops on a shared name; the top has not been rebuilt with them.
-- In the partition, bank 3's gated select-word branch reaches 69.4 ps of clock slew at TT (limit 60) and puts the last
-  register of scan chain 1, a port register, 67.5 ps after the port registers' mean (limit 46.9). The partition's tree
-  repair holds neither.
+- Bank 3's gated select-word branch reaches 69.4 ps of clock slew at TT (limit 60) and puts the last register of scan
+  chain 1, a port register, 67.5 ps after the port registers' mean (limit 46.9). The partition's tree repair holds
+  neither.
 - One partition pin reads 327.4 ps of slew at SS against 320 ps.
+
+Run R7, the first build at the grade, also failed at the top, where four nets of the clock balance took the names of
+delay buffers and the final netlist did not read. The balance's nets have names of their own since then, and the final
+stage stops on a shared name; run R8 has none.
+
 What release 1.2 changes against 1.1:
 
 - The AXI4-Lite slave answers a read of an undefined word with SLVERR and zero data, and a write to an undefined or
@@ -122,7 +134,7 @@ still meet their limits: hold at FF in the flat run is +0.6 ps (1.0: +1.0 ps) an
 30.6 ps); the record of R4 gives the cause of each.
 
 Every release is rebuilt the same way: clone the repository with its history, check out the release's commit
-(`git checkout 692a74a` for the 1.3 candidate, `git checkout 193e1f0` for 1.2, `git checkout accdd68` for 1.1, `git checkout 1ffe34c`
+(`git checkout 026e2e5` for release 1.3 as laid out by run R8, `git checkout 193e1f0` for 1.2, `git checkout accdd68` for 1.1, `git checkout 1ffe34c`
 for 1.0), link `build/` to an empty folder, and run
 
     make signoff THREADS=8 SIGNOFF_CORES=10
@@ -148,30 +160,31 @@ whole top again (record "T11: the ECO stage on the routed top").
 
 ## Targets and measured figures
 
-The table gives release 1.2, the signed-off release, at 1.0 GHz. Release 1.3's figures at run R7 are in its record.
+The table gives release 1.3 at 1.067 GHz (0.9375 ns) as laid out by run R8, which is not signed off. Release 1.2, the
+signed-off release at 1.0 GHz, has its figures in the record of R5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Batch of 64 candidates of 64 cells, 8 lanes, sustained workload | 1,000 cycles | 735 cycles | bench run `test=workload`, RTL |
-| 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, RTL |
-| Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, RTL, table in `doc/bank_latency.rst` |
-| Partition setup at SS, extracted | 0 ps | +16.3 ps | run R5 (release 1.1's partition, as R4, R1, P4 and P5), sign-off |
-| Partition hold at SS / FF, extracted | 0 ps | +27.6 ps / +1.0 ps, +15.8 ps at TT | run R5 (as R4, R1 and P5), sign-off |
-| Top setup at SS, extracted | 0 ps | +10.1 ps in func (a lane's `release_slot` to the result merge's `output_beat[22]`), as in release 1.1; +3.6 ps in release 1.0 (run R1) | run R5, sign-off `slack` |
-| Top hold at SS / FF, extracted | 0 ps | +20.7 ps / +2.9 ps, +11.4 ps at TT (candidate inputs into the candidate buffer's held register at SS and FF); release 1.1: +20.5 / +2.7 / +11.3 ps (run R4); +1.1 ps at FF in release 1.0 | run R5, sign-off `slack` |
-| Top global route overflow | 0 | 0 on M2 to M7 | runs T6 to T13, R1 to R4; release 1.2 keeps R4's routing and reroutes 79 nets incrementally |
-| Top detailed routing | 0 markers | 0 after detailed routing, after the ECO stage's reroute and after the functional ECO's incremental routes, trunk held on its rule | run R5, sign-off `routing` |
-| Top max slew | 320 ps | 313.0 ps at SS, no pin over | run R5, sign-off `electrical` |
-| Top clock: port skew / register clock slew at TT | 50 ps / 60 ps | 39.4 ps at SS (29.3 ps at TT) / 41.3 ps; 39.5 ps port skew in release 1.1 (run R4), 30.6 ps in release 1.0 (run R1) | run R5, sign-off `clocks` |
-| Partition utilization | 56% | 57.6% routed | runs P3, P4, R1, R4 and R5, `make targets` |
+| Batch of 64 candidates of 64 cells, 8 lanes, sustained workload | 1,000 cycles | 735 cycles, 689.1 ns | bench run `test=workload`, RTL and netlists, run R8 |
+| 64 identical candidates (no limit) | | 1,054 cycles | bench run `test=identical`, run R8 |
+| Grant-to-cost latency, every bank | 12 cycles | 11 cycles at all 16 banks, spread 0, ports and registers alike | bench run `test=workload`, table in `doc/bank_latency.rst`, `make bank-latency-check` on run R8 |
+| Partition setup at SS, extracted | 0 ps | +17.0 ps | runs R7 and R8, sign-off `slack` |
+| Partition hold at SS / TT / FF, extracted | 0 ps | +22.9 / +16.6 / +5.1 ps | runs R7 and R8, sign-off `slack` |
+| Top setup at SS, extracted | 0 ps | +15.1 ps in func (a lane's `head_valid` through the grant loop to another lane's `next_select`) | run R8, sign-off `slack` |
+| Top hold at SS / TT / FF, extracted | 0 ps | +8.1 / +5.3 / +2.4 ps (`cand_data[32]` into the candidate port register at FF) | run R8, sign-off `slack` |
+| Top global route overflow | 0 | 0 on M2 to M7 | run R8 |
+| Top detailed routing | 0 markers | 0 after detailed routing and after the ECO stage's reroute, trunk held on its rule | run R8, sign-off `routing` |
+| Max slew | 320 ps | top 314.4 ps at SS; partition 327.4 ps at one pin, not met | run R8, sign-off `electrical` |
+| Clock: port skew / register clock slew at TT | 46.9 ps / 60 ps | top 38.8 ps at SS / 59.6 ps; partition 67.5 ps / 69.4 ps on bank 3's gated select-word branch, not met | run R8, sign-off `clocks` |
+| Partition utilization | 56% | 58.9% routed | run R8, `make targets` |
 | Partition outline | near-square, fixed at freeze | 100.062 x 91.80 um die | run P3 |
-| Channels between partitions | 10 um | 2.28 um in both columns; spine 85.968 um, die 288.252 x 188.190 um | run T8, floorplan check |
-| SLVT share | 32% | 1.4% partition, 2.7% top (1,199 of 44,056 cells) | run R5, `make targets` |
-| Layers | partition M1 to M6, top to M7 | partition M2 to M6; top signal shapes M1 to M7, M8 and M9 supply only | runs R1, R4 and R5, `make targets` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% in the partition (runs P4, P5, R1, R4); top 1.28% on VDD and 0.92% on VSS at SS with the workload's 129.4 mW | run R5, sign-off `ir` |
-| DRC, LVS, antennas | no error class beyond a stock block's | partition clean (runs P4, P5, R1, R4, R5); top of runs R1, R4 and R5 clean on the deck's 111 windows and LVS passes (the kit has no antenna rules) | sign-off `drc`, `lvs` |
-| Flat timing of all four partitions with the top | 0 ps | met: setup +10.1 ps at SS, hold +0.6 ps at FF (release 1.0: +1.0 ps), in func and shift | run R5 (as R4), `make flat-timing` |
-| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,903 scan flops all on a chain, 8 chains of 1,598 to 1,617 flops through all four partitions (chain 0 took the two new response registers), every chain passes on the routed netlists | run R5 (12,901 at R1 and R4), `make scan-shift` |
+| Channels between partitions | 10 um | 2.28 um in both columns; die 288.252 x 188.190 um, spine 85.968 um since run T8 | run R8, `make targets` |
+| SLVT share | 32% | 0.2% partition (36 of 16,080 cells), 1.1% top (485 of 45,661 cells) | run R8, `make targets` |
+| Layers | partition M1 to M6, top to M7 | partition signal shapes on M6 or below; top signal shapes M7 or below, M8 and M9 supply only | run R8, `make targets`, sign-off `routing` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.43% on VDD and 0.38% on VSS; top 1.42% on VDD and 0.98% on VSS at SS with the workload's 137.9 mW | run R8, sign-off `ir` |
+| DRC, LVS, antennas | no error class beyond a stock block's | clean at both levels, the top on the deck's 111 windows, and LVS passes (the kit has no antenna rules) | run R8, sign-off `drc`, `lvs` |
+| Flat timing of all four partitions with the top | 0 ps | met: setup +15.1 ps at SS, hold +3.0 ps at FF, in func and shift | run R8, `make flat-timing` |
+| Scan chains | every flop on a chain, shift clean | partition 8 chains of 173 to 177 flops; top 12,903 scan flops all on a chain, 8 chains of 1,598 to 1,615 flops through all four partitions, every chain passes on the routed netlists | run R8, `make scan-shift` |
 
 The throughput target holds for the sustained workload of the reference model description. Batches whose cells crowd
 onto a few banks take longer, for example 64 copies of one candidate.
@@ -262,28 +275,33 @@ Sign-off and the project's own checks leave the following out, and the SoC must 
 
 ## Open items
 
-`tb/pending` lists what fails on run R7, the release 1.3 candidate: the partition's clock slew, port skew and one
-pin's slew, and at the top the nine checks, the flat timing and the top's scan shift that the shared net and instance
-names stop. Nothing failed on release runs R1, R2, R4 and R5. What is still open:
+`tb/pending` lists what fails on run R8: the partition's clock slew, port skew and one pin's slew, and the top's level
+check, which reads the partition as not signed off. Nothing failed on release runs R1, R2, R4 and R5. What is still
+open:
 
-- Release 1.3 is not signed off (above). Its causes and fixes are in the record of R7, and the next build of the
-  candidate takes the top from its clock tree and the partition from its tree repair.
-- The top's control draw of mutants catches 17 of 20 at release 1.3 against 19 of 20 at release 1.2, because the lane
-  change moved the draw. The two new survivors, in the scheduler's pointer and the grid loader's loaded flag, also pass
-  the bench on release 1.2's RTL. The first changes the batches' cycle counts, which the top's goals catch; the second
-  is caught by nothing, and the bench is locked at the grade.
-
-- The margins are small. In release 1.2 hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
+- Release 1.3 is not signed off (above). The partition's misses and their cause are in the records of R7 and R8; its
+  tree repair must hold clock slew and the port registers' spread on bank 3's gated branch, and its slew repair the
+  one pin.
+- The top's margins at the grade are thin in two places: its register clock slew is 59.6 ps against 60 ps, at the grid
+  loader's `held_last` register, and its hold at FF +2.4 ps, on the candidate port register.
+- The top's largest share of a partition crossing is 475.9 ps against the partition's 480 ps budget (grid writes
+  into `u_part_sw`, `make partition-budget` on run R8), against 370.2 ps at release 1.2. The flat timing meets, and
+  the cause of the growth was not analysed.
+- The top's control draw of mutants catches 19 of 20. The survivor, batch control's cycle counter running outside a
+  batch, changes no output, which `make mutant-proof` proves.
+- The bench tests each core reset at its minimum length with traffic offered in the first cycle after the release, but
+  not a handshake in the release cycle itself, which the core ports lose with the reset state as the specification
+  says, nor a core reset across the weight copy.
+- The margins are small in release 1.2. There hold at FF has +0.6 ps to spare in the flat run and +1.0 ps in the partition,
   and +2.9 ps at the top; setup at SS has +10.1 ps at the top. The flat run's worst hold path is a scan shift path
   inside a partition, and it lost 0.4 ps against release 1.0 to the slew at the partition's clock pin, which a
   BUFx4 delay buffer drives at 25 ps since release 1.1 (record of R4). A stronger buffer there is not in the flow,
   and a functional ECO that keeps release 1.1's clock tree cannot add one.
-- The clk port skew is 39.4 ps against a limit of 50 ps (30.6 ps in release 1.0), set by the grid loader's gated
+- In release 1.2 the clk port skew is 39.4 ps against a limit of 50 ps (30.6 ps in release 1.0), set by the grid loader's gated
   held-data subtree (record of R4).
 - A clean build and sign-off of release 1.2 takes 2 h 57 min at 8 threads (run R5, with other runs on the machine for
   its first hour), most of it the build of release 1.1 as the start; the ECO's own stages take 29 minutes, and each
   of its two incremental routes 10 to 15 of them, since the detailed router reads the whole die.
-- The mutant check draws its mutants over the whole design, and its default draw puts none in the new response
-  logic; the record of R5 gives the other draws and the faulty copies that the bench was run on. The one survivor is
+- In release 1.2 the mutant check's default draw puts no mutant in the new response logic; the record of R5 gives the other draws and the faulty copies that the bench was run on. The one survivor is
   release 1.1's, and `make mutant-proof` proves that its outputs equal the design's from reset.
 - The deck's DRC runs on 111 of the top's 551 windows, as sign-off draws them.
