@@ -22,6 +22,14 @@ ran sign-off of both levels, flat timing, the scan shift simulation, the targets
 31.1 minutes. ``make bank-latency-check`` then compared the bank latency table with sign-off's workload log, and
 ``make top-routed-picture`` drew ``runs/r8_top_routed.png``. Sign-off's figures are in ``runs/signoff.csv``.
 
+The clone was then moved on to commit 026e2e5, which adds the bench's checks of the scheduler's pointer and the grid
+valid flag and replaces R7's rows of ``tb/pending`` with R8's, and ``signoff run`` ran again at both levels on the same
+build, the partition with 4 cores and the top with 10, side by side. The top's power check of that run read 17.4 mW,
+because the partition's run had emptied its report folder and the top found no partition power to count, so the
+top's power and ir checks ran once more alone (137.9 mW, drop as in the table). The figures in the table and in
+``runs/signoff.csv`` are those of the first run, which the later runs repeat apart from the bench, coverage and
+mutants.
+
 The partition's sources are those of run R7, and its build repeated R7's at the same thread count: the same slack to
 0.1 ps, the same cell count and the same misses.
 
@@ -31,7 +39,7 @@ Results
 =================================  ==============================  ==============================  =========================
 Figure                             tci_part (as R7)                tci_top, R8                     tci_top, R7
 =================================  ==============================  ==============================  =========================
-sign-off verdict                   OPEN (clocks, electrical)       OPEN (levels)                   FAIL (netlist names)
+sign-off verdict (026e2e5)         OPEN (clocks, electrical)       OPEN (levels)                   FAIL (netlist names)
 setup at SS, func                  +17.0 ps                        +15.1 ps                        +16.3 ps
 hold at SS / TT / FF               +22.9 / +16.6 / +5.1 ps         +8.1 / +5.3 / +2.4 ps           +17.8 / +10.0 / +3.5 ps
 clk port skew at SS                67.5 ps (limit 46.9)            38.8 ps (limit 46.9)            30.4 ps
@@ -83,9 +91,10 @@ The partition is R7's, so its three misses stand with R7's figures and cause: ba
 (port skew 67.5 ps at SS against 46.9, clock slew 69.4 ps at TT against 60) and one pin's slew (327.4 ps at SS
 against 320). Neither fix changed the partition, and its tree repair was not changed in this run.
 
-The top's control draw of mutants is 17 of 20 caught, as in R7. Survivor 103 (batch control's cycle counter counting
-outside a batch) changes no output, which ``make mutant-proof`` proves. Survivors 108 (the scheduler's pointer moved
-through an idle bank) and 109 (the grid loader's valid flag cleared at the wrong beat of a new frame) were missed by
-the bench at this run.
+The top's control draw of mutants caught 17 of 20 on the bench of 0922ab4, as in R7, and 19 of 20 on the bench of
+026e2e5, whose new checks catch the scheduler's pointer moved through an idle bank (run ``test=edge,pointer``) and
+the grid loader's valid flag cleared at the wrong beat of a new frame (run ``test=framing``). The survivor, batch
+control's cycle counter counting outside a batch, changes no output, which ``make mutant-proof`` proves. The main draw
+caught 30 of 30, and coverage is 100% of lines and branches at both levels.
 
 Not run: ``signoff run --release`` at either level, since neither is signed off, and ``make handoff``.
