@@ -99,10 +99,10 @@ Results
 ~~~~~~~
 
 Every candidate gives exactly one result beat. Result beats of a batch leave in any order. The best beat is offered in
-the cycle after the 64th result beat is accepted. It names the feasible candidate with the lowest cost, the lowest index
-on a tie, and has the feasible bit clear when no candidate was feasible. Field positions are in the interface
-description. Each beat carries the grid sequence bit and the weight-set sequence bit that the batch used, and the low
-bits of the batch count.
+the second cycle after the 64th result beat is accepted. It names the feasible candidate with the lowest cost, the
+lowest index on a tie, and has the feasible bit clear when no candidate was feasible. Field positions are in the
+interface description. Each beat carries the grid sequence bit and the weight-set sequence bit that the batch used, and
+the low bits of the batch count.
 
 Batch control
 -------------
@@ -153,8 +153,9 @@ The cfg transfer is part of the batch time. The batch cycle count (BATCH_CYCLES)
 acceptance of the best beat. The throughput target is met when, with results accepted at once, a batch of 64
 candidates of 64 cells each takes 1,000 cycles or fewer at 8 lanes, bank conflicts included. The target holds for the
 sustained workload of the reference model description (Workloads). Batches whose cells crowd onto a few banks take
-longer, for example 64 copies of one candidate (1,054 cycles for ``identical.hex``). One grant per bank per cycle
-means that a batch whose 4,096 cells lie in four banks never finishes in under 1,024 cycles.
+longer, for example 64 copies of one candidate (``identical.hex``: 1,054 cycles between the best beats of two such
+batches run back to back). One grant per bank per cycle means that a batch whose 4,096 cells lie in four banks never
+finishes in under 1,024 cycles.
 
 Weights and ego cell
 ~~~~~~~~~~~~~~~~~~~~
